@@ -1,0 +1,84 @@
+kind = "block"
+kit = "asap7"
+cells = 102000
+
+[limits]
+ir_drop_pct = 2.4
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+corner = "SS"
+macro_mw = { fakeregfile_128x64 = 1.1, fakeregfile_64x64 = 0.7 }
+
+[[timing.clock]]
+name = "rclk"
+modes = ["func", "capture"]
+period_ns = 0.9091
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "cfg_clk"
+modes = ["func", "capture"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "shift_clk*"
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "*"
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.port]]
+name = "lane*"
+modes = ["func", "capture"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "eng*_credit"
+modes = ["func", "capture"]
+input_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "eng*_rel_*"
+modes = ["func", "capture"]
+input_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "eng*_rec_*"
+modes = ["func", "capture"]
+output_ns = [0.0, 0.32]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "ret_*"
+modes = ["func", "capture"]
+output_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "reg_*"
+modes = ["func", "capture"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[goal]]
+figure = "bench_triangles_per_kcycle"
+min = 4000
