@@ -1,0 +1,23 @@
+// Reset synchronizer with asynchronous assertion and synchronous release.
+module reset_sync (
+  input  logic clk,
+  input  logic arst_n,
+  input  logic test_mode,
+  output logic rst_n_out
+);
+
+  logic [1:0] stage;
+
+  // These two flops are the only asynchronous resets in the design.
+  always_ff @(posedge clk or negedge arst_n) begin
+    if (!arst_n) begin
+      stage <= 2'b00;
+    end else begin
+      stage <= {stage[0], 1'b1};
+    end
+  end
+
+  // The tester drives reset directly in test mode.
+  assign rst_n_out = test_mode ? arst_n : stage[1];
+
+endmodule
