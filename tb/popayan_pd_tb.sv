@@ -1,0 +1,1723 @@
+module popayan_pd_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // SPECIFICATION LIMITS
+  localparam int LANES = 4;
+  localparam int ENGINES = 6;
+  localparam int BATCHES = 512;
+  localparam int CREDITS = 8;
+  localparam int HOLD_MAX = 100;
+  localparam int LATENCY_MAX = 10;
+  localparam int CLEAR_CYCLES = 64;
+  localparam int ACK_CYCLES = 32;        // cfg_clk cycles from request or reset end to reg_ack
+  localparam logic [31:0] ID_VALUE = 32'h5044_0100;
+
+  localparam int ADDR_TILE_SIZE = 8;
+  localparam int ADDR_ENABLE = 9;
+  localparam int ADDR_ERROR = 10;
+  localparam int ADDR_STATUS = 11;
+  localparam int ADDR_ID = 15;
+
+  // BENCH SIZES
+  localparam int SLOTS = 32768;
+  localparam int VERSIONS = 1024;
+  localparam int RESIDENCE = 64;         // cycles a triangle may wait ahead of coverage in a register access
+  localparam int REG_TIMEOUT = 400;      // cfg_clk cycles
+  localparam int NEVER = 32'h3fff_ffff;
+
+  localparam int FREE = 0;
+  localparam int OPEN = 1;
+  localparam int CLOSED = 2;
+
+  localparam int GEN_OFF = 0;
+  localparam int GEN_WORKLOAD = 1;
+  localparam int GEN_PEAK = 2;
+  localparam int GEN_RANDOM = 3;
+  localparam int GEN_SHORT = 4;
+  localparam int GEN_WORD = 5;
+  localparam int GEN_ENGINE0 = 6;
+  localparam int GEN_SPREAD = 7;
+
+  localparam int LANE_ROUND = 0;
+  localparam int LANE_RANDOM = 1;
+
+  // PORTS
+  logic rclk;
+  logic rst_n;
+  logic cfg_clk;
+  logic cfg_rst_n;
+  logic test_mode;
+  logic scan_en;
+  logic [15:0] scan_in;
+  wire [15:0] scan_out;
+
+  logic lane_valid [LANES];
+  logic [103:0] lane_data [LANES];
+  wire lane_ready [LANES];
+
+  wire rec_valid [ENGINES];
+  wire [63:0] rec_data [ENGINES];
+  logic credit [ENGINES];
+  logic rel_valid [ENGINES];
+  logic [8:0] rel_batch [ENGINES];
+
+  wire ret_valid;
+  wire [8:0] ret_batch;
+
+  logic reg_req;
+  logic reg_we;
+  logic [5:0] reg_addr;
+  logic [31:0] reg_wdata;
+  wire reg_ack;
+  wire [31:0] reg_rdata;
+
+  popayan_pd dut (
+    .rclk(rclk),
+    .rst_n(rst_n),
+    .cfg_clk(cfg_clk),
+    .cfg_rst_n(cfg_rst_n),
+    .shift_clk0(1'b0),
+    .shift_clk1(1'b0),
+    .shift_clk2(1'b0),
+    .shift_clk3(1'b0),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .lane0_valid(lane_valid[0]),
+    .lane0_ready(lane_ready[0]),
+    .lane0_data(lane_data[0]),
+    .lane1_valid(lane_valid[1]),
+    .lane1_ready(lane_ready[1]),
+    .lane1_data(lane_data[1]),
+    .lane2_valid(lane_valid[2]),
+    .lane2_ready(lane_ready[2]),
+    .lane2_data(lane_data[2]),
+    .lane3_valid(lane_valid[3]),
+    .lane3_ready(lane_ready[3]),
+    .lane3_data(lane_data[3]),
+    .eng0_rec_valid(rec_valid[0]),
+    .eng0_rec_data(rec_data[0]),
+    .eng0_credit(credit[0]),
+    .eng0_rel_valid(rel_valid[0]),
+    .eng0_rel_batch(rel_batch[0]),
+    .eng1_rec_valid(rec_valid[1]),
+    .eng1_rec_data(rec_data[1]),
+    .eng1_credit(credit[1]),
+    .eng1_rel_valid(rel_valid[1]),
+    .eng1_rel_batch(rel_batch[1]),
+    .eng2_rec_valid(rec_valid[2]),
+    .eng2_rec_data(rec_data[2]),
+    .eng2_credit(credit[2]),
+    .eng2_rel_valid(rel_valid[2]),
+    .eng2_rel_batch(rel_batch[2]),
+    .eng3_rec_valid(rec_valid[3]),
+    .eng3_rec_data(rec_data[3]),
+    .eng3_credit(credit[3]),
+    .eng3_rel_valid(rel_valid[3]),
+    .eng3_rel_batch(rel_batch[3]),
+    .eng4_rec_valid(rec_valid[4]),
+    .eng4_rec_data(rec_data[4]),
+    .eng4_credit(credit[4]),
+    .eng4_rel_valid(rel_valid[4]),
+    .eng4_rel_batch(rel_batch[4]),
+    .eng5_rec_valid(rec_valid[5]),
+    .eng5_rec_data(rec_data[5]),
+    .eng5_credit(credit[5]),
+    .eng5_rel_valid(rel_valid[5]),
+    .eng5_rel_batch(rel_batch[5]),
+    .ret_valid(ret_valid),
+    .ret_batch(ret_batch),
+    .reg_req(reg_req),
+    .reg_we(reg_we),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata)
+  );
+
+  // CLOCKS
+  real period_ns;
+
+  initial begin
+    rclk = 1'b0;
+    period_ns = 0.9091;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) rclk = ~rclk;
+  end
+
+  // cfg_clk starts off the rclk grid so that the two clocks seldom share an edge
+  initial begin
+    cfg_clk = 1'b0;
+    #0.37;
+    forever #2.5 cfg_clk = ~cfg_clk;
+  end
+
+  // RUN STATE
+  string test_name;
+  bit trace;
+  int seed;
+  int cycle;
+  int errors;
+  int watchdog_cycles;
+  int expected_error;
+
+  // TRIANGLES BY SEQUENCE NUMBER
+  logic [63:0] tri_handle [SLOTS];
+  logic [39:0] tri_box [SLOTS];
+  int tri_batch [SLOTS];
+  int tri_sent [SLOTS];
+  int tri_version [SLOTS];
+  logic [5:0] tri_mask [SLOTS];
+  logic [5:0] tri_got [SLOTS];
+  logic [5:0] tri_released [SLOTS];
+  bit tri_returned [SLOTS];
+  int tri_deadline [SLOTS];
+
+  int gen_seq;
+  int sent_upto;
+  int floor_seq;
+
+  // BATCHES
+  int batch_state [BATCHES];
+  int batch_first [BATCHES];
+  int batch_last [BATCHES];
+  bit batch_retired [BATCHES];
+  int free_batches [$];
+  int retired_returns [BATCHES];
+  int retired_expected [BATCHES];       // returns allowed after retirement, or -1 for any
+  int batches_returned;
+  int last_returned_batch;
+
+  // CONFIGURATION MODEL
+  logic [191:0] cfg_map;
+  logic [1:0] cfg_size;
+  logic [5:0] cfg_enable;
+
+  logic [191:0] version_map [VERSIONS];
+  logic [1:0] version_size [VERSIONS];
+  logic [5:0] version_enable [VERSIONS];
+  int version_low [VERSIONS];
+  int version_high [VERSIONS];
+  bit version_optional [VERSIONS];
+  int version_count;
+  int settled_version;
+  int last_version_cycle;
+
+  // FIFOS
+  // Engine and lane FIFOs are rings in one table, because Verilator mishandles an unpacked array
+  // of queues indexed by a variable.
+  localparam int RING = 256;
+  localparam int INBOX = 0;              // records delivered and not taken, one per engine
+  localparam int HELD = 6;               // records taken and not released
+  localparam int HELD_SINCE = 12;
+  localparam int CREDIT_DUE = 18;
+  localparam int INJECT = 24;            // releases forced by the error run
+  localparam int LANE_QUEUE = 30;        // one per lane
+  localparam int FIFOS = 34;
+
+  int fifo_data [FIFOS][RING];
+  int fifo_head [FIFOS];
+  int fifo_count [FIFOS];
+
+  // LANES
+  bit lane_busy [LANES];
+  int lane_seq [LANES];
+  bit ready_before [LANES];
+  int lane_gap_pct;
+  int transfers;
+  int mask_records;                      // records the sent triangles' masks call for
+
+  // ENGINES
+  int next_seq [ENGINES];
+  int dut_credit [ENGINES];
+  int release_wait [ENGINES];
+  int held_peak [ENGINES];
+  bit take_stall [ENGINES];
+  bit release_stall [ENGINES];
+  int take_pct;
+  int credit_delay;
+  int release_min;
+  int release_spread;
+  int hold_target;
+  int records;
+  int undelivered [ENGINES];
+  bit clear_noise;
+
+  // GENERATOR
+  int gen_mode;
+  int gen_budget;
+  int gen_lane_mode;
+  int gen_next_lane;
+  int gen_batch;
+  int gen_batch_left;
+  int gen_batch_min;
+  int gen_batch_max;
+  int gen_forced_batch;
+  int gen_word_batch;
+  int gen_word_length;
+  int gen_pattern;
+  int gen_short_pct;                     // share of random batches with 1 to 8 triangles
+
+  // RESET TRACKING
+  int rst_request;
+  int rst_low_cycles;
+  int rst_release_cycle;
+  realtime rst_assert_time;
+  realtime reset_end_time;
+  bit judge;
+  int cfg_low_cycles;
+  bit cfg_judge;
+  bit ack_before;
+  bit req_before;
+  bit reg_busy;
+
+  // LATENCY
+  int latency_watch [$];
+  int latency_checked;
+  int latency_worst;
+
+  logic [63:0] random_state;
+
+  // UTILITIES
+  function automatic int unsigned next_random();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[31:0];
+  endfunction
+
+  function automatic int below(int limit);
+    return int'(next_random() % limit);
+  endfunction
+
+  function automatic int between(int low, int high);
+    return low + below(high - low + 1);
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40)
+      $display("BENCH ERROR %0t ns cycle %0d: %s", $realtime, cycle, message);
+    if (errors == 200) begin
+      $display("BENCH FAIL: stopped after %0d errors", errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic void push(int fifo, int value);
+    if (fifo_count[fifo] == RING) begin
+      fail($sformatf("bench FIFO %0d overflow", fifo));
+      return;
+    end
+    fifo_data[fifo][(fifo_head[fifo] + fifo_count[fifo]) % RING] = value;
+    fifo_count[fifo]++;
+  endfunction
+
+  function automatic int pop(int fifo);
+    int value = fifo_data[fifo][fifo_head[fifo]];
+    fifo_head[fifo] = (fifo_head[fifo] + 1) % RING;
+    fifo_count[fifo]--;
+    return value;
+  endfunction
+
+  function automatic int front(int fifo);
+    return fifo_data[fifo][fifo_head[fifo]];
+  endfunction
+
+  function automatic int back(int fifo);
+    return fifo_data[fifo][(fifo_head[fifo] + fifo_count[fifo] - 1) % RING];
+  endfunction
+
+  function automatic int slot(int seq);
+    return seq % SLOTS;
+  endfunction
+
+  function automatic int ones(logic [5:0] mask);
+    int count = 0;
+    for (int e = 0; e < ENGINES; e++) count += int'(mask[e]);
+    return count;
+  endfunction
+
+  // COVERAGE REFERENCE
+  function automatic logic [7:0] residues(int low, int high);
+    logic [7:0] touched = '0;
+    if (high - low >= 7) return 8'hff;
+    for (int k = 0; k <= high - low; k++) touched[(low + k) % 8] = 1'b1;
+    return touched;
+  endfunction
+
+  function automatic logic [5:0] tile_mask(logic [39:0] box, logic [1:0] size, logic [191:0] map,
+                                       logic [5:0] enable);
+    int x_min = int'(box[9:0]);
+    int x_max = int'(box[19:10]);
+    int y_min = int'(box[29:20]);
+    int y_max = int'(box[39:30]);
+    logic [7:0] columns;
+    logic [7:0] rows;
+    logic [5:0] mask = '0;
+    logic [2:0] engine;
+    if (x_max < x_min || y_max < y_min) return '0;
+    columns = residues(x_min >> size, x_max >> size);
+    rows = residues(y_min >> size, y_max >> size);
+    for (int r = 0; r < 8; r++)
+      for (int c = 0; c < 8; c++)
+        if (rows[r] && columns[c]) begin
+          engine = map[(8 * r + c) * 3 +: 3];
+          if (engine < 3'd6) mask[engine] = 1'b1;
+        end
+    return mask & enable;
+  endfunction
+
+  function automatic logic [191:0] default_map();
+    logic [191:0] map;
+    for (int k = 0; k < 64; k++) map[k * 3 +: 3] = 3'(k % 6);
+    return map;
+  endfunction
+
+  // CONFIGURATION VERSIONS
+  // Every register write makes the datapath copy the configuration somewhere between the
+  // request and the acknowledge, so each write opens a version with that window. A read copies
+  // nothing.
+  function automatic int add_version(int low, bit optional);
+    int last = version_count - 1;
+    if (!optional && !version_optional[last] && version_map[last] == cfg_map &&
+        version_size[last] == cfg_size && version_enable[last] == cfg_enable)
+      return -1;
+    if (version_count == VERSIONS) begin
+      fail("configuration version table full");
+      return -1;
+    end
+    version_map[version_count] = cfg_map;
+    version_size[version_count] = cfg_size;
+    version_enable[version_count] = cfg_enable;
+    version_low[version_count] = low;
+    version_high[version_count] = NEVER;
+    version_optional[version_count] = optional;
+    last_version_cycle = low;
+    version_count++;
+    return version_count - 1;
+  endfunction
+
+  function automatic void restart_versions();
+    version_count = 0;
+    version_optional[0] = 1'b0;
+    version_map[0] = cfg_map;
+    version_size[0] = cfg_size;
+    version_enable[0] = cfg_enable;
+    version_low[0] = cycle;
+    version_high[0] = cycle;
+    version_count = 1;
+    settled_version = 0;
+  endfunction
+
+  function automatic void settle_versions();
+    for (int j = settled_version + 1; j < version_count; j++)
+      if (!version_optional[j] && version_high[j] < cycle) settled_version = j;
+  endfunction
+
+  // A triangle may carry any mix of tile size, tile map and enables taken from the versions that
+  // could have been copied while it was ahead of coverage.
+  function automatic logic [63:0] allowed(int seq, int now);
+    int index = slot(seq);
+    int base = tri_version[index];
+    int limit = tri_sent[index] + RESIDENCE;
+    int picks [$];
+    logic [63:0] masks = '0;
+    if (now < limit) limit = now;
+    picks.push_back(base);
+    for (int j = base + 1; j < version_count; j++)
+      if (version_low[j] <= limit) picks.push_back(j);
+    if (picks.size() == 1) return 64'd1 << tri_mask[index];
+    foreach (picks[a])
+      foreach (picks[b])
+        foreach (picks[c])
+          masks[tile_mask(tri_box[index], version_size[picks[a]], version_map[picks[b]],
+                      version_enable[picks[c]])] = 1'b1;
+    return masks;
+  endfunction
+
+  function automatic logic [5:0] all_of(logic [63:0] masks);
+    logic [5:0] result = '1;
+    for (int k = 0; k < 64; k++) if (masks[k]) result &= 6'(k);
+    return result;
+  endfunction
+
+  function automatic logic [5:0] any_of(logic [63:0] masks);
+    logic [5:0] result = '0;
+    for (int k = 0; k < 64; k++) if (masks[k]) result |= 6'(k);
+    return result;
+  endfunction
+
+  function automatic void cfg_write(int address, logic [31:0] data);
+    if (address < 8) cfg_map[24 * address +: 24] = data[23:0];
+    else if (address == ADDR_TILE_SIZE) cfg_size = data[1:0];
+    else if (address == ADDR_ENABLE) cfg_enable = data[5:0];
+  endfunction
+
+  function automatic void cfg_model_reset();
+    cfg_map = default_map();
+    cfg_size = 2'd0;
+    cfg_enable = 6'h3f;
+  endfunction
+
+  function automatic logic [31:0] register_model(int address);
+    if (address < 8) return {8'h00, cfg_map[24 * address +: 24]};
+    if (address == ADDR_TILE_SIZE) return {30'd0, cfg_size};
+    if (address == ADDR_ENABLE) return {26'd0, cfg_enable};
+    if (address == ADDR_ERROR) return 32'(expected_error);
+    if (address == ADDR_STATUS) return 32'd1;
+    if (address == ADDR_ID) return ID_VALUE;
+    return 32'd0;
+  endfunction
+
+  // BOXES
+  function automatic logic [39:0] tile_box(int column_low, int column_high, int row_low, int row_high);
+    int width = 1 << cfg_size;
+    int x_min = column_low * width + below(width);
+    int x_max = column_high * width + below(width);
+    int y_min = row_low * width + below(width);
+    int y_max = row_high * width + below(width);
+    int swap;
+    if (x_max < x_min) begin swap = x_min; x_min = x_max; x_max = swap; end
+    if (y_max < y_min) begin swap = y_min; y_min = y_max; y_max = swap; end
+    return {10'(y_max), 10'(y_min), 10'(x_max), 10'(x_min)};
+  endfunction
+
+  // Columns start..start+count-1 of one tile row, placed in a random block of 8 by 8 tiles.
+  function automatic logic [39:0] row_run(int row, int start, int count);
+    int blocks = (1024 >> cfg_size) / 8;
+    int column = 8 * below(blocks) + start;
+    int line = 8 * below(blocks) + row;
+    return tile_box(column, column + count - 1, line, line);
+  endfunction
+
+  // In the reset tile map, residue column c of row r belongs to engine (2r + c) mod 6.
+  function automatic logic [39:0] engine_run(int first, int count);
+    int row = below(8);
+    int start = (first + 18 - 2 * row) % 6;
+    return row_run(row, start, count);
+  endfunction
+
+  function automatic logic [39:0] large_box();
+    return {10'(between(1008, 1023)), 10'(below(16)), 10'(between(1008, 1023)), 10'(below(16))};
+  endfunction
+
+  function automatic logic [39:0] random_box();
+    int tiles = 1024 >> cfg_size;
+    int column = below(tiles - 1);
+    int line = below(tiles - 1);
+    int pick = below(100);
+    if (pick < 60) return tile_box(column, column, line, line);
+    if (pick < 77) return tile_box(column, column + 1, line, line);
+    if (pick < 94) return tile_box(column, column, line, line + 1);
+    if (pick < 96) return tile_box(column, column + 1, line, line + 1);
+    if (pick < 97) return large_box();
+    if (pick < 98)
+      return {10'(between(0, 511)), 10'(between(512, 1023)), 10'(between(0, 1023)), 10'(between(0, 1023))};
+    column = below(tiles - 12);
+    return tile_box(column, column + between(2, 11), line, line);
+  endfunction
+
+  function automatic logic [39:0] make_box();
+    int pick;
+    case (gen_mode)
+      GEN_WORKLOAD: begin
+        pick = gen_seq % 4;
+        if (pick == 0) return engine_run(0, 2);
+        if (pick == 1) return engine_run(2, 1);
+        if (pick == 2) return engine_run(3, 2);
+        return engine_run(5, 1);
+      end
+      GEN_PEAK: return large_box();
+      GEN_SHORT: begin
+        // row 0 of the short-batch map is 0 3 1 2 4 5 6 7
+        if (below(16) == 0) return row_run(0, 6, 2);
+        pick = gen_pattern % 4;
+        gen_pattern++;
+        if (pick == 0) return row_run(0, 0, 2);
+        if (pick == 1) return row_run(0, 2, 1);
+        if (pick == 2) return row_run(0, 3, 1);
+        return row_run(0, 4, 2);
+      end
+      GEN_WORD: begin
+        if (gen_word_length > 0) return large_box();
+        pick = gen_pattern % 3;
+        gen_pattern++;
+        return engine_run(2 * pick, 2);
+      end
+      GEN_ENGINE0: return engine_run(0, 1);
+      GEN_SPREAD: begin
+        pick = between(1, 6);
+        return row_run(below(8), below(9 - pick), pick);
+      end
+      default: return random_box();
+    endcase
+  endfunction
+
+  // GENERATOR
+  function automatic int batch_length();
+    case (gen_mode)
+      GEN_SHORT: return between(1, 4);
+      GEN_WORD: return gen_word_length > 0 ? gen_word_length : 1;
+      GEN_RANDOM: return below(100) < gen_short_pct ? between(1, 8) : between(gen_batch_min, gen_batch_max);
+      default: return between(gen_batch_min, gen_batch_max);
+    endcase
+  endfunction
+
+  function automatic int allocate_batch();
+    int batch;
+    if (gen_forced_batch >= 0) begin
+      batch = gen_forced_batch;
+      gen_forced_batch = -1;
+      return batch;
+    end
+    if (gen_mode == GEN_WORD) begin
+      batch = gen_word_batch;
+      if (batch_state[batch] != FREE || batch_retired[batch]) return -1;
+      gen_word_batch = (batch + 1) % BATCHES;
+      return batch;
+    end
+    while (free_batches.size() > 0) begin
+      batch = free_batches.pop_front();
+      if (batch_state[batch] == FREE && !batch_retired[batch]) return batch;
+    end
+    return -1;
+  endfunction
+
+  function automatic bit generate_one();
+    int lane;
+    int batch;
+    int index;
+    bit last;
+    logic [39:0] box;
+    if (gen_mode == GEN_OFF || gen_budget == 0) return 1'b0;
+    if (gen_seq - floor_seq >= SLOTS - 64) return 1'b0;
+    lane = gen_lane_mode == LANE_ROUND ? gen_seq % LANES : gen_next_lane;
+    if (fifo_count[LANE_QUEUE + lane] >= 4) return 1'b0;
+    if (gen_batch_left == 0) begin
+      batch = allocate_batch();
+      if (batch < 0) return 1'b0;
+      gen_batch = batch;
+      gen_batch_left = batch_length();
+      batch_state[batch] = OPEN;
+      batch_first[batch] = gen_seq;
+    end
+    if (gen_budget > 0 && gen_budget < gen_batch_left) gen_batch_left = gen_budget;
+    last = gen_batch_left == 1;
+    box = make_box();
+    index = slot(gen_seq);
+    tri_handle[index] = {13'(next_random()), 13'(next_random()), 13'(next_random()), 9'(gen_batch), last,
+                         15'(gen_seq)};
+    tri_box[index] = box;
+    tri_batch[index] = gen_batch;
+    tri_sent[index] = -1;
+    tri_version[index] = 0;
+    tri_mask[index] = '0;
+    tri_got[index] = '0;
+    tri_released[index] = '0;
+    tri_returned[index] = 1'b0;
+    tri_deadline[index] = 0;
+    push(LANE_QUEUE + lane, gen_seq);
+    if (last) begin
+      batch_state[gen_batch] = CLOSED;
+      batch_last[gen_batch] = gen_seq;
+    end
+    gen_seq++;
+    gen_batch_left--;
+    if (gen_budget > 0) gen_budget--;
+    gen_next_lane = below(LANES);
+    return 1'b1;
+  endfunction
+
+  // Ends generation at the close of the open batch.
+  function automatic void generation_close();
+    gen_budget = gen_batch_left;
+  endfunction
+
+  function automatic void update_floor();
+    floor_seq = gen_seq;
+    for (int b = 0; b < BATCHES; b++)
+      if (batch_state[b] != FREE && !batch_retired[b] && batch_first[b] < floor_seq) floor_seq = batch_first[b];
+  endfunction
+
+  // SCOREBOARD RESET (rst_n resets the lanes and engines with the block)
+  function automatic void bench_reset();
+    for (int fifo = 0; fifo < FIFOS; fifo++) begin
+      fifo_head[fifo] = 0;
+      fifo_count[fifo] = 0;
+    end
+    for (int l = 0; l < LANES; l++) begin
+      lane_busy[l] = 1'b0;
+      ready_before[l] = 1'b0;
+      lane_valid[l] = 1'b0;
+    end
+    for (int e = 0; e < ENGINES; e++) begin
+      next_seq[e] = 0;
+      dut_credit[e] = CREDITS;
+      release_wait[e] = -1;
+      held_peak[e] = 0;
+      undelivered[e] = 0;
+      credit[e] = 1'b0;
+      rel_valid[e] = 1'b0;
+      rel_batch[e] = '0;
+    end
+    free_batches.delete();
+    for (int b = 0; b < BATCHES; b++) begin
+      batch_state[b] = FREE;
+      batch_retired[b] = 1'b0;
+      retired_returns[b] = 0;
+      retired_expected[b] = -1;
+      free_batches.push_back(b);
+    end
+    gen_seq = 0;
+    gen_batch_left = 0;
+    gen_forced_batch = -1;
+    gen_word_batch = 0;
+    sent_upto = 0;
+    floor_seq = 0;
+    latency_watch.delete();
+    expected_error = 0;
+    restart_versions();
+  endfunction
+
+  // LANE TRANSFERS
+  // The bound holds when every lower number was sent before, and each engine of the mask holds
+  // no undelivered record and has a free credit. Triangles near a configuration change are left
+  // out because their masks are not known exactly.
+  function automatic bit contention_free(int seq);
+    int index = slot(seq);
+    if (sent_upto != seq || tri_mask[index] == '0) return 1'b0;
+    if (reg_busy || cycle - last_version_cycle < 2 * RESIDENCE) return 1'b0;
+    for (int e = 0; e < ENGINES; e++)
+      if (tri_mask[index][e] && (undelivered[e] > 0 || dut_credit[e] < 1)) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void lane_transfer(int seq);
+    int index = slot(seq);
+    tri_sent[index] = cycle;
+    tri_version[index] = settled_version;
+    tri_mask[index] = tile_mask(tri_box[index], version_size[settled_version], version_map[settled_version],
+                            version_enable[settled_version]);
+    transfers++;
+    mask_records += ones(tri_mask[index]);
+    if (trace) $display("cycle %0d: seq %0d sent, mask %b, box %h", cycle, seq, tri_mask[index], tri_box[index]);
+  endfunction
+
+  // RECORDS AT THE ENGINE PORTS
+  function automatic void record_arrival(int engine, logic [63:0] handle);
+    int seq;
+    int index;
+    logic [63:0] masks;
+    logic [5:0] required;
+    logic [5:0] possible;
+    if (next_seq[engine] < floor_seq) next_seq[engine] = floor_seq;
+    seq = next_seq[engine] + ((int'(handle[14:0]) - next_seq[engine]) & 32'h7fff);
+    index = slot(seq);
+    records++;
+    if (trace) $display("cycle %0d: engine %0d record seq %0d", cycle, engine, handle[14:0]);
+    dut_credit[engine]--;
+    if (dut_credit[engine] < 0) begin
+      fail($sformatf("engine %0d got a record without a credit", engine));
+      dut_credit[engine] = 0;
+    end
+    push(INBOX + engine, seq);
+    if (seq >= gen_seq || tri_sent[index] < 0) begin
+      fail($sformatf("engine %0d got seq %0d, which no lane has sent (next expected %0d)", engine,
+                     handle[14:0], next_seq[engine]));
+      fifo_count[INBOX + engine]--;
+      return;
+    end
+    if (handle !== tri_handle[index])
+      fail($sformatf("engine %0d got handle %h for seq %0d, sent %h", engine, handle, seq, tri_handle[index]));
+    for (int skipped = next_seq[engine]; skipped < seq; skipped++)
+      if (tri_sent[slot(skipped)] < 0)
+        fail($sformatf("engine %0d got seq %0d before seq %0d was sent", engine, seq, skipped));
+      else if (!batch_retired[tri_batch[slot(skipped)]] && !tri_returned[slot(skipped)]) begin
+        required = all_of(allowed(skipped, cycle));
+        if (required[engine])
+          fail($sformatf("engine %0d got seq %0d before seq %0d, which its mask includes", engine, seq, skipped));
+      end
+    masks = allowed(seq, cycle);
+    possible = any_of(masks);
+    if (!possible[engine])
+      fail($sformatf("engine %0d got seq %0d outside its mask (box %h, masks %h)", engine, seq,
+                     tri_box[index], masks));
+    if (tri_returned[index] && !batch_retired[tri_batch[index]])
+      fail($sformatf("engine %0d got seq %0d after batch %0d was returned", engine, seq, tri_batch[index]));
+    if (tri_mask[index][engine] && !tri_got[index][engine]) undelivered[engine]--;
+    tri_got[index][engine] = 1'b1;
+    next_seq[engine] = seq + 1;
+    if (tri_deadline[index] > 0) begin
+      latency_checked++;
+      if (cycle - tri_sent[index] > latency_worst) latency_worst = cycle - tri_sent[index];
+    end
+  endfunction
+
+  // BATCH RETURNS
+  function automatic void batch_return(int batch);
+    logic [63:0] masks;
+    int index;
+    batches_returned++;
+    if (trace) $display("cycle %0d: batch %0d returned", cycle, batch);
+    if (batch_retired[batch]) begin
+      retired_returns[batch]++;
+      return;
+    end
+    if (batch_state[batch] != CLOSED || tri_sent[slot(batch_last[batch])] < 0) begin
+      fail($sformatf("batch %0d returned while not closed (state %0d)", batch, batch_state[batch]));
+      return;
+    end
+    for (int seq = batch_first[batch]; seq <= batch_last[batch]; seq++) begin
+      index = slot(seq);
+      masks = allowed(seq, cycle);
+      if ((tri_got[index] & ~tri_released[index]) != '0)
+        fail($sformatf("batch %0d returned before seq %0d was released by engines %b", batch, seq,
+                       tri_got[index] & ~tri_released[index]));
+      if (!masks[tri_got[index]])
+        fail($sformatf("batch %0d returned with seq %0d delivered to %b, allowed masks %h", batch, seq,
+                       tri_got[index], masks));
+      for (int e = 0; e < ENGINES; e++)
+        if (tri_mask[index][e] && !tri_got[index][e]) undelivered[e]--;
+      tri_returned[index] = 1'b1;
+    end
+    batch_state[batch] = FREE;
+    free_batches.push_back(batch);
+    last_returned_batch = batch;
+  endfunction
+
+  // ENGINE MODEL
+  function automatic void engine_step(int engine);
+    int seq;
+    int due;
+    credit[engine] = 1'b0;
+    rel_valid[engine] = 1'b0;
+
+    // release the oldest record held
+    if (fifo_count[INJECT + engine] > 0) begin
+      rel_valid[engine] = 1'b1;
+      rel_batch[engine] = 9'(pop(INJECT + engine));
+    end
+    else if (!release_stall[engine] && fifo_count[HELD + engine] > 0) begin
+      if (release_wait[engine] < 0) release_wait[engine] = release_min + below(release_spread + 1);
+      if (fifo_count[HELD + engine] >= hold_target ||
+          cycle - front(HELD_SINCE + engine) >= release_wait[engine]) begin
+        seq = pop(HELD + engine);
+        void'(pop(HELD_SINCE + engine));
+        release_wait[engine] = -1;
+        rel_valid[engine] = 1'b1;
+        rel_batch[engine] = 9'(tri_batch[slot(seq)]);
+        tri_released[slot(seq)][engine] = 1'b1;
+        if (trace)
+          $display("cycle %0d: engine %0d releases seq %0d of batch %0d", cycle, engine, seq, rel_batch[engine]);
+      end
+    end
+
+    // take a waiting record and owe a credit for it
+    if (!take_stall[engine] && fifo_count[INBOX + engine] > 0 && fifo_count[HELD + engine] < HOLD_MAX &&
+        below(100) < take_pct) begin
+      seq = pop(INBOX + engine);
+      push(HELD + engine, seq);
+      push(HELD_SINCE + engine, cycle);
+      if (fifo_count[HELD + engine] > held_peak[engine]) held_peak[engine] = fifo_count[HELD + engine];
+      due = cycle + below(credit_delay + 1);
+      if (fifo_count[CREDIT_DUE + engine] > 0 && back(CREDIT_DUE + engine) > due) due = back(CREDIT_DUE + engine);
+      push(CREDIT_DUE + engine, due);
+    end
+
+    if (fifo_count[CREDIT_DUE + engine] > 0 && front(CREDIT_DUE + engine) <= cycle) begin
+      void'(pop(CREDIT_DUE + engine));
+      credit[engine] = 1'b1;
+      dut_credit[engine]++;
+    end
+  endfunction
+
+  // CYCLE STEP
+  // Inputs change and outputs are sampled on the falling edge of rclk, clear of every rising edge.
+  bit sample_ready [LANES];
+  bit sample_sent [LANES];
+  bit sample_valid [ENGINES];
+  logic [63:0] sample_data [ENGINES];
+  bit sample_return;
+  logic [8:0] sample_batch;
+
+  always @(negedge rclk) begin : cycle_step
+    int index;
+    cycle++;
+
+    if (rst_request == 1) begin
+      rst_n = 1'b0;
+      rst_assert_time = $realtime;
+      rst_request = 0;
+      rst_low_cycles = 0;
+      bench_reset();
+    end
+    else if (rst_request == 2) begin
+      rst_n = 1'b1;
+      rst_request = 0;
+      rst_release_cycle = cycle;
+      reset_end_time = $realtime;
+    end
+    if (!rst_n) rst_low_cycles++;
+    if (rst_low_cycles >= 3) judge = 1'b1;
+
+    for (int l = 0; l < LANES; l++) sample_ready[l] = lane_ready[l] === 1'b1;
+    for (int e = 0; e < ENGINES; e++) begin
+      sample_valid[e] = rec_valid[e] === 1'b1;
+      sample_data[e] = rec_data[e];
+    end
+    sample_return = ret_valid === 1'b1;
+    sample_batch = ret_batch;
+
+    // reset behaviour of the outputs
+    if (judge) begin
+      for (int l = 0; l < LANES; l++)
+        if ($isunknown(lane_ready[l])) fail($sformatf("lane%0d_ready is unknown", l));
+      for (int e = 0; e < ENGINES; e++) begin
+        if ($isunknown(rec_valid[e])) fail($sformatf("eng%0d_rec_valid is unknown", e));
+        if (sample_valid[e] && $isunknown(rec_data[e])) fail($sformatf("eng%0d_rec_data is unknown", e));
+      end
+      if ($isunknown(ret_valid)) fail("ret_valid is unknown");
+      if (sample_return && $isunknown(ret_batch)) fail("ret_batch is unknown");
+      if (scan_out !== 16'd0) fail($sformatf("scan_out is %h in functional mode", scan_out));
+    end
+    if (!rst_n && rst_low_cycles >= 3) begin
+      for (int l = 0; l < LANES; l++)
+        if (sample_ready[l]) fail($sformatf("lane%0d_ready high during rst_n", l));
+      for (int e = 0; e < ENGINES; e++)
+        if (sample_valid[e]) fail($sformatf("eng%0d_rec_valid high during rst_n", e));
+      if (sample_return) fail("ret_valid high during rst_n");
+    end
+
+    if (rst_n && judge) begin
+      settle_versions();
+      if (cycle % 64 == 0) update_floor();
+
+      for (int l = 0; l < LANES; l++)
+        if (sample_ready[l] && cycle - rst_release_cycle < CLEAR_CYCLES)
+          fail($sformatf("lane%0d_ready high %0d cycles after rst_n ended, inside the memory clear", l,
+                         cycle - rst_release_cycle));
+
+      // lane transfers on the rising edge just passed
+      for (int l = 0; l < LANES; l++) begin
+        sample_sent[l] = lane_busy[l] && ready_before[l];
+        if (sample_sent[l]) lane_transfer(lane_seq[l]);
+      end
+      for (int l = 0; l < LANES; l++)
+        if (sample_sent[l] && contention_free(lane_seq[l])) begin
+          tri_deadline[slot(lane_seq[l])] = cycle + LATENCY_MAX;
+          latency_watch.push_back(lane_seq[l]);
+        end
+      for (int l = 0; l < LANES; l++)
+        if (sample_sent[l]) begin
+          for (int e = 0; e < ENGINES; e++) if (tri_mask[slot(lane_seq[l])][e]) undelivered[e]++;
+          lane_busy[l] = 1'b0;
+        end
+      while (sent_upto < gen_seq && tri_sent[slot(sent_upto)] >= 0) sent_upto++;
+
+      for (int e = 0; e < ENGINES; e++)
+        if (sample_valid[e]) record_arrival(e, sample_data[e]);
+      if (sample_return) batch_return(int'(sample_batch));
+
+      for (int e = 0; e < ENGINES; e++) engine_step(e);
+
+      // credits and releases during the macro clear must be ignored
+      if (clear_noise && cycle - rst_release_cycle >= 4 && cycle - rst_release_cycle < 40)
+        for (int e = 0; e < ENGINES; e++) begin
+          credit[e] = 1'b1;
+          rel_valid[e] = 1'b1;
+          rel_batch[e] = 9'(cycle);
+        end
+
+      // contention-free latency bound
+      for (int k = latency_watch.size() - 1; k >= 0; k--) begin
+        index = slot(latency_watch[k]);
+        if ((tri_got[index] & tri_mask[index]) == tri_mask[index]) latency_watch.delete(k);
+        else begin
+          assert (cycle <= tri_deadline[index])
+          else $error("seq %0d sent in cycle %0d has not reached engines %b within %0d cycles",
+                      latency_watch[k], tri_sent[index], tri_mask[index] & ~tri_got[index], LATENCY_MAX);
+          if (cycle > tri_deadline[index]) latency_watch.delete(k);
+        end
+      end
+
+      // next lane data
+      while (generate_one());
+      for (int l = 0; l < LANES; l++) begin
+        if (!lane_busy[l] && fifo_count[LANE_QUEUE + l] > 0 && below(100) >= lane_gap_pct) begin
+          lane_seq[l] = pop(LANE_QUEUE + l);
+          lane_busy[l] = 1'b1;
+          lane_data[l] = {tri_handle[slot(lane_seq[l])], tri_box[slot(lane_seq[l])]};
+        end
+        lane_valid[l] = lane_busy[l];
+      end
+    end
+    else begin
+      for (int l = 0; l < LANES; l++) lane_valid[l] = 1'b0;
+      for (int e = 0; e < ENGINES; e++) begin
+        credit[e] = 1'b0;
+        rel_valid[e] = 1'b0;
+      end
+    end
+
+    for (int l = 0; l < LANES; l++) ready_before[l] = sample_ready[l];
+
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
+      $display("BENCH FAIL: watchdog");
+      $finish;
+    end
+  end
+
+  // REGISTER PORT CHECKS
+  always @(negedge cfg_clk) begin : cfg_step
+    if (!cfg_rst_n) cfg_low_cycles++;
+    else cfg_low_cycles = 0;
+    if (cfg_low_cycles >= 3) cfg_judge = 1'b1;
+    if (cfg_judge && $isunknown(reg_ack)) fail("reg_ack is unknown");
+    if (cfg_low_cycles >= 3 && reg_ack !== 1'b0) fail("reg_ack high during cfg_rst_n");
+    if (cfg_judge && cfg_rst_n && reg_ack === 1'b1 && !ack_before && !req_before)
+      fail("reg_ack rose without a request");
+    if (cfg_judge && !rst_n && $realtime - rst_assert_time > 15.0 && reg_ack !== 1'b0)
+      fail("reg_ack high during rst_n");
+    if (cfg_judge && cfg_rst_n && reg_ack === 1'b0 && ack_before && req_before)
+      fail("reg_ack fell while reg_req was still high");
+    ack_before = reg_ack === 1'b1;
+    req_before = reg_req === 1'b1;
+  end
+
+  // REGISTER ACCESS
+  task automatic reg_access(input bit write, input int address, input logic [31:0] data,
+                            output logic [31:0] value);
+    int waited = 0;
+    int version;
+    realtime start;
+    @(negedge cfg_clk);
+    start = $realtime;
+    reg_busy = 1'b1;
+    reg_req = 1'b1;
+    reg_we = write;
+    reg_addr = 6'(address);
+    reg_wdata = data;
+    if (write) cfg_write(address, data);
+    version = -1;
+    if (write) version = add_version(cycle - 1, 1'b0);
+    while (reg_ack !== 1'b1 && waited < REG_TIMEOUT) begin
+      @(negedge cfg_clk);
+      waited++;
+    end
+    if (reg_ack !== 1'b1)
+      fail($sformatf("%s of register 0x%02h not acknowledged in %0d cfg_clk cycles", write ? "write" : "read",
+                     address, REG_TIMEOUT));
+    if (reset_end_time > start) start = reset_end_time;
+    if (reg_ack === 1'b1 && $realtime - start > ACK_CYCLES * 5.0 + 2.5)
+      fail($sformatf("access to register 0x%02h acknowledged %0.1f ns after its request or the last reset",
+                     address, $realtime - start));
+    value = reg_rdata;
+    if (version >= 0) version_high[version] = cycle + 1;
+    if (trace)
+      $display("cycle %0d: %s 0x%02h data %h, requested in cycle %0d", cycle, write ? "write" : "read", address,
+               write ? data : value, version >= 0 ? version_low[version] + 1 : -1);
+    reg_req = 1'b0;
+    waited = 0;
+    while (reg_ack !== 1'b0 && waited < REG_TIMEOUT) begin
+      @(negedge cfg_clk);
+      waited++;
+    end
+    if (reg_ack !== 1'b0) fail($sformatf("reg_ack stayed high after the access to 0x%02h", address));
+    reg_busy = 1'b0;
+  endtask
+
+  task automatic reg_write(int address, logic [31:0] data);
+    logic [31:0] ignored;
+    reg_access(1'b1, address, data, ignored);
+  endtask
+
+  task automatic reg_expect(int address, logic [31:0] expected, string what);
+    logic [31:0] value;
+    reg_access(1'b0, address, 32'd0, value);
+    if (value !== expected)
+      fail($sformatf("%s: register 0x%02h read 0x%08h, expected 0x%08h", what, address, value, expected));
+  endtask
+
+  task automatic reg_check(int address, string what);
+    reg_expect(address, register_model(address), what);
+  endtask
+
+  // RUN CONTROL
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge rclk);
+  endtask
+
+  function automatic bit all_idle();
+    if (gen_budget != 0 && gen_mode != GEN_OFF) return 1'b0;
+    for (int l = 0; l < LANES; l++)
+      if (lane_busy[l] || fifo_count[LANE_QUEUE + l] > 0) return 1'b0;
+    for (int e = 0; e < ENGINES; e++)
+      if (fifo_count[INBOX + e] > 0 || fifo_count[HELD + e] > 0 || fifo_count[CREDIT_DUE + e] > 0 ||
+          fifo_count[INJECT + e] > 0)
+        return 1'b0;
+    for (int b = 0; b < BATCHES; b++)
+      if (batch_state[b] != FREE && !batch_retired[b]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void status_dump();
+    int open_batches = 0;
+    for (int b = 0; b < BATCHES; b++)
+      if (batch_state[b] != FREE && !batch_retired[b]) begin
+        if (open_batches < 4)
+          $display("  batch %0d state %0d seq %0d..%0d", b, batch_state[b], batch_first[b], batch_last[b]);
+        open_batches++;
+      end
+    $display("  generated %0d, sent up to %0d, batches not returned %0d", gen_seq, sent_upto, open_batches);
+    for (int e = 0; e < ENGINES; e++)
+      $display("  engine %0d: next seq %0d, untaken %0d, held %0d, credits at the block %0d", e, next_seq[e],
+               fifo_count[INBOX + e], fifo_count[HELD + e], dut_credit[e]);
+  endfunction
+
+  // Closes the open batch, then waits until every record is delivered and released and every
+  // batch is returned.
+  task automatic drain(int limit);
+    int waited = 0;
+    generation_close();
+    while (!all_idle() && waited < limit) begin
+      wait_cycles(8);
+      waited += 8;
+    end
+    if (!all_idle()) begin
+      fail($sformatf("traffic not finished %0d cycles after the last batch", limit));
+      status_dump();
+    end
+    gen_mode = GEN_OFF;
+    wait_cycles(40);
+    for (int b = 0; b < BATCHES; b++)
+      if (batch_retired[b] && retired_expected[b] >= 0 && retired_returns[b] != retired_expected[b])
+        fail($sformatf("batch %0d returned %0d times after its error, expected %0d", b, retired_returns[b],
+                       retired_expected[b]));
+  endtask
+
+  task automatic engines_prompt();
+    take_pct = 100;
+    credit_delay = 0;
+    release_min = 2;
+    release_spread = 0;
+    hold_target = HOLD_MAX;
+    for (int e = 0; e < ENGINES; e++) begin
+      take_stall[e] = 1'b0;
+      release_stall[e] = 1'b0;
+    end
+  endtask
+
+  task automatic generation(int mode, int budget);
+    gen_mode = mode;
+    gen_budget = budget;
+  endtask
+
+  task automatic reset_rclk_pulse(int cycles);
+    @(posedge rclk);
+    rst_request = 1;
+    wait_cycles(cycles);
+    rst_request = 2;
+    @(negedge rclk);
+  endtask
+
+  task automatic wait_ready();
+    int waited = 0;
+    while (!(sample_ready[0] && sample_ready[1] && sample_ready[2] && sample_ready[3]) && waited < 2000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (waited >= 2000) fail("lane_ready did not rise after reset");
+  endtask
+
+  task automatic start_up();
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    for (int l = 0; l < LANES; l++) begin
+      lane_valid[l] = 1'b0;
+      lane_data[l] = '0;
+    end
+    for (int e = 0; e < ENGINES; e++) begin
+      credit[e] = 1'b0;
+      rel_valid[e] = 1'b0;
+      rel_batch[e] = '0;
+    end
+    cfg_model_reset();
+    bench_reset();
+    wait_cycles(24);
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    reset_end_time = $realtime;
+    @(posedge rclk);
+    rst_request = 2;
+    wait_ready();
+  endtask
+
+  task automatic finish_run();
+    if (gen_mode != GEN_OFF) drain(4000);
+    reg_check(ADDR_ERROR, "error register at the end of the run");
+    reg_check(ADDR_STATUS, "status register at the end of the run");
+    $display("FIGURE cycles %0d", cycle);
+    $display("run %s: %0d triangles sent, %0d records, %0d batches returned, %0d latency checks (worst %0d)",
+             test_name, transfers, records, batches_returned, latency_checked, latency_worst);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    int window_start;
+    int window_transfers;
+    start_up();
+    engines_prompt();
+    release_min = 8;
+    gen_lane_mode = LANE_ROUND;
+    gen_batch_min = 32;
+    gen_batch_max = 48;
+    generation(GEN_WORKLOAD, -1);
+
+    wait_cycles(300);
+    window_start = cycle;
+    window_transfers = transfers;
+    wait_cycles(7500);
+    $display("FIGURE triangles_per_kcycle %0d", (transfers - window_transfers) * 1000 / (cycle - window_start));
+
+    // engines hold their allowed 100 records
+    hold_target = HOLD_MAX;
+    release_min = 1000000;
+    wait_cycles(300);
+    window_start = cycle;
+    window_transfers = transfers;
+    wait_cycles(600);
+    $display("FIGURE held_triangles_per_kcycle %0d",
+             (transfers - window_transfers) * 1000 / (cycle - window_start));
+    for (int e = 0; e < ENGINES; e++)
+      if (held_peak[e] != HOLD_MAX)
+        fail($sformatf("engine %0d held at most %0d records, not %0d", e, held_peak[e], HOLD_MAX));
+
+    // functional peak with large triangles to every engine while every engine releases
+    release_min = 2;
+    generation(GEN_PEAK, -1);
+    wait_cycles(400);
+    $display("FIGURE peak_start_ns %0d", int'($realtime));
+    wait_cycles(500);
+    $display("FIGURE peak_end_ns %0d", int'($realtime));
+    finish_run();
+  endtask
+
+  task automatic test_random();
+    int window_start;
+    int window_transfers;
+    int window_records;
+    start_up();
+    reg_write(ADDR_TILE_SIZE, 32'(seed % 4));
+
+    // random masks at full offer, engines taking a record a cycle
+    engines_prompt();
+    release_min = 8;
+    gen_lane_mode = LANE_ROUND;
+    gen_batch_min = 32;
+    gen_batch_max = 64;
+    gen_short_pct = 0;
+    generation(GEN_RANDOM, -1);
+    wait_cycles(300);
+    window_start = cycle;
+    window_transfers = transfers;
+    window_records = mask_records;
+    wait_cycles(1500);
+    $display("FIGURE random_triangles_per_kcycle %0d",
+             (transfers - window_transfers) * 1000 / (cycle - window_start));
+    $display("FIGURE random_engines_per_100_triangles %0d",
+             (mask_records - window_records) * 100 / (transfers - window_transfers));
+
+    // lane gaps, late credits, random release delays and short batches
+    gen_lane_mode = LANE_RANDOM;
+    gen_batch_min = 16;
+    gen_short_pct = 30;
+    hold_target = between(40, HOLD_MAX);
+    window_start = cycle;
+    window_transfers = transfers;
+    for (int phase = 0; phase < 6; phase++) begin
+      take_pct = between(50, 100);
+      credit_delay = below(6);
+      lane_gap_pct = below(40);
+      release_min = 0;
+      release_spread = between(0, 200);
+      for (int e = 0; e < ENGINES; e++) take_stall[e] = below(16) == 0;
+      wait_cycles(600);
+    end
+    $display("FIGURE random_stalled_triangles_per_kcycle %0d",
+             (transfers - window_transfers) * 1000 / (cycle - window_start));
+    engines_prompt();
+    finish_run();
+  endtask
+
+  task automatic test_short_batches();
+    start_up();
+    reg_write(0, 32'h00fa_c458);   // row 0 engines 0 3 1 2 4 5 6 7
+    engines_prompt();
+    release_min = 0;
+    gen_lane_mode = LANE_ROUND;
+    generation(GEN_SHORT, 2400);
+    wait_cycles(1000);
+    lane_gap_pct = 30;
+    gen_lane_mode = LANE_RANDOM;
+    wait_cycles(600);
+    finish_run();
+  endtask
+
+  task automatic test_bank_word();
+    start_up();
+    engines_prompt();
+    release_min = 0;
+    gen_lane_mode = LANE_ROUND;
+
+    // one triangle a batch to every engine, released back to back
+    gen_word_length = 1;
+    generation(GEN_WORD, 600);
+    wait_cycles(700);
+
+    // two triangles a batch, so releases of one batch meet on consecutive cycles
+    gen_word_length = 2;
+    generation(GEN_WORD, 600);
+    wait_cycles(700);
+
+    // pairs of engines, one triangle a batch
+    gen_word_length = 0;
+    generation(GEN_WORD, 600);
+    wait_cycles(700);
+
+    // eight batches of one word close, then every engine releases them together
+    gen_word_length = 1;
+    for (int word = 0; word < 12; word++) begin
+      for (int e = 0; e < ENGINES; e++) release_stall[e] = 1'b1;
+      gen_word_batch = 8 * (word % 64);
+      generation(GEN_WORD, 8);
+      wait_cycles(40);
+      for (int e = 0; e < ENGINES; e++) release_stall[e] = 1'b0;
+      wait_cycles(30);
+    end
+    finish_run();
+  endtask
+
+  task automatic test_reset_rclk();
+    start_up();
+    reg_write(ADDR_TILE_SIZE, 32'd1);
+    reg_write(1, 32'h0052_9c31);
+    take_pct = 80;
+    release_min = 10;
+    release_spread = 60;
+    hold_target = HOLD_MAX;
+    lane_gap_pct = 10;
+    gen_lane_mode = LANE_RANDOM;
+    gen_batch_min = 8;
+    gen_batch_max = 40;
+    generation(GEN_RANDOM, -1);
+    wait_cycles(600);
+
+    // rst_n alone, then a lane transfer and a register write in the first cycle after it
+    clear_noise = 1'b1;
+    reset_rclk_pulse(12);
+    reg_write(ADDR_TILE_SIZE, 32'd2);
+    wait_ready();
+    reg_check(ADDR_STATUS, "status after rst_n");
+    reg_check(ADDR_TILE_SIZE, "tile size kept through rst_n");
+    wait_cycles(500);
+
+    // again with engines stalled and queues full, and a read started while rst_n is asserted
+    clear_noise = 1'b0;
+    for (int e = 0; e < ENGINES; e++) take_stall[e] = 1'b1;
+    wait_cycles(300);
+    reg_check(ADDR_ERROR, "error register after releases during the clear");
+    @(posedge rclk);
+    rst_request = 1;
+    wait_cycles(3);
+    fork
+      reg_check(1, "tile map row 1 read across rst_n");
+      begin
+        wait_cycles(12);
+        rst_request = 2;
+      end
+    join
+    for (int e = 0; e < ENGINES; e++) take_stall[e] = 1'b0;
+    wait_ready();
+    wait_cycles(500);
+    finish_run();
+  endtask
+
+  task automatic test_reset_cfg();
+    start_up();
+    take_pct = 90;
+    release_min = 4;
+    release_spread = 30;
+    hold_target = HOLD_MAX;
+    lane_gap_pct = 10;
+    gen_lane_mode = LANE_RANDOM;
+    gen_batch_min = 8;
+    gen_batch_max = 40;
+    generation(GEN_RANDOM, -1);
+
+    // one write before cfg_rst_n
+    reg_write(ADDR_TILE_SIZE, 32'd1);
+    wait_cycles(300);
+    cfg_reset_pulse(20);
+    reg_write(ADDR_TILE_SIZE, 32'd2);
+    wait_cycles(300);
+    reg_check(ADDR_ENABLE, "enables after cfg_rst_n");
+    reg_check(0, "tile map row 0 after cfg_rst_n");
+
+    // two writes since the last cfg_rst_n
+    reg_write(ADDR_ENABLE, 32'h3b);
+    wait_cycles(300);
+    cfg_reset_pulse(20);
+    reg_check(ADDR_TILE_SIZE, "tile size in the first cycle after cfg_rst_n");
+    wait_cycles(300);
+    for (int address = 0; address < 10; address++) reg_check(address, "reset value after cfg_rst_n");
+    wait_cycles(200);
+    finish_run();
+  endtask
+
+  // The datapath keeps its copy while cfg_rst_n is held during traffic.
+  task automatic cfg_reset_pulse(int cycles);
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b0;
+    cfg_model_reset();
+    if (trace) $display("cycle %0d: cfg_rst_n asserted", cycle);
+    repeat (cycles) @(negedge cfg_clk);
+    if (trace) $display("cycle %0d: cfg_rst_n released", cycle);
+    cfg_rst_n = 1'b1;
+    reset_end_time = $realtime;
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] pattern;
+    start_up();
+
+    // reset values
+    for (int address = 0; address < 64; address++) reg_check(address, "reset value");
+
+    // write and read back
+    for (int address = 0; address < 8; address++) begin
+      pattern = {8'hff, 24'(next_random())};
+      reg_write(address, pattern);
+      reg_check(address, "tile map read back");
+    end
+    reg_write(ADDR_TILE_SIZE, 32'hffff_fffe);
+    reg_check(ADDR_TILE_SIZE, "tile size read back");
+    reg_write(ADDR_TILE_SIZE, 32'h0000_0001);
+    reg_check(ADDR_TILE_SIZE, "tile size read back");
+    reg_write(ADDR_ENABLE, 32'hffff_ffd5);
+    reg_check(ADDR_ENABLE, "enables read back");
+
+    // read-only and unmapped addresses ignore writes
+    reg_write(ADDR_ERROR, 32'hffff_ffff);
+    reg_write(ADDR_STATUS, 32'h0000_0000);
+    reg_write(ADDR_ID, 32'h1234_5678);
+    for (int address = 10; address < 16; address++) reg_check(address, "read-only or unmapped after a write");
+    reg_write(32'h3f, 32'hffff_ffff);
+    reg_write(32'h20, 32'hffff_ffff);
+    reg_check(32'h3f, "unmapped after a write");
+    reg_check(32'h20, "unmapped after a write");
+    for (int address = 0; address < 10; address++) reg_check(address, "unchanged by other writes");
+
+    // configuration changes during traffic
+    engines_prompt();
+    release_min = 6;
+    lane_gap_pct = 20;
+    gen_lane_mode = LANE_RANDOM;
+    gen_batch_min = 8;
+    gen_batch_max = 40;
+    generation(GEN_RANDOM, -1);
+    wait_cycles(200);
+    reg_write(ADDR_ENABLE, 32'h3f);
+    wait_cycles(100);
+    reg_write(ADDR_TILE_SIZE, 32'd2);
+    wait_cycles(100);
+    reg_write(3, 32'h0000_0000);
+    wait_cycles(100);
+    reg_write(ADDR_TILE_SIZE, 32'd0);
+    for (int address = 0; address < 8; address++) reg_write(address, {8'h00, default_map()[24 * address +: 24]});
+    wait_cycles(100);
+
+    // records already queued are delivered after the change
+    for (int round = 0; round < 3; round++) begin
+      for (int e = 0; e < ENGINES; e++) take_stall[e] = 1'b1;
+      generation(GEN_SPREAD, 48);
+      wait_cycles(150);
+      case (round)
+        0: reg_write(ADDR_ENABLE, 32'h2a);
+        1: reg_write(ADDR_TILE_SIZE, 32'd1);
+        default: reg_write(2, 32'h0000_0000);
+      endcase
+      generation(GEN_SPREAD, 32);
+      wait_cycles(150);
+      for (int e = 0; e < ENGINES; e++) take_stall[e] = 1'b0;
+      wait_cycles(150);
+    end
+    reg_check(ADDR_STATUS, "status during traffic");
+    reg_check(ADDR_ERROR, "error during traffic");
+    finish_run();
+  endtask
+
+  task automatic test_errors();
+    int reused;
+    start_up();
+    engines_prompt();
+    release_min = 4;
+    gen_lane_mode = LANE_ROUND;
+    gen_batch_min = 4;
+    gen_batch_max = 16;
+
+    // a release for a batch that was never sent
+    batch_retired[300] = 1'b1;
+    retired_expected[300] = 0;
+    generation(GEN_RANDOM, 300);
+    wait_cycles(60);
+    push(INJECT + 2, 300);
+    wait_cycles(60);
+    expected_error = 1;
+    reg_check(ADDR_ERROR, "release error after a stray release");
+    wait_cycles(100);
+    cfg_reset_pulse(4);
+    reg_check(ADDR_ERROR, "release error after cfg_rst_n");
+    drain(2000);
+    reg_check(ADDR_ERROR, "release error after more traffic");
+    reset_rclk_pulse(12);
+    wait_ready();
+    reg_check(ADDR_ERROR, "error register after rst_n");
+
+    // an extra release of a batch already returned
+    generation(GEN_RANDOM, 200);
+    wait_cycles(200);
+    batch_retired[last_returned_batch] = 1'b1;
+    retired_expected[last_returned_batch] = 0;
+    push(INJECT + 4, last_returned_batch);
+    wait_cycles(60);
+    expected_error = 1;
+    reg_check(ADDR_ERROR, "release error after an extra release");
+    drain(2000);
+    reg_check(ADDR_ERROR, "release error after more traffic");
+    reset_rclk_pulse(12);
+    wait_ready();
+    reg_check(ADDR_ERROR, "error register after rst_n");
+
+    // a triangle for a batch that has not been returned
+    generation(GEN_RANDOM, 100);
+    drain(2000);
+    release_stall[0] = 1'b1;
+    gen_batch_min = 4;
+    gen_batch_max = 4;
+    generation(GEN_ENGINE0, 4);
+    wait_cycles(40);
+    reused = gen_batch;
+    batch_retired[reused] = 1'b1;
+    retired_expected[reused] = 1;
+    gen_forced_batch = reused;
+    gen_batch_min = 3;
+    gen_batch_max = 3;
+    generation(GEN_WORKLOAD, 3);
+    wait_cycles(60);
+    expected_error = 2;
+    reg_check(ADDR_ERROR, "reuse error after early batch reuse");
+    release_stall[0] = 1'b0;
+    gen_batch_min = 4;
+    gen_batch_max = 16;
+    generation(GEN_RANDOM, 200);
+    drain(2000);
+    reg_check(ADDR_ERROR, "reuse error after more traffic");
+    reset_rclk_pulse(12);
+    wait_ready();
+    reg_check(ADDR_ERROR, "error register after rst_n");
+    generation(GEN_RANDOM, 100);
+    finish_run();
+  endtask
+
+  task automatic test_fill_engine();
+    start_up();
+    engines_prompt();
+    gen_lane_mode = LANE_ROUND;
+    gen_batch_min = 300;
+    gen_batch_max = 300;
+
+    // engine 0 takes 100 records and holds them, then stops returning credits
+    release_stall[0] = 1'b1;
+    generation(GEN_ENGINE0, 300);
+    wait_cycles(200);
+    if (fifo_count[HELD] != HOLD_MAX)
+      fail($sformatf("engine 0 holds %0d records, not %0d", fifo_count[HELD], HOLD_MAX));
+    take_stall[0] = 1'b1;
+    wait_cycles(400);
+    if (fifo_count[INBOX] != CREDITS)
+      fail($sformatf("engine 0 has %0d records waiting, expected its %0d credits' worth", fifo_count[INBOX],
+                     CREDITS));
+    if (!(lane_busy[0] || lane_busy[1] || lane_busy[2] || lane_busy[3]))
+      fail("every triangle of the batch was accepted while engine 0 was stalled");
+    take_stall[0] = 1'b0;
+    release_stall[0] = 1'b0;
+    drain(2000);
+    if (batches_returned != 1) fail($sformatf("%0d returns for one batch", batches_returned));
+    finish_run();
+  endtask
+
+  task automatic test_cfg_reset_copy();
+    int version;
+    int waited;
+    logic [31:0] data;
+    int address;
+    start_up();
+    engines_prompt();
+    release_min = 4;
+    lane_gap_pct = 30;
+    gen_lane_mode = LANE_RANDOM;
+    gen_batch_min = 8;
+    gen_batch_max = 32;
+    generation(GEN_RANDOM, -1);
+    for (int delay = 0; delay < 8; delay++) begin
+      reg_write(ADDR_TILE_SIZE, 32'd1);
+      reg_write(ADDR_ENABLE, 32'h37);
+      reg_write(3, 32'h00b6_d1c8);
+      wait_cycles(60);
+
+      // a write whose copy is under way when cfg_rst_n asserts
+      address = delay % 2 == 0 ? ADDR_TILE_SIZE : ADDR_ENABLE;
+      data = delay % 2 == 0 ? 32'd2 : 32'h3d;
+      @(negedge cfg_clk);
+      reg_busy = 1'b1;
+      reg_req = 1'b1;
+      reg_we = 1'b1;
+      reg_addr = 6'(address);
+      reg_wdata = data;
+      cfg_write(address, data);
+      version = add_version(cycle - 1, 1'b1);
+      for (waited = 0; waited < delay; waited++) begin
+        @(negedge cfg_clk);
+        if (reg_ack === 1'b1 && reg_req) begin
+          reg_req = 1'b0;
+          version_optional[version] = 1'b0;
+          version_high[version] = cycle + 1;
+        end
+      end
+      cfg_rst_n = 1'b0;
+      reg_req = 1'b0;
+      cfg_model_reset();
+      repeat (4) @(negedge cfg_clk);
+      cfg_rst_n = 1'b1;
+      repeat (2) @(negedge cfg_clk);
+      reg_busy = 1'b0;
+      wait_cycles(150);
+
+      // the master starts the write again
+      reg_write(address, data);
+      wait_cycles(20);
+    end
+    finish_run();
+  endtask
+
+  task automatic test_latency();
+    start_up();
+    engines_prompt();
+    release_min = 0;
+    gen_lane_mode = LANE_RANDOM;
+    gen_batch_min = 1;
+    gen_batch_max = 3;
+    for (int size = 0; size < 4; size++) begin
+      if (size > 0) begin
+        wait_cycles(40);
+        reg_write(ADDR_TILE_SIZE, 32'(size));
+        wait_cycles(2 * RESIDENCE + 10);
+      end
+      for (int k = 0; k < 16; k++) begin
+        generation(GEN_SPREAD, 1);
+        wait_cycles(28);
+      end
+    end
+    if (latency_checked < 100)
+      fail($sformatf("only %0d records were checked against the latency bound", latency_checked));
+    $display("FIGURE max_latency_cycles %0d", latency_worst);
+    finish_run();
+  endtask
+
+  // MAIN
+  initial begin
+    errors = 0;
+    cycle = 0;
+    transfers = 0;
+    records = 0;
+    batches_returned = 0;
+    last_returned_batch = 0;
+    latency_checked = 0;
+    latency_worst = 0;
+    rst_request = 0;
+    rst_low_cycles = 0;
+    rst_release_cycle = 0;
+    rst_assert_time = 0.0;
+    reset_end_time = 0.0;
+    judge = 1'b0;
+    cfg_low_cycles = 0;
+    cfg_judge = 1'b0;
+    ack_before = 1'b0;
+    req_before = 1'b0;
+    reg_busy = 1'b0;
+    last_version_cycle = 0;
+    version_count = 1;
+    version_optional[0] = 1'b0;
+    expected_error = 0;
+    lane_gap_pct = 0;
+    clear_noise = 1'b0;
+    gen_mode = GEN_OFF;
+    gen_budget = 0;
+    gen_lane_mode = LANE_ROUND;
+    gen_next_lane = 0;
+    gen_batch = 0;
+    gen_batch_min = 32;
+    gen_batch_max = 48;
+    gen_word_length = 1;
+    gen_pattern = 0;
+    gen_short_pct = 30;
+    mask_records = 0;
+    watchdog_cycles = 40000;
+    engines_prompt();
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    reg_req = 1'b0;
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    trace = $test$plusargs("trace");
+    random_state = 64'h9e37_79b9_7f4a_7c15 ^ 64'(seed);
+    void'(next_random());
+
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random();
+      "short_batches": test_short_batches();
+      "bank_word": test_bank_word();
+      "reset_rclk": test_reset_rclk();
+      "reset_cfg": test_reset_cfg();
+      "registers": test_registers();
+      "errors": test_errors();
+      "fill_engine": test_fill_engine();
+      "cfg_reset_copy": test_cfg_reset_copy();
+      "latency": test_latency();
+      default: begin
+        $display("BENCH FAIL: no test named %s", test_name);
+        $finish;
+      end
+    endcase
+  end
+
+endmodule
