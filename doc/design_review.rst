@@ -1,0 +1,197 @@
+========================
+Popayan-PD design review
+========================
+
+The plan was reviewed before any design work, from the statement of work and the
+plan alone. Concrete cases were worked through it step by step: ordinary
+traffic, limits, errors, resets and mode changes, and the budgets recomputed
+from the kit's LEF and Liberty files. Only faults shown by a failing case were
+kept, and the plan was then fixed. Rows 15 to 18 come from a second reading of
+the plan, of limits, resets and mode changes. They held for the plan and are
+settled in the specification.
+
+A cover marked planned does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 31 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - Batches of one to four triangles with masks {0,3}, {1}, {2}, {4,5},
+       every engine releasing each cycle, each release of a new batch. Every
+       release forces the held one out ahead of the flush, so no flush runs.
+       The four-entry flush queue fills after four closes and the fifth close
+       loses its sums, so its batch is never returned.
+     - serious
+     - Admission holds a close while the flush queue is full, counting this
+       cycle's close. A release that meets the waiting flush of its own batch
+       takes both in one op. Full rate is stated for batches of 32 or more,
+       and the plan derives the short-batch rate.
+     - bench run ``short_batches``, pipeline model (planned)
+   * - 2
+     - Batches 16, 17 and 18 share bank word 2 and are released on
+       consecutive cycles. With forwarding matched on the batch, op 18 reads
+       word 2 on the edge where op 16 writes it, nothing is forwarded, and the
+       count takes the macro's unknown read-during-write data.
+     - serious
+     - Whole result words are forwarded from every op ahead whose write has
+       not landed, matched on the word address, newest first.
+     - bench run ``bank_word`` (the macro model returns unknown data on a read
+       during a write), pipeline model (planned)
+   * - 3
+     - Batch B's last triangle goes to engines 0 and 1, which release it in the
+       same cycle. With no forwarding in the pending-mask pipeline, the two
+       zero events both read 000011 and write 000010 then 000001, so B is never
+       returned. A zero event that reads the mask on the edge the close writes
+       it returns B early.
+     - serious
+     - ``batch_free`` uses the count bank's stages and word forwarding, clears
+       the zero events of one batch that wait together in one op, and takes a
+       close before any zero event of its batch.
+     - pipeline model (planned), bench runs ``short_batches`` and
+       ``bank_word``
+   * - 4
+     - Random masks averaging 1.5 engines. The queue's write and read ports
+       each move one record a cycle, so the skid is the only burst store. A
+       skid of 6 runs empty in some cycles and the rate stays below 4000.
+     - serious
+     - The goal is measured with masks of 1.5 engines on average in which every
+       four consecutive triangles give each engine one record, and stays at
+       4000. The random-mask rate is reported without a bound, and the plan
+       gives the reason.
+     - bench run ``workload`` (``FIGURE triangles_per_kcycle``), bench run
+       ``random`` (``FIGURE random_triangles_per_kcycle``)
+   * - 5
+     - The path from a lane head through admission to a far skid is about
+       185 um and 16 logic levels, about 1.04 ns at SS against 860 ps. A
+       register on it makes the fit check read stale occupancy, and three
+       accepted groups overflow a skid of 6.
+     - serious
+     - Admission keeps a free-entry count per skid, debited on accept and
+       credited by the skid's reads. The accepted group crosses to each side
+       through a register stage. The least depth covers a burst of four plus
+       the free-count loop.
+     - placed timing of the admission loop in ``runs/`` (planned), bench runs
+       ``random`` and ``fill_engine``, whose scoreboard sees any record lost
+       or repeated by an overflowing skid
+   * - 6
+     - ``SKID_DEPTH`` 4 to 10 cannot reach 51,000 cells by the plan's own
+       estimates (about 46,900 at 10), and the floorplan's cell area did not
+       follow from them.
+     - serious
+     - No change to the rule, because the statement of work accepts depths of
+       4 to 10 after trial synthesis. The depth is never below the least depth,
+       the gap to 51,000 is reported and never filled, and the outline is sized
+       from the first synthesis.
+     - trial synthesis record with the cell count per unit in ``runs/``
+       (planned)
+   * - 7
+     - A zero event clears batch 7's last bit in the cycle that batch 9 closes
+       with nothing touched and is returned at once. Two returns fall in one
+       cycle on a port without back-pressure.
+     - moderate
+     - Returns leave only from ``batch_free``'s modify stage, which takes one
+       op a cycle, empty closes included.
+     - the bench's check in every run that each batch is returned exactly
+       once, which a second return in one cycle would break, and
+       ``short_batches``
+   * - 8
+     - A stray or extra release leaves a count of 255 with no error, so the
+       batch is never returned and blocks the next use of its number.
+     - moderate
+     - A final count above ``SKID_DEPTH + 238`` sets the release error, and
+       the interface specification states what then happens to the batch.
+     - bench run ``errors``
+   * - 9
+     - ``cfg_rst_n`` alone, with a toggle request, copies reset values into the
+       datapath during traffic after an odd number of writes, and not after an
+       even number.
+     - moderate
+     - A level request replaces the toggle, ``cfg_rst_n`` is synchronized into
+       ``rclk``, and the ``rclk`` side keeps its copy while it is asserted.
+     - bench run ``reset_cfg``
+   * - 10
+     - Sixteen zero-event credits allow only about 128 records of closed
+       batches per engine, which starves the queue when engines hold their
+       allowed 100 records.
+     - moderate
+     - 32 credits and FIFO entries per engine.
+     - bench run ``workload``, with engines holding 100 records
+   * - 11
+     - A 10% derate on the typical-only macro views understates SS by about a
+       third (the kit's ratio is about 1.45). The estimated count-bank path
+       comes to 897 of 909 ps.
+     - moderate
+     - The constraints derate the macros by the kit's own SS and FF ratios, and
+       every macro read is registered before logic uses it.
+     - placed timing of the count-bank path in ``runs/`` (planned), routed
+       timing of the count-bank and queue paths (planned)
+   * - 12
+     - The bump plan put VSS 25 um off the VDD grid, bumps 35 um apart,
+       denser than the 50 um pitch allows.
+     - moderate
+     - One 50 um grid with the rails alternating in a checkerboard, about four
+       bumps of each rail over the core. IR is treated as the hardest power
+       target.
+     - sign-off ir with the feed points from the power-grid settings
+       (planned), shift-mode IR by the project's own script (planned)
+   * - 13
+     - The ``cfg_clk`` flops have no path to a shift clock.
+     - minor
+     - The register port sits inside one slice, and a mux on the ``cfg_clk``
+       root selects that slice's shift clock.
+     - scan shift simulation through every chain, shift-mode timing in
+       sign-off (planned)
+   * - 14
+     - A 182 by 114 um core gives 47.3% utilization, not 46%.
+     - minor
+     - The core is sized from the first synthesis for 46%.
+     - floorplan check script (planned)
+   * - 15
+     - ``rst_n`` in mid-traffic while the lanes and engines keep running. The
+       engines still return credits and releases for records from before the
+       reset and the lanes go on past sequence 0, so the block's credits,
+       counts and expected number are out of step with them.
+     - serious
+     - ``rst_n`` is asserted only together with the resets of the lanes and
+       engines, which discard every old record, credit and release, and
+       sequence numbers restart at 0.
+     - bench run ``reset_rclk``
+   * - 16
+     - A batch filling every store of one engine reaches the skid plus 128 + 2
+       + 8 + 100 records, above the plan's limit of 240, so legal traffic sets
+       the release error.
+     - moderate
+     - The limit is ``SKID_DEPTH + 238``.
+     - bench run ``fill_engine``
+   * - 17
+     - A ``cfg_rst_n`` during a configuration copy clears the configuration
+       registers while the ``rclk`` side is still copying, so reset values
+       reach the datapath.
+     - moderate
+     - The configuration registers clear two ``cfg_clk`` cycles after the
+       synchronized reset asserts, after the ``rclk`` side has stopped
+       copying.
+     - bench run ``cfg_reset_copy``
+   * - 18
+     - The level at which clocks stop is not defined. With ``rclk`` stopped low
+       and a shift clock stopped high, a group clock mux switches from the low
+       clock to the high one when ``scan_en`` rises and adds a shift edge.
+     - moderate
+     - Every clock stops low whenever ``scan_en`` or ``test_mode`` changes, as
+       the integration notes and the chain definition state.
+     - scan shift simulation, which parks the clocks low, and the integration
+       notes, Clocks and test
+
+The review also checked and found holding the macro area (3,323.9 um2), the pin
+counts per edge against the outline, the 2.4% IR limit derived from 3% at 1.25
+times the load, the port budgets against registered ports, the hold-buffer
+estimate for macro inputs (3 to 4% of cell area) and the largest outstanding
+count per engine against 8 bits. It did not settle the ``rclk`` insertion
+(estimated at 300 to 370 ps against 350), the SLVT share or the size of the IR
+drop, which the first layouts measure.

@@ -1,0 +1,592 @@
+====================
+Popayan-PD interface
+====================
+
+Popayan-PD takes triangles from four geometry lanes, sends each triangle's
+handle to the raster engines whose screen tiles its box touches, and returns
+each attribute batch to the geometry side once every engine has released all the
+triangles of it that it was given. This document gives what is seen at the ports
+and registers of ``popayan_pd``. How the block does it is in the Popayan-PD
+design plan.
+
+In what follows ``i`` is a lane (0 to 3) and ``e`` an engine (0 to 5). Cycles
+are ``rclk`` cycles, except at the register port, where they are ``cfg_clk``
+cycles.
+
+
+Ports
+=====
+
+A budget is the part of the cycle that the outside may use, counted from the
+mean clock arrival at the block's registers. It is an input delay for an input
+and an output delay for an output, with a ``BUFx2_ASAP7_75t_R`` driver and a
+5 fF load, and it holds in ``func`` and ``capture`` (the scan ports in
+``shift``). Every output is driven from a flop, and every ``rclk`` input goes
+straight into a flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 7 12 11 42
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Budget
+     - Meaning
+   * - ``rclk``
+     - in
+     - 1
+     -
+     -
+     - main clock, 1.1 GHz (909.1 ps)
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     -
+     - reset of the ``rclk`` domain, active low
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     -
+     - register port clock, 200 MHz, asynchronous to ``rclk``
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - async
+     -
+     - reset of the ``cfg_clk`` domain, active low
+   * - ``shift_clk0`` to ``shift_clk3``
+     - in
+     - 1 each
+     -
+     -
+     - shift clock of scan group k, 200 MHz
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     -
+     - 1 in ``shift`` and ``capture``
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     -
+     - 1 in ``shift``
+   * - ``scan_in``
+     - in
+     - 16
+     - shift clock of the chain's group
+     - 2.0 ns in ``shift``
+     - chain inputs, bit c feeds chain c
+   * - ``scan_out``
+     - out
+     - 16
+     - shift clock of the chain's group
+     - 2.0 ns in ``shift``
+     - chain outputs, low in ``func``
+   * - ``lane<i>_valid``
+     - in
+     - 1
+     - ``rclk``
+     - 500 ps
+     - lane offers a triangle
+   * - ``lane<i>_ready``
+     - out
+     - 1
+     - ``rclk``
+     - 500 ps
+     - block can take a triangle this cycle
+   * - ``lane<i>_data``
+     - in
+     - 104
+     - ``rclk``
+     - 500 ps
+     - lane record
+   * - ``eng<e>_rec_valid``
+     - out
+     - 1
+     - ``rclk``
+     - 320 ps
+     - one-cycle pulse per record
+   * - ``eng<e>_rec_data``
+     - out
+     - 64
+     - ``rclk``
+     - 320 ps
+     - the handle, valid with ``eng<e>_rec_valid``
+   * - ``eng<e>_credit``
+     - in
+     - 1
+     - ``rclk``
+     - 400 ps
+     - one credit returned per pulse
+   * - ``eng<e>_rel_valid``
+     - in
+     - 1
+     - ``rclk``
+     - 400 ps
+     - one release per pulse
+   * - ``eng<e>_rel_batch``
+     - in
+     - 9
+     - ``rclk``
+     - 400 ps
+     - batch of the released record
+   * - ``ret_valid``
+     - out
+     - 1
+     - ``rclk``
+     - 450 ps
+     - one-cycle pulse per returned batch
+   * - ``ret_batch``
+     - out
+     - 9
+     - ``rclk``
+     - 450 ps
+     - the returned batch
+   * - ``reg_req``
+     - in
+     - 1
+     - ``cfg_clk``
+     - 2.0 ns
+     - access request
+   * - ``reg_we``
+     - in
+     - 1
+     - ``cfg_clk``
+     - 2.0 ns
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - in
+     - 6
+     - ``cfg_clk``
+     - 2.0 ns
+     - word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``cfg_clk``
+     - 2.0 ns
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``cfg_clk``
+     - 2.0 ns
+     - access done
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``cfg_clk``
+     - 2.0 ns
+     - read data, valid while ``reg_ack`` is high after a read
+
+The module header lists the ports in this order: clocks and resets, test ports,
+lanes 0 to 3, engines 0 to 5, returns, register port. The scan ports stand in
+the RTL with ``scan_out`` tied low, and the scan insertion connects them. Data
+outputs (``eng<e>_rec_data``, ``ret_batch``, ``reg_rdata``) carry meaning only
+with their valid or acknowledge.
+
+
+Records
+=======
+
+The lane record on ``lane<i>_data`` holds the box, in units of 8 pixels (0 to
+1023, so 8192 pixels a side), and the handle.
+
+.. list-table:: Lane record
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [9:0]
+     - ``x_min``
+     - left edge of the box
+   * - [19:10]
+     - ``x_max``
+     - right edge
+   * - [29:20]
+     - ``y_min``
+     - top edge
+   * - [39:30]
+     - ``y_max``
+     - bottom edge
+   * - [103:40]
+     - ``handle``
+     - sent unchanged to every engine in the mask
+
+.. list-table:: Handle (``eng<e>_rec_data``)
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [14:0]
+     - ``seq``
+     - sequence number in API order, modulo 32768
+   * - [15]
+     - ``last``
+     - final triangle of its batch
+   * - [24:16]
+     - ``batch``
+     - attribute batch, 0 to 511
+   * - [37:25]
+     - ``vertex0``
+     - vertex index
+   * - [50:38]
+     - ``vertex1``
+     - vertex index
+   * - [63:51]
+     - ``vertex2``
+     - vertex index
+
+A batch is the run of triangles up to and including one with ``last`` set, and
+all of them carry the same batch number. The block reads ``seq``, ``last`` and
+``batch`` and passes the rest through.
+
+
+Coverage
+========
+
+A triangle's engine mask is computed from its box and the configuration as
+follows, with ``s = TILE_SIZE[1:0]`` (a tile is ``8 << s`` pixels, or ``2**s``
+box units) and ``map[r][c]`` the engine number of tile-map row r and column c.
+
+::
+
+   if x_max < x_min or y_max < y_min:
+       mask = 0
+   else:
+       cx_lo = x_min >> s;  cx_hi = x_max >> s
+       cy_lo = y_min >> s;  cy_hi = y_max >> s
+       cols = {0..7} if cx_hi - cx_lo >= 7 else {(cx_lo + k) mod 8 for k in 0..cx_hi-cx_lo}
+       rows = {0..7} if cy_hi - cy_lo >= 7 else {(cy_lo + k) mod 8 for k in 0..cy_hi-cy_lo}
+       mask = OR over r in rows, c in cols of onehot(map[r][c])[5:0]
+       mask = mask & ENGINE_ENABLE[5:0]
+
+Map entries 6 and 7 select no engine. A triangle whose mask is empty is still
+accepted. It takes its sequence number, counts for its batch's ``last``, and
+sends no record.
+
+
+Lanes
+=====
+
+- A triangle is transferred on an ``rclk`` edge at which ``lane<i>_valid`` and
+  ``lane<i>_ready`` are both high.
+- ``lane<i>_ready`` is registered. When it is high the lane's buffer has room in
+  that cycle.
+- Once a lane raises ``valid`` it holds ``valid`` and its data until the
+  transfer.
+- The first triangle after ``rst_n`` has ``seq`` 0. Each lane carries increasing
+  numbers (modulo 32768), and every number is offered exactly once across the
+  four lanes. The block accepts triangles in sequence order and waits for a
+  number that has not been offered, so a lane must not hold back a number until
+  a larger one has been accepted.
+- A batch number may be used again only after the block has returned it on
+  ``ret_batch``.
+
+
+Engine records and credits
+==========================
+
+- A record is one cycle of ``eng<e>_rec_valid`` high with the handle on
+  ``eng<e>_rec_data``. Records may come on consecutive cycles.
+- Each engine port has 8 credits after reset. A record is sent only with a
+  credit, and each pulse of ``eng<e>_credit`` returns one. A record and a credit
+  in the same cycle leave the count unchanged.
+- The engine returns one credit for each record it has taken and no more, so the
+  count stays at 8 or below.
+
+Releases
+========
+
+- A release is one cycle of ``eng<e>_rel_valid`` high with the batch of the
+  released record on ``eng<e>_rel_batch``.
+- Each engine releases its records in the order it received them, at most one a
+  cycle, and holds at most 100 records taken and not released. Releases have no
+  back-pressure.
+
+Batch returns
+=============
+
+- A return is one cycle of ``ret_valid`` high with the batch on ``ret_batch``.
+  There is no back-pressure, and at most one batch is returned a cycle.
+- Every batch is returned exactly once, after its ``last`` triangle has been
+  accepted and after every record of it has been released by every engine it was
+  sent to. A batch whose triangles reached no engine is returned after its
+  ``last`` is accepted.
+
+Latency
+=======
+
+A triangle transferred at edge n must have ``eng<e>_rec_valid`` high in a cycle
+that starts no later than edge n + 10 (seen high when sampled at edge n + 11 at
+the latest), for every engine in its mask. The bound applies when every lower
+sequence number has already been transferred, the block holds no undelivered
+record for those engines, and each of them has a free credit.
+
+
+Register port
+=============
+
+Handshake
+---------
+
+Every access is a four-phase handshake on ``cfg_clk``:
+
+1. The master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``
+   stable, and holds them until ``reg_req`` falls.
+2. The block performs the access and raises ``reg_ack``. After a read,
+   ``reg_rdata`` is valid while ``reg_ack`` is high.
+3. The master drops ``reg_req``.
+4. The block drops ``reg_ack``. The next access may start once ``reg_ack`` is
+   low.
+
+Every access, read or write, passes through the ``rclk`` domain. A write ends
+with a copy of the whole configuration into the ``rclk`` shadows, and so does
+the first access after ``rst_n``. A read takes no copy of the configuration,
+and a read of ``ERROR`` or ``STATUS`` returns their values at the moment the
+``rclk`` side answered. An access is acknowledged within 32 ``cfg_clk`` cycles of the
+later of ``reg_req`` rising and the end of the last reset of either domain.
+
+Registers
+---------
+
+Word addresses, all 32 bits wide. Bits not listed read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 9 14 47
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00 to 0x07
+     - ``TILE_MAP0`` to ``TILE_MAP7``
+     - RW
+     - see below
+     - row r = address, ``[3c+2:3c]`` engine of column residue c (c = 0 to 7)
+   * - 0x08
+     - ``TILE_SIZE``
+     - RW
+     - 0x0
+     - ``[1:0]`` s, a tile is ``8 << s`` pixels
+   * - 0x09
+     - ``ENGINE_ENABLE``
+     - RW
+     - 0x3F
+     - ``[5:0]`` one bit per engine
+   * - 0x0A
+     - ``ERROR``
+     - RO
+     - 0x0
+     - ``[0]`` release error, ``[1]`` reuse error, each cleared only by
+       ``rst_n``
+   * - 0x0B
+     - ``STATUS``
+     - RO
+     - 0x0
+     - ``[0]`` ready (macros cleared and the first copy after ``rst_n``
+       landed)
+   * - 0x0F
+     - ``ID``
+     - RO
+     - 0x50440100
+     -
+   * - others
+     -
+     -
+     -
+     - read 0, writes ignored, still acknowledged
+
+Writes to read-only registers are ignored and acknowledged. The tile map resets
+to ``map[r][c] = (8r + c) mod 6``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Registers
+     - Reset
+     - Columns 0 to 7
+   * - ``TILE_MAP0``, ``3``, ``6``
+     - 0x0022C688
+     - 0 1 2 3 4 5 0 1
+   * - ``TILE_MAP1``, ``4``, ``7``
+     - 0x00688B1A
+     - 2 3 4 5 0 1 2 3
+   * - ``TILE_MAP2``, ``5``
+     - 0x00B1A22C
+     - 4 5 0 1 2 3 4 5
+
+Configuration changes
+---------------------
+
+The copy that ends a write lands in the ``rclk`` domain in one cycle.
+Triangles that enter coverage after it use the new values. The up to three
+triangles per lane that are in coverage at that moment (stage 1, the spare
+entry and the lane head) may use the old or the new value of each field. Seen from the ports, every triangle transferred after
+``reg_ack`` rises uses the new values, and a triangle transferred earlier may
+use old or new values, field by field.
+
+
+Ordering
+========
+
+- Triangles are accepted in sequence order, across the four lanes.
+- Each engine receives its records in sequence order.
+- Each engine releases in the order it received.
+- Returns of different batches may come in any order. A later batch can be
+  returned before an earlier one.
+- Register accesses complete one at a time, in handshake order.
+
+
+Meeting requests
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Requests
+     - Outcome
+   * - Two releases of one bank word, that is two batches of one engine with
+       the same ``batch[8:3]`` on consecutive cycles
+     - Both counts come out right. Each op takes the newest result of the
+       word from the ops ahead of it, so no op depends on a read of the word
+       while it is written.
+   * - Two releases of one batch at one engine on consecutive cycles
+     - Added into one op. The count is exact.
+   * - A flush and a release of one batch at one engine
+     - If the release arrives while the batch's flush waits for that engine,
+       one op adds the issue sum less the releases. Otherwise they run as two
+       ops in priority order. The count is exact either way and becomes final
+       with the flush.
+   * - A close and a zero event of one batch
+     - The close is taken first and the zero event clears its bit after it.
+       A zero event cannot come before its batch's close. The batch is
+       returned once.
+   * - Zero events of two engines for one batch
+     - If both wait at the same time, one op clears both bits. Otherwise they
+       run in turn. The batch is returned once, by the op that clears the last
+       bit.
+   * - Two batches that can be returned in the same cycle
+     - One is returned and the other one cycle or more later. Which goes
+       first is free.
+   * - A record and a credit at one engine port in the same cycle
+     - Both are counted.
+   * - A register write during traffic
+     - As in Configuration changes. Records already accepted are delivered
+       unchanged.
+   * - An engine enable or the tile map changed with records queued or
+       triangles in coverage
+     - Records already accepted are delivered to the engines of their masks,
+       even an engine that is now disabled, and that engine's credits,
+       releases and counts go on as normal. Triangles in coverage use old or
+       new values per field.
+   * - A register access during a reset of either domain
+     - Not acknowledged until both domains are out of reset and, after
+       ``rst_n``, the fresh copy has landed. It then completes normally.
+   * - ``rst_n`` and ``cfg_rst_n`` together
+     - Each does what it does alone. The first copy after both end takes the
+       reset configuration.
+
+
+Errors
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Error
+     - Detected when
+     - What then happens
+   * - release error, ``ERROR[0]``
+     - an op leaves a final count above ``SKID_DEPTH + 238``, from a stray
+       release (a batch not sent or already returned) or more releases than
+       records
+     - The op sends no zero event and the count keeps its value modulo 256.
+       The batch may have been returned early, when an extra release took its
+       count to zero before the last real one, or may never be returned, and a
+       later use of its number starts from a wrong count.
+   * - reuse error, ``ERROR[1]``
+     - a batch closes while its number is still pending from an earlier use
+     - The close ORs its touched set into the old pending field. The batch is
+       returned once, when that field clears, and its counts are not trusted,
+       because both uses share one count per engine.
+
+Detection is not complete. An extra release that arrives before its batch's
+flush only lowers the final count, and a reuse whose close comes after the
+earlier use has been returned is not seen. Both bits stay set until ``rst_n``,
+and the block keeps running. Recovery is ``rst_n`` with the resets of the lanes
+and engines. Traffic that breaks the other rules above (a number offered twice,
+extra credits, more than 100 records held) is outside this specification.
+
+
+Resets
+======
+
+Each reset is asserted asynchronously and held for at least 10 ns while ``rclk``
+and ``cfg_clk`` run. No port accepts a transfer while the logic behind it is in
+reset. From ``rst_n`` until the macros are cleared and the first copy has
+landed, every ``lane<i>_ready`` is low. Credits and releases are ignored until
+the macros are cleared. ``eng<e>_rec_valid`` and ``ret_valid`` are low during
+``rst_n``, and ``reg_ack`` is low while either domain is in reset.
+
+``rst_n`` alone
+---------------
+
+``rst_n`` is asserted only together with the resets of the lanes and engines.
+They discard every record, credit and release from before it, and sequence
+numbers restart at 0. In the block ``rst_n``:
+
+- empties every buffer, skid and queue, and returns each engine's credits to 8,
+- clears the count and pending-mask macros in the 64 cycles after the reset
+  ends, and clears the error bits, so every batch number is free,
+- sets the expected sequence number to 0,
+- resets the ``rclk`` shadows, then takes a fresh copy of the configuration
+  registers, which ``rst_n`` does not change.
+
+``STATUS[0]`` and the lanes' ``ready`` rise when the clear is done and the copy
+has landed. A lane may raise ``valid`` in the first cycle after the reset ends,
+and the transfer waits for ``ready``. An access started during the reset, or in
+the first cycle after it, completes after the copy.
+
+``cfg_rst_n`` alone
+-------------------
+
+- The configuration registers return to their reset values two ``cfg_clk``
+  cycles after the synchronized reset asserts. By then the ``rclk`` side, which
+  synchronizes ``cfg_rst_n`` itself, has stopped copying.
+- The ``rclk`` side takes no copy while ``cfg_rst_n`` is asserted and keeps its
+  shadows, so traffic goes on with the configuration it had.
+- The next write after the reset ends copies the configuration as it then
+  stands, the reset values plus whatever that write changed. A read copies
+  nothing, so the datapath keeps its configuration until that write.
+- ``ERROR`` and ``STATUS`` are not changed.
+- An access under way when ``cfg_rst_n`` asserts is not acknowledged. The
+  datapath then holds the old or the newly written value of the register it
+  wrote, never a reset value. The master drops ``reg_req`` and may start the
+  access again from the first cycle after the reset ends. It is acknowledged
+  once the synchronized reset has ended.
+
+
+Test mode
+=========
+
+In ``func`` both ``test_mode`` and ``scan_en`` are low and the shift clocks are
+held low. ``rclk``, ``cfg_clk`` and all four shift clocks are stopped low
+whenever ``scan_en`` or ``test_mode`` changes. Otherwise a group clock mux can
+switch from a low clock to a high one and add an edge. The chains, groups and
+shift clocks are given in the Popayan-PD integration notes, Scan.

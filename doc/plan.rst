@@ -1,0 +1,755 @@
+======================
+Popayan-PD design plan
+======================
+
+Popayan-PD is the primitive distributor in front of a desktop GPU's six raster
+engines. Four geometry lanes each deliver up to one triangle a cycle. For every
+triangle we find the engines whose screen tiles its bounding box touches, and we
+write its 64-bit handle, in API order, into a 128-entry queue for each of them.
+We also count, per engine and per attribute batch, the triangles that an engine
+has been given and not yet released, and we return a batch to the geometry side
+once every count for it is zero.
+
+The block is one flat level, ``popayan_pd``, in ASAP7 at 1.1 GHz, with 13 SRAM
+macros and about 51,000 cells. This plan is its specification. The ports,
+registers and the rules seen at them are given in the Popayan-PD interface
+specification, and the rules for the chip around the block in the Popayan-PD
+integration notes. Where this plan and the statement of work differ, the
+statement of work holds.
+
+
+Data flow
+=========
+
+::
+
+   lane<i>  -> lane_input -> coverage -> order_merge -> replicate -> skid_buffer -> engine_queue -> eng<e>_rec
+   (x4)                                      |          (x6)         (x6)           (x6)
+                                             v
+                                        issue_accum -> count_bank (x6) -> batch_free -> ret
+                                                           ^
+                                         eng<e>_rel -------+
+
+Each lane's triangle passes a two-entry input buffer and two coverage stages,
+which turn its box into an engine mask. The second coverage stage is the lane
+head. Every cycle ``order_merge`` accepts the longest run of lane heads whose
+sequence numbers follow on from the expected one, up to four. The accepted group
+is registered in the centre. For each engine, ``replicate`` compacts the group's
+records in slot order, and one register stage carries them to that engine's side
+of the core. There the skid buffer takes up to four records a cycle and passes
+one a cycle into the engine's queue. The queue sends a record on the engine port
+whenever the engine has a credit, passing the macro by when it holds nothing.
+
+Counting runs beside the datapath. ``issue_accum`` sums, for the one open batch,
+the records given to each engine. When the batch's last triangle is accepted its
+sums move to a flush queue and the batch is closed in ``batch_free``. Each
+engine's ``count_bank`` adds the flushed sums and subtracts the engine's
+releases in a count macro, and sends a zero event when a final count reaches
+zero. ``batch_free`` keeps the set of engines each closed batch still waits for,
+clears an engine's bit on its zero event, and returns the batch when the set is
+empty.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 18 8 74
+
+   * - Unit
+     - Count
+     - Job
+   * - ``lane_input``
+     - 4
+     - two-entry buffer with registered ``ready``
+   * - ``coverage``
+     - 4
+     - box to tile residues, tile-map lookup and engine mask, in two stages
+   * - ``order_merge``
+     - 1
+     - admission of up to four lane heads in sequence order, free-entry counts
+   * - ``replicate``
+     - 6
+     - compacts one engine's records of the accepted group
+   * - ``skid_buffer``
+     - 6
+     - ``SKID_DEPTH`` entries, up to four writes and one read a cycle
+   * - ``engine_queue``
+     - 6
+     - input register, 128x64 queue macro with a bypass, credit counter, read
+       data and output registers
+   * - ``issue_accum``
+     - 1
+     - issue sums and touched set of the open batch, four-entry flush queue
+   * - ``count_bank``
+     - 6
+     - release coalescer and read-modify-write on a 64x64 count macro
+   * - ``batch_free``
+     - 1
+     - pending-mask macro, zero-event FIFOs and credits, batch returns
+   * - ``reg_port``, ``reg_file``
+     - 1
+     - register handshake on ``cfg_clk``, registers, copy into ``rclk`` shadows
+   * - wrappers
+     -
+     - SRAMs, clock gates, synchronizers and reset synchronizers
+
+The cell count of each unit comes from the trial synthesis, whose record in
+``runs/`` holds the table.
+
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Clock
+     - Period
+     - Use
+   * - ``rclk``
+     - 909.1 ps
+     - datapath, counts and every macro (1.1 GHz from the 105.6 Gpixel/s fill
+       rate at 16 pixels per engine per clock)
+   * - ``cfg_clk``
+     - 5 ns
+     - register port, asynchronous to ``rclk``
+   * - ``shift_clk0`` to ``shift_clk3``
+     - 5 ns
+     - scan shift of groups 0 to 3, rising at 0, 1.25, 2.5 and 3.75 ns
+
+The four shift clocks are one 200 MHz shift clock delivered as four phases. Each
+reaches only its own group's flops, through a clock mux at the root of that
+group's branch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks at the flops
+   * - ``func``
+     - 0
+     - 0
+     - ``rclk`` and ``cfg_clk``
+   * - ``shift``
+     - 1
+     - 1
+     - group k on ``shift_clk<k>``, ``cfg_clk`` flops on the shift clock of
+       their slice
+   * - ``capture``
+     - 1
+     - 0
+     - ``rclk`` and ``cfg_clk``, each pulsed on its own by the tester
+
+Every flop keeps its functional rising edge in all modes, and each clock stays a
+separate test clock. ``scan_en`` and ``test_mode`` change only while every clock
+is stopped low, because a group clock mux that switches from a low clock to a
+high one adds an edge.
+
+``rst_n`` resets the ``rclk`` domain and ``cfg_rst_n`` the ``cfg_clk`` domain.
+Each is asynchronous at its port and passes through its own reset synchronizer,
+which asserts at once and releases after two edges. All other flops have a
+synchronous reset, because ASAP7 has no scan flop with an asynchronous reset. In
+``test_mode`` the synchronizers are bypassed so the tester drives reset
+directly. What each reset does alone is given in the interface specification,
+Resets.
+
+
+Pipeline and latency
+====================
+
+A triangle without contention passes these registers. Edge 0 is the ``rclk``
+edge that transfers it on its lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Edge
+     - Register
+     - Place
+   * - 0
+     - lane input buffer
+     - south band, under the lane's pins
+   * - 1
+     - coverage stage 1, tile ranges
+     - south band
+   * - 2
+     - coverage stage 2, engine mask (lane head)
+     - south band
+   * - 3
+     - accepted group
+     - centre
+   * - 4
+     - centre-to-side stage, after ``replicate``
+     - between the centre and the engine's side
+   * - 5
+     - skid entry
+     - beside the engine's macros
+   * - 6
+     - queue input register
+     - beside the queue macro
+   * - 7
+     - output register (``eng<e>_rec_valid``)
+     - at the engine's pins
+
+When the queue holds no record and a credit is certain, the input register
+passes its record straight to the output register. Otherwise the record goes
+through the macro. It is written at edge 7, read at edge 8, and reaches the read
+data register at edge 9 and the output register at edge 10. The read cannot
+share the write's edge, because the macro returns unknown data for a read of the
+address being written, and every macro read is registered before logic uses it.
+
+The record is thus on the engine port in the cycle that starts at edge 7,
+against the required 10. The path from a lane head through admission to a skid
+on the far side is about 185 um and 16 logic levels, which does not fit one
+cycle at SS, so we register the accepted group in the centre and spend one more
+stage on the way to each side.
+
+
+Admission
+=========
+
+``order_merge`` keeps the expected sequence number (15 bits, 0 after reset).
+Each cycle it accepts the longest run of lane heads numbered ``expected``,
+``expected + 1`` and so on, one head per lane at most. The run is cut before:
+
+- a triangle whose records do not fit some engine's free-entry count, counting
+  the records of earlier slots of the same cycle,
+- a second batch end (``last``) in the same cycle,
+- a ``last`` while the flush queue is full, counting this cycle's close,
+- a ``last`` whose close touches an engine that has no free zero-event credit.
+
+Records reach each engine in sequence order, because each skid writes the
+group's records in slot order.
+
+Admission does not read the distant skids. It keeps a free-entry count for each
+skid buffer instead. The count starts at ``SKID_DEPTH``, is debited by the
+records accepted, and is credited one cycle after the skid passes a record to
+its queue.
+
+Least skid depth
+----------------
+
+The free-entry loop is L = 4 cycles long. A record debited at edge a is in the
+accepted-group register at a, in the centre-to-side stage at a+1 and in the skid
+at a+2, and it leaves the skid at a+3. The skid registers that read on the same
+edge, and admission adds it back into the free count at a+4. While an engine
+takes one record a cycle, the records of the last L cycles are always debited
+and not yet credited, and one accepted group can bring B = 4 more records for
+one engine at once. To take back-to-back bursts of four without a gap the skid
+needs
+
+::
+
+   SKID_DEPTH >= B + L = 4 + 4 = 8
+
+A register on the credit's way back to the centre would add one to L and to the
+least depth. The workload's traffic, one record per engine per group, needs only
+L + 1 = 5, so the entries above that serve bursts from random masks.
+
+The depth is chosen within 8 to 10 after the trial synthesis, as the value whose
+total cell count comes nearest 51,000. Any remaining gap to 51,000 cells is
+reported and never filled. The RTL default is 8.
+
+
+Throughput
+==========
+
+Full rate is four triangles a cycle. It holds when consecutive triangles are
+spread over the four lanes, each engine's share is at most one record a cycle,
+and batches have at least 32 triangles. The bench's workload run measures it
+with masks that average 1.5 engines, every four consecutive triangles giving
+each engine exactly one record, and engines taking a record a cycle. It prints
+``FIGURE triangles_per_kcycle N``, the triangles accepted per 1000 cycles over
+its steady window, and the goal is at least 4000.
+
+Random masks
+------------
+
+With random masks of the same 1.5-engine average the rate stays below 4000. The
+queue macro's write and read ports each move one record a cycle, so the skid is
+the only store that can take a burst, and an engine loses the cycles in which
+its skid runs empty. The random run prints the rate it reaches as ``FIGURE
+random_triangles_per_kcycle N``. The figure is reported and has no bound.
+
+Short batches
+-------------
+
+Every batch costs each engine it touches one flush op in that engine's count
+bank, and costs ``batch_free`` one close op plus one op for each group of its
+zero events that arrive together, up to seven ops in all. ``batch_free`` runs
+one op a cycle. For batches of n triangles whose zero events need z separate ops
+(1 <= z <= t, where t is the number of engines touched)
+
+::
+
+   rate <= min(4, n / (1 + z)) triangles a cycle
+
+At the worst, six engines whose zero events all arrive apart, full rate needs
+batches of at least 28, which batches of 32 meet. For batches of one to four
+triangles touching one or two engines the bound is n/3 to n/2 a cycle. When
+engines also release a new batch every cycle, flushes run only when merged with
+a release of their own batch, the flush queue can fill, and the cut on a full
+flush queue lowers the rate further. Short batches are still handled correctly,
+at this lower rate. The short-batch run prints the triangles it sent and the
+cycles it took, and the rate has no bound.
+
+
+Reference counts
+================
+
+Count banks
+-----------
+
+Each engine's count bank is one 64x64 macro holding 512 two's complement 8-bit
+counts, eight batches to a word (word ``batch[8:3]``, byte lane ``batch[2:0]``),
+written one byte lane at a time through the write mask. A count is the issues
+flushed for its batch minus the releases seen, modulo 256. Before its flush a
+count reads negative, and after it the count is the number of records
+outstanding.
+
+Issues are summed in flops. ``issue_accum`` keeps, for the one open batch, an
+8-bit sum and a touched bit per engine. When the batch's ``last`` is accepted
+its sums and touched set go into the four-entry flush queue, the close goes to
+``batch_free``, and the next batch opens in the same cycle with the slots after
+the ``last``.
+
+Releases arrive in each engine's issue order, at most one a cycle, with no
+back-pressure. A coalescer per engine adds consecutive releases of one batch
+into a single op. Each bank runs one op a cycle through four stages: read
+issued, read data register, modify, write. An op adds a signed delta to one byte
+lane. The priority is:
+
+1. a held release that must leave because a release of another batch arrived,
+2. the flush at the head of the flush queue for this engine,
+3. any other held release.
+
+A release that meets the waiting flush of its own batch takes both in one op,
+with a delta of the sum less the releases. The modify stage forwards whole
+result words from every op ahead of it whose write has not landed, matched on
+the word address and newest first, so no op uses a read of a word that is being
+written. The forward and the add start from flops and close in one cycle.
+
+Finality and the count limit
+----------------------------
+
+A flush op, and a release merged with its own batch's flush, are final. A
+release op is final unless, when it enters the bank, its batch is the open batch
+or has a flush waiting for this engine. An op that leaves a final count at zero
+sends a zero event.
+
+A final count is at most the records of one engine that can be outstanding at
+once:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Store
+     - Records
+   * - skid buffer and the stages before it (the free-entry count)
+     - ``SKID_DEPTH``
+   * - queue macro and its input register
+     - 128
+   * - read data and output registers
+     - 2
+   * - sent and not yet taken (credits)
+     - 8
+   * - taken and not released
+     - 100
+   * - **limit** ``MAX_COUNT``
+     - ``SKID_DEPTH + 238``
+
+The output register holds a record only in the cycle it is sent, when it already
+counts among the eight credited records, so legal traffic stays at least one
+below the limit. With ``SKID_DEPTH`` at most 10 the limit is at most 248, so it
+fits 8 bits with room above it. A final count above ``MAX_COUNT`` is a release
+error (a stray or extra release). Because the number outstanding stays within
+the limit, the modulo-256 counts and sums are exact and a batch may hold any
+number of triangles.
+
+Pending masks and returns
+-------------------------
+
+``batch_free`` keeps each batch's pending mask in the seventh 64x64 macro (word
+``batch[8:3]``, six bits at ``8*batch[2:0]``), with the same four stages and the
+same word forwarding. One op enters a cycle, and closes go first. A close writes
+its touched set. A zero-event op clears the bit of every engine whose FIFO head
+holds that batch, so zero events of one batch that wait together cost one op.
+Zero events are taken in turn across the engines. A close always enters before
+any zero event of its batch can, because a count is final only after the flush
+that follows the close. A zero event whose bit is already clear changes nothing.
+
+A batch is returned when an op leaves its field zero, including a close with
+nothing touched. Returns leave from the modify stage only, so at most one batch
+is returned a cycle.
+
+Zero-event credits
+------------------
+
+Each engine has a 32-entry zero-event FIFO and 32 credits. A close takes one
+credit from every engine it touches, and the credit comes back when
+``batch_free`` takes the event. With the admission cuts on the flush queue and
+the credits, no queue behind a release port can overflow.
+
+We need 32 so that credits do not cut admission before the engine's stores do.
+In the workload traffic, with batches of 32 or more, each engine gets at least 8
+records a batch. Records outstanding at one engine are at most ``MAX_COUNT``,
+248 at depth 10, which is 31 batches of 8. One more covers a batch whose count
+has reached zero and whose event still waits. Sixteen credits would have held
+each engine to about 128 records of closed batches.
+
+Flush queue
+-----------
+
+A flush entry leaves the four-entry queue when every engine it touched has run
+its flush op. A flush waits only behind a held release that is forced out, which
+happens at most once per change of batch in that engine's release stream. With
+batches of 32 or more, closes come at most once every 8 cycles and each flush
+runs within a few cycles, so four entries are enough at full rate. With shorter
+batches the admission cut holds a fifth close until an entry frees, so no close
+is lost.
+
+
+Register port
+=============
+
+The register port is a four-phase request and acknowledge handshake on
+``cfg_clk``. The tile map (eight registers), tile size and engine enables are
+kept on the ``cfg_clk`` side. Every access, read or write, passes through the
+``rclk`` side: the ``cfg_clk`` side raises a level request, synchronized into
+``rclk``, and the ``rclk`` side captures its status (error bits and ready) for
+reads and answers with a level acknowledge synchronized back. For a write, and
+for the first access after ``rst_n``, it also copies the whole configuration
+into its shadow registers in one cycle. A read copies no configuration, so a
+``cfg_clk`` reset alone leaves the datapath's copy unchanged until the next
+write. ``reg_ack`` rises only after that. A level
+request is used rather than a toggle, so a reset of one side cannot turn a stale
+request into a copy. The ``rclk`` side keeps the tile map decoded as six 8 by 8
+bit planes, one per engine, so the coverage lookup is AND-OR logic.
+
+No access is acknowledged while either domain is in reset. ``cfg_rst_n`` is also
+synchronized into ``rclk``, and the ``rclk`` side takes no copy while it is
+asserted. After ``rst_n`` ends the ``rclk`` side asks for a fresh copy, and no
+lane accepts until that copy has landed.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 30 38
+
+   * - Macro
+     - Count
+     - Use
+     - Orientation
+   * - ``fakeregfile_128x64``
+     - 6
+     - engine queues
+     - pins towards the core centre
+   * - ``fakeregfile_64x64``
+     - 6
+     - count banks
+     - pins towards the core centre
+   * - ``fakeregfile_64x64``
+     - 1
+     - pending masks
+     - pins towards ``batch_free``
+
+Both clocks of every macro are on ``rclk``. Each macro sits behind a wrapper
+(``sram_128x64_tp``, ``sram_64x64_tp``). We write the simulation models
+ourselves, because the kit's models have the wrong ports. The model returns
+unknown data for a read of the address being written on the same edge, and the
+design does not depend on it.
+
+The kit gives these macros a typical view only. The constraints derate that view
+by the kit's own ratios between corners, measured on its flops and gates (about
+1.45 late at SS and 0.72 early at FF), which is stricter than the 10% that
+sign-off asks. That puts the read data at about 316 ps after ``rclk`` at SS, so
+every macro read is registered before any logic uses it. Every figure that rests
+on these views is an estimate and is marked so in the run records.
+
+
+Scan
+====
+
+The package cannot feed every flop switching at once, so shift is split into
+four groups whose edges are a quarter period apart. After the floorplan the
+flops are swapped for their scan twins. The reset-synchronizer flops are not
+swapped, because they have an asynchronous reset and are bypassed in
+``test_mode``.
+
+After the first global placement the stitching script:
+
+- splits the scan flops into four groups of equal count (within one), each a
+  vertical slice of the core, numbered 0 to 3 from west to east,
+- makes four chains in each group, 16 in all, with lengths within one, ordered by
+  location, starting and ending on the north edge above their slice (group g uses
+  ``scan_in`` and ``scan_out`` bits 4g to 4g+3),
+- places one clock mux at the root of each group's ``rclk`` branch, ahead of the
+  group's clock gates, which selects ``shift_clk<g>`` when ``test_mode`` and
+  ``scan_en`` are both high,
+- keeps the register port's ``cfg_clk`` flops inside one slice and places one
+  more mux at the ``cfg_clk`` root that selects that slice's shift clock,
+- puts a lockup latch where a chain passes between the ``cfg_clk`` and ``rclk``
+  trees.
+
+A chain stays within its group, so every shift path launches and captures on one
+shift clock. No chain ends on a synchronizer's first stage. Clock gates take
+``scan_en`` on their test enable. The macros' clock pins stay on ``rclk`` and
+are not part of any chain. ASAP7's scan flop has only an inverted output, so a
+chain may invert, and the chain and group definition gives each chain's parity
+with its flops, ports, shift clock and lockup latches. It is a hand-off file.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a 1.6 to 1 rectangle sized for 46% starting utilization, counting
+standard cells after scan and the macros over the core area:
+
+::
+
+   A_macro = 6 x (8.36 x 33.6) + 7 x (8.36 x 28.0) = 3,323.9 um2
+   A_scan  = N_ff x 0.0729 um2
+   A_core  = (A_cell + A_scan + A_macro) / 0.46
+   W = sqrt(1.6 x A_core),  H = W / 1.6
+
+``A_cell`` is the synthesized standard-cell area and ``N_ff`` the number of
+flops that become scan flops. The growth per flop is that of ``SDFHx1`` over
+``DFFHQNx1`` (1.35 against 1.08 um wide on a 0.27 um row), and slightly more for
+larger drives. The first synthesis fixes the numbers:
+
+.. list-table:: Outline, to be filled from the trial synthesis record in ``runs/``
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Quantity
+     - Value
+   * - ``A_cell``, ``N_ff``
+     - from the trial synthesis
+   * - ``A_core``
+     - from the formula above
+   * - core W x H
+     - from the formula above
+
+The macro columns also set a floor. Three queue macros stacked in the outer
+column need 3 x 33.6 = 100.8 um of height, so the core is at least 161 by 101 um
+whatever the cell count. At 46% that outline holds about 4,150 um2 of standard
+cells. A smaller cell area would let the macro column, not utilization, set the
+outline.
+
+Placement
+---------
+
+- West side, south to north, engines 0, 1 and 2. Each engine's queue macro is in
+  the outer column and its count bank in the inner column, level with the
+  engine's pins. The skid buffer and output register sit between the inner column
+  and the core. The east side mirrors this for engines 3, 4 and 5.
+- South band, lane input buffers and coverage, lane 0 to 3 from west to east,
+  each under its own pins.
+- Centre, ``order_merge``, ``issue_accum``, ``batch_free`` and the pending-mask
+  macro.
+- North band, register port, reset synchronizers, scan ports and clock pins.
+
+Every macro input needs about 50 ps of hold at every corner, room for about five
+hold buffers. Channels of at least 10 um are left at every macro pin edge, so
+each side needs at least 2 x 8.36 + 2 x 10 = 36.7 um of width for its two
+columns. Macros are flush with the core edge where a row beside them would be
+shorter than 14 um, because such a row gets no tap. Signals route on M1 to M7.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 62 24
+
+   * - Edge
+     - Interfaces, in order
+     - Pins
+   * - south
+     - lanes 0 and 1, batch returns (middle), lanes 2 and 3, west to east
+     - 4 x 106 + 10 = 434
+   * - west
+     - engines 0, 1, 2, south to north
+     - 3 x 76 = 228
+   * - east
+     - engines 3, 4, 5, south to north
+     - 3 x 76 = 228
+   * - north
+     - register port, resets, test and scan ports, clocks, with ``rclk`` in the
+       middle
+     - 115
+
+The pin orders are written by the flow as a hand-off file.
+
+
+Power grid
+==========
+
+The grid is M1 and M2 rails along the rows, M5 straps over the macros (whose
+supply pins are M4 stripes), M6 and M7 straps over the core, and M8 and M9
+straps fed from the bumps. The bumps lie on one 50 um grid with VDD and VSS
+alternating in a checkerboard, so the bumps of one rail are 70.7 um apart on the
+diagonals and the core holds about ``A_core / 2500 um2`` bumps, half of each
+rail. The power grid settings hold the pitch and the grid's origin in one place.
+From them the grid script puts the feed points on the M9 straps under each bump,
+and the sign-off feed points are generated from the same settings.
+
+The statement of work asks for a static drop within 3% per rail at 1.25 times
+each mode's peak load. The drop of a resistive grid is linear in current, so at
+the peak load itself the limit is
+
+::
+
+   3% / 1.25 = 2.4%
+
+Peak functional load is all lanes valid with large triangles to every engine
+while all engines release. Shift load is a random fill at 200 MHz. The macros
+add 1.1 mW per 128x64 and 0.7 mW per 64x64, 11.5 mW for all 13. With so few
+bumps of each rail over the core, IR is the hardest power target, so the grid is
+designed for it from the first floorplan, and clock gates are used wherever a
+register bank holds its value.
+
+
+Budgets
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Target
+   * - corners
+     - setup at SS 0.63 V 100 C with 5% OCV, hold at SS and FF
+   * - clock uncertainty
+     - 30 ps setup, 8 ps hold, every clock and mode
+   * - ``rclk`` insertion and skew
+     - at most 350 ps, skew within 80 ps, over all registers and macro clock pins
+   * - placed timing before routing
+     - within about 5% of the period (-45 ps), with scan flops, clock gates, OCV
+       and uncertainty
+   * - SLVT cells
+     - at most 32% of cells
+   * - hold buffers
+     - under 10% of cell area
+   * - static IR drop
+     - 2.4% per rail at the peak load, ``func`` and ``shift``
+   * - starting utilization
+     - 46%
+   * - throughput
+     - at least 4000 triangles per 1000 cycles in the workload run
+   * - latency
+     - at most 10 cycles, lane port to engine port, without contention
+
+Port budgets count from the mean clock arrival at the registers, with a
+``BUFx2_ASAP7_75t_R`` driver and a 5 fF load, and hold in ``func`` and
+``capture``. The share left inside the block is the period less the outside
+budget and the setup uncertainty:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Ports
+     - Period
+     - Outside
+     - Inside
+   * - ``lane<i>_valid``, ``lane<i>_data``, ``lane<i>_ready``
+     - 909.1 ps
+     - 500 ps
+     - 379.1 ps
+   * - ``eng<e>_credit``, ``eng<e>_rel_*``
+     - 909.1 ps
+     - 400 ps
+     - 479.1 ps
+   * - ``eng<e>_rec_*``
+     - 909.1 ps
+     - 320 ps
+     - 559.1 ps
+   * - ``ret_*``
+     - 909.1 ps
+     - 450 ps
+     - 429.1 ps
+   * - ``reg_*``
+     - 5000 ps
+     - 2000 ps
+     - 2970 ps
+
+A register whose clock arrives up to 40 ps from the mean (half the skew limit)
+loses that much more of its share. The lane inputs are the tightest, which is
+one reason every ``rclk`` input goes straight into a flop and every output comes
+from one.
+
+The measured figures are kept in the run table in ``runs/`` and in the README's
+table of targets. Insertion and skew, the SLVT share, hold-buffer area,
+utilization and shift-mode IR are measured by the project's own scripts, and the
+rest by sign-off.
+
+
+Verification
+============
+
+The self-checking testbench is written from this specification and the interface
+specification, independently of the RTL, and a reference model in ``model/``
+follows the same rules at transaction level. The bench's runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Checks
+   * - ``workload``
+     - full-rate traffic with engines holding up to 100 records, the throughput
+       figure, and the peak window for power
+   * - ``random``
+     - random masks, lane gaps, credit and release delays, the random-mask rate
+   * - ``short_batches``
+     - batches of one to four triangles with every engine releasing each cycle
+   * - ``bank_word``
+     - release bursts on consecutive batches that share a bank word
+   * - ``reset_rclk``
+     - ``rst_n`` alone in mid-traffic, then a lane transfer and a register access
+       in the first cycle after it ends
+   * - ``reset_cfg``
+     - ``cfg_rst_n`` alone in mid-traffic after odd and even numbers of writes,
+       then an access in the first cycle after it ends
+   * - ``registers``
+     - reset values, writes and reads, configuration changes during traffic
+   * - ``errors``
+     - stray and extra releases, early batch reuse
+   * - ``fill_engine``
+     - one batch filling every store of one engine, no error raised
+   * - ``cfg_reset_copy``
+     - ``cfg_rst_n`` while a write's copy is under way
+   * - ``latency``
+     - the 10-cycle bound, also held by an assertion in every run
+
+Every run checks that each record reaches exactly the engines of its mask, in
+sequence order, unchanged and once, that no engine gets more records than its
+credits, and that every batch is returned exactly once and only after all its
+releases.
+
+Two Murphi models (``make model``) check the protocol at the smallest size where
+requests collide, for ownership, data, order and deadlock. One covers the batch
+and credit messages, where a message that a state does not expect is an error.
+The other follows the count-bank and pending-mask pipelines cycle by cycle with
+their tables, the word forwarding and only the stalls stated here. Review
+findings 1, 2, 3 and 7 are their first cases, and each counterexample becomes a
+bench run. Both leave out the coverage datapath, the register port and the
+resets, which the bench covers.
+
+The project's own scripts cover the scan shift simulation through every chain, a
+short four-state simulation in which no control output is unknown after reset,
+the floorplan and scan target check, and the targets that sign-off does not
+measure.
