@@ -250,8 +250,11 @@ least depth. The workload's traffic, one record per engine per group, needs only
 L + 1 = 5, so the entries above that serve bursts from random masks.
 
 The depth is chosen within 8 to 10 after the trial synthesis, as the value whose
-total cell count comes nearest 51,000. Any remaining gap to 51,000 cells is
-reported and never filled. The RTL default is 8.
+total cell count comes nearest 51,000. The trial synthesis (runs, trial synthesis
+record) counted about 1,620 cells an entry and 48,269 cells at depth 10 on the
+mean of three seeds, so no legal depth reaches 51,000 and the deepest comes
+nearest. ``SKID_DEPTH`` is 10, and the gap of about 2,700 cells (5.4%) is
+reported and not filled.
 
 
 Throughput

@@ -1,6 +1,6 @@
 // Primitive distributor of four geometry lanes to six raster engines.
 module popayan_pd #(
-  parameter int SKID_DEPTH = 8
+  parameter int SKID_DEPTH = 10
 ) (
   // CLOCKS AND RESETS
   input  logic         rclk,
