@@ -1,0 +1,159 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+-include model/model.mk
+
+ifeq ($(strip $(PNR)),)
+$(error tools/tools.mk defines no PNR command for placement and routing)
+endif
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
+FLOW := build/flow
+NETLIST ?= $(SYNTH_NETLIST)
+FLOW_SDC ?= constraints/flow.sdc
+SCAN ?= 1
+
+FLOW_SCRIPTS := flow/settings.tcl flow/guards.tcl flow/read_libraries.tcl
+CONSTRAINT_SOURCES := $(wildcard constraints/*.sdc constraints/*.tcl)
+SCAN_SCRIPTS := $(if $(filter 1,$(SCAN)),flow/scan_swap.tcl flow/scan_stitch.tcl)
+
+export PLATFORM_DIR
+export FLOW_OUT := $(FLOW)
+export FLOW_SDC
+export SIGNOFF_CORNER := SS
+export SIGNOFF_ROLE := slow
+
+# Stages from the clock tree on repair setup at SS and hold at FF in one session.
+BOTH_CORNERS := env -u SIGNOFF_CORNER -u SIGNOFF_ROLE FLOW_CORNERS="SS FF"
+
+# CONTENT STAMPS
+# A stage reruns when the content of its inputs changes, not their dates.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define run_stage
+	@mkdir -p $(FLOW)/logs
+	/usr/bin/time -f '$(1) %e s' -a -o $(FLOW)/logs/times.txt $(2) > $(FLOW)/logs/$(1).log 2>&1 \
+	  || { tail -n 30 $(FLOW)/logs/$(1).log; exit 1; }
+endef
+
+# FLOORPLAN
+$(FLOW)/floorplan.sha256: $(NETLIST) FORCE
+	$(call content_stamp,$(NETLIST) flow/floorplan.tcl flow/floorplan.py $(FLOW_SCRIPTS))
+
+$(FLOW)/floorplan.odb: $(FLOW)/floorplan.sha256
+	$(call run_stage,floorplan,env NETLIST=$(NETLIST) $(PNR) flow/floorplan.tcl)
+	@grep '^floorplan:' $(FLOW)/logs/floorplan.log
+
+# SCAN SWAP AND POWER GRID
+$(FLOW)/pdn.sha256: $(FLOW)/floorplan.odb FORCE
+	$(call content_stamp,$(FLOW)/floorplan.odb flow/pdn.tcl $(SCAN_SCRIPTS) $(FLOW_SCRIPTS),SCAN=$(SCAN))
+
+$(FLOW)/pdn.odb: $(FLOW)/pdn.sha256
+	$(call run_stage,pdn,env PDN_IN=$(FLOW)/floorplan.odb SCAN_SWAP=$(SCAN) $(PNR) flow/pdn.tcl)
+
+# PLACEMENT
+$(FLOW)/place.sha256: $(FLOW)/pdn.odb FORCE
+	$(call content_stamp,$(FLOW)/pdn.odb flow/place.tcl $(SCAN_SCRIPTS) $(FLOW_SCRIPTS) $(CONSTRAINT_SOURCES),SCAN=$(SCAN))
+
+$(FLOW)/place.odb: $(FLOW)/place.sha256
+	$(call run_stage,place,env PLACE_IN=$(FLOW)/pdn.odb SCAN_STITCH=$(SCAN) $(PNR) flow/place.tcl)
+	@cat $(FLOW)/reports/place_summary.txt
+
+$(FLOW)/placed.def $(FLOW)/placed.v: $(FLOW)/place.odb
+
+# CLOCK TREE AND TIMING REPAIR
+$(FLOW)/cts.sha256: $(FLOW)/place.odb FORCE
+	$(call content_stamp,$(FLOW)/place.odb flow/cts.tcl flow/reports.tcl $(FLOW_SCRIPTS) $(CONSTRAINT_SOURCES))
+
+$(FLOW)/cts.odb: $(FLOW)/cts.sha256
+	$(call run_stage,cts,$(BOTH_CORNERS) CTS_IN=$(FLOW)/place.odb $(PNR) flow/cts.tcl)
+	@cat $(FLOW)/reports/cts_summary.txt
+
+$(FLOW)/cts.def: $(FLOW)/cts.odb
+
+# ROUTING
+$(FLOW)/route.sha256: $(FLOW)/cts.odb FORCE
+	$(call content_stamp,$(FLOW)/cts.odb flow/route.tcl flow/reports.tcl $(FLOW_SCRIPTS) $(CONSTRAINT_SOURCES))
+
+$(FLOW)/route.odb: $(FLOW)/route.sha256
+	$(call run_stage,route,$(BOTH_CORNERS) ROUTE_IN=$(FLOW)/cts.odb $(PNR) flow/route.tcl)
+	@grep -E '^(detailed route|antennas):' $(FLOW)/logs/route.log
+
+# FILL, OUTPUTS AND EXTRACTED TIMING
+$(FLOW)/final.sha256: $(FLOW)/route.odb FORCE
+	$(call content_stamp,$(FLOW)/route.odb flow/final.tcl flow/reports.tcl $(FLOW_SCRIPTS) $(CONSTRAINT_SOURCES))
+
+$(FLOW)/final.odb: $(FLOW)/final.sha256
+	$(call run_stage,final,$(BOTH_CORNERS) FINAL_IN=$(FLOW)/route.odb $(PNR) flow/final.tcl)
+	@cat $(FLOW)/reports/final_summary.txt
+
+$(FLOW)/final.def $(FLOW)/final.v: $(FLOW)/final.odb
+
+# GDS
+$(FLOW)/final.gds: $(FLOW)/final.def flow/gds_merge.py
+	$${PYTHON_EXE:-python3} -B flow/gds_merge.py --def $(FLOW)/final.def --platform $(PLATFORM_DIR) \
+	  --allow-empty 'fakeregfile_.*' --output $@ > $(FLOW)/logs/gds.log 2>&1 \
+	  || { tail -n 20 $(FLOW)/logs/gds.log; exit 1; }
+	@tail -n 3 $(FLOW)/logs/gds.log
+
+# PICTURES
+define layout_picture
+	PICTURE_DEF=$(1) PICTURE_PNG=$@ PICTURE_WIDTH=$(2) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(FLOW)/logs/$(basename $(notdir $@)).log 2>&1 \
+	  || { tail -n 20 $(FLOW)/logs/$(basename $(notdir $@)).log; exit 1; }
+endef
+
+doc/layout_placed.png: $(FLOW)/placed.def flow/picture.tcl
+	$(call layout_picture,$(FLOW)/placed.def,800)
+
+doc/layout_routed.png: $(FLOW)/final.def flow/picture.tcl
+	$(call layout_picture,$(FLOW)/final.def,480)
+
+# SIGN-OFF CONFIGURATION
+signoff/layout.toml: $(FLOW)/pdn.odb flow/layout_config.py flow/settings.tcl
+	python3 -B flow/layout_config.py --settings flow/settings.tcl --straps $(FLOW)/feed_straps.txt \
+	  --synth $(SYNTH_NETLIST) --def $(FLOW)/final.def --gds $(FLOW)/final.gds --output $@
+
+# EARLY SIGN-OFF AND CHECKS
+early: $(FLOW)/placed.def
+	$(SIGNOFF) run signoff/popayan_pd.toml --early $(FLOW)/placed.def --out build/signoff/early
+
+floorplan-check: $(FLOW)/place.odb
+	python3 checks/floorplan_check.py --def $(FLOW)/placed.def --floorplan-def $(FLOW)/swapped.def \
+	  --settings flow/settings.tcl --chains $(FLOW)/scan_chains.txt
+
+# CI keeps the equivalence proof to 15 minutes, so that a proof that does not close fails the
+# landing instead of holding it for the full budget.
+ci:
+	$(SIGNOFF) run signoff/popayan_pd.toml --only lock,design,bench --out build/signoff/ci
+	$(MAKE) place
+	$(MAKE) equivalence EQ_NETLIST=$(FLOW)/placed.v EQ_BUDGET=900
+	$(MAKE) early
+	$(MAKE) floorplan-check
+	$(MAKE) floorplan-check-cases
+
+floorplan: $(FLOW)/floorplan.odb
+pdn: $(FLOW)/pdn.odb
+place: $(FLOW)/place.odb
+cts: $(FLOW)/cts.odb
+route: $(FLOW)/route.odb
+final: $(FLOW)/final.odb
+gds: $(FLOW)/final.gds
+picture: doc/layout_placed.png
+picture-routed: doc/layout_routed.png
+layout-config: signoff/layout.toml
+
+clean:
+	rm -rf $(FLOW) $(SYNTH_DIR) build/eq build/signoff
+
+.PHONY: floorplan pdn place cts route final gds picture picture-routed layout-config early floorplan-check ci clean
+
+include checks/checks.mk

@@ -1,0 +1,95 @@
+FLOW ?= build/flow
+
+# FLOORPLAN CHECK ON BAD INPUTS
+# Every case must fail, and on the check that it was written for.
+CHECK_CASES := build/scan/cases
+
+define expect_floorplan_failure
+	@if python3 checks/floorplan_check.py $(2) > $(CHECK_CASES)/$(1).out 2>&1; then \
+	  cat $(CHECK_CASES)/$(1).out; echo "floorplan check passed the bad input $(1)"; exit 1; fi
+	@grep -q '^FAIL $(3) ' $(CHECK_CASES)/$(1).out \
+	  || { cat $(CHECK_CASES)/$(1).out; echo "floorplan check failed $(1), but not on $(3)"; exit 1; }
+	@echo "floorplan check fails on $(1): $$(grep '^FAIL' $(CHECK_CASES)/$(1).out | cut -c6-19 | xargs)"
+endef
+
+floorplan-check-cases:
+	@mkdir -p $(CHECK_CASES)
+	$(call expect_floorplan_failure,bad_pins,--only pins --def tests/cases/floorplan_bad_pins.def,pins)
+	$(call expect_floorplan_failure,bad_macros,--only macros --def tests/cases/floorplan_bad_macros.def,orientation)
+	$(call expect_floorplan_failure,bad_channels,--only macros --def tests/cases/floorplan_bad_macros.def,channels)
+	$(call expect_floorplan_failure,bad_settings,--only settings --only layers \
+	  --def tests/cases/floorplan_bad_pins.def --settings tests/cases/floorplan_bad_settings.tcl,layers)
+	$(call expect_floorplan_failure,bad_chains,--only chains \
+	  --def tests/cases/floorplan_bad_macros.def --chains tests/cases/floorplan_bad_chains.txt,chains)
+	$(call expect_floorplan_failure,unparsed,--only outline --def tests/cases/floorplan_unparsed.def,unreadable)
+	$(call expect_floorplan_failure,missing_file,--def tests/cases/no_such_file.def,unreadable)
+
+# SCAN SHIFT SIMULATION
+# SIM_GATES from tools/tools.mk runs a gate-level file list with a given top, without delays.
+SCAN_SHIFT := build/scan/shift
+SCAN_SHIFT_MODELS := $(addprefix --macro-model ,$(wildcard sim/fakeregfile_*.sv))
+
+define scan_shift_run
+	@test -n '$(value SIM_GATES)' || { echo "tools/tools.mk defines no SIM_GATES"; exit 1; }
+	@mkdir -p $(1)
+	python3 checks/scan_shift/scan_shift.py prepare --netlist $(FLOW)/placed.v --chains $(2) \
+	  --out $(1) $(SCAN_SHIFT_MODELS)
+	$(call SIM_GATES,$(1)/files.f,scan_shift_tb) > $(1)/sim.log 2>&1; status=$$?; \
+	  python3 checks/scan_shift/scan_shift.py check --chains $(2) --log $(1)/sim.log && test $$status -eq 0
+endef
+
+scan-shift: $(FLOW)/place.odb
+	$(call scan_shift_run,$(SCAN_SHIFT),$(FLOW)/scan_chains.txt)
+
+# The same run with chain 0 given the wrong inversion must fail on chain 0.
+scan-shift-bad: $(FLOW)/place.odb
+	@mkdir -p $(SCAN_SHIFT)_bad
+	sed -E '/^chain 0 /{s/inversion 0/inversion 1/;t;s/inversion 1/inversion 0/}' \
+	  $(FLOW)/scan_chains.txt > $(SCAN_SHIFT)_bad/scan_chains.txt
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-shift-run-bad > $(SCAN_SHIFT)_bad/make.log 2>&1; then \
+	  cat $(SCAN_SHIFT)_bad/make.log; echo "scan shift passed a wrong chain definition"; exit 1; fi
+	@grep -q 'chains not passed: \[0\]' $(SCAN_SHIFT)_bad/make.log \
+	  || { cat $(SCAN_SHIFT)_bad/make.log; echo "scan shift failed, but not on chain 0"; exit 1; }
+	@echo "scan shift fails on the wrong inversion of chain 0"
+
+scan-shift-run-bad:
+	$(call scan_shift_run,$(SCAN_SHIFT)_bad,$(SCAN_SHIFT)_bad/scan_chains.txt)
+
+.PHONY: floorplan-check-cases scan-shift scan-shift-bad scan-shift-run-bad
+
+# CLOCK TREE CHECK
+# rclk insertion and skew over every register and macro clock pin, on the tree's database or, with
+# CLOCK_DEF=build/flow/final.def, on the routed one.
+CLOCK_DEF ?= $(FLOW)/cts.def
+CLOCK_RUNS := $(FLOW)/clock_check
+CLOCK_MAX_INSERTION := 350
+CLOCK_MAX_SKEW := 80
+
+define clock_check
+	env CLOCK_DEF=$(1) CLOCK_MAX_INSERTION=$(2) CLOCK_MAX_SKEW=$(3) CLOCK_SPEF=$(CLOCK_RUNS)/$(4).spef \
+	  $(OPENROAD) -no_splash -exit checks/clock_tree.tcl > $(CLOCK_RUNS)/$(4).log 2>&1; status=$$?; \
+	  grep -E '^(clock |  |PASS|FAIL)' $(CLOCK_RUNS)/$(4).log; exit $$status
+endef
+
+clock-tree-check: $(CLOCK_DEF)
+	@mkdir -p $(CLOCK_RUNS)
+	@$(call clock_check,$(CLOCK_DEF),$(CLOCK_MAX_INSERTION),$(CLOCK_MAX_SKEW),$(basename $(notdir $(CLOCK_DEF))))
+
+# Each case must fail, and on the item it was made for.
+define expect_clock_failure
+	@if ( $(call clock_check,$(2),$(3),$(4),$(1)) ) > $(CLOCK_RUNS)/$(1).out; then \
+	  cat $(CLOCK_RUNS)/$(1).out; echo "clock tree check passed the bad input $(1)"; exit 1; fi
+	@grep -q '^FAIL $(5) ' $(CLOCK_RUNS)/$(1).out \
+	  || { cat $(CLOCK_RUNS)/$(1).out; echo "clock tree check failed $(1), but not on $(5)"; exit 1; }
+	@echo "clock tree check fails on $(1): $$(grep '^FAIL' $(CLOCK_RUNS)/$(1).out | cut -c6-16 | xargs)"
+endef
+
+clock-tree-check-cases: $(FLOW)/cts.def
+	@mkdir -p $(CLOCK_RUNS)
+	$(call expect_clock_failure,tight_limits,$(FLOW)/cts.def,200,20,skew)
+	env CLOCK_DEF=$(FLOW)/cts.def CLOCK_BAD_DEF=$(CLOCK_RUNS)/detached.def \
+	  $(OPENROAD) -no_splash -exit checks/clock_tree_detach.tcl > $(CLOCK_RUNS)/detach.log 2>&1 \
+	  || { tail -n 20 $(CLOCK_RUNS)/detach.log; exit 1; }
+	$(call expect_clock_failure,detached_macro,$(CLOCK_RUNS)/detached.def,$(CLOCK_MAX_INSERTION),$(CLOCK_MAX_SKEW),skew)
+
+.PHONY: clock-tree-check clock-tree-check-cases

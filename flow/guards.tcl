@@ -1,0 +1,124 @@
+proc stop_flow {message} {
+  puts stderr "FLOW ERROR: $message"
+  exit 1
+}
+
+# CONSTRAINTS
+# The timer only warns about a name that matches nothing, so its report is captured and read.
+proc read_constraints {file} {
+  sta::redirect_string_begin
+  set failed [catch {read_sdc $file} message]
+  set report [sta::redirect_string_end]
+  puts -nonewline $report
+  if {$failed} {
+    stop_flow "reading $file: $message"
+  }
+  set unmatched [regexp -all -line -nocase {^.*(not found|is empty|does nothing).*$} $report]
+  if {$unmatched > 0} {
+    stop_flow "$unmatched constraint lines in $file match nothing"
+  }
+}
+
+# After the tree the timer also lists input ports that drive nothing (unused bits of a bus) as
+# unconstrained endpoints. Those are reported and passed. Anything else stops the flow.
+proc check_endpoints {report_file} {
+  sta::redirect_string_begin
+  check_setup -verbose -unconstrained_endpoints -no_clock
+  set report [sta::redirect_string_end]
+  set stream [open $report_file w]
+  puts $stream $report
+  close $stream
+  set block [ord::get_db_block]
+  set real 0
+  set idle {}
+  foreach line [split $report "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [regexp -nocase {warning} $line]} {
+      if {[regexp -nocase {warning} $line] && ![regexp -nocase {unconstrained endpoints} $line]} {
+        incr real
+      }
+      continue
+    }
+    set port [$block findBTerm $name]
+    set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
+    if {$port ne "NULL" && [$port getIoType] eq "INPUT" && ($net eq "NULL" || [llength [$net getITerms]] == 0)} {
+      lappend idle $name
+    } else {
+      incr real
+    }
+  }
+  if {[llength $idle] > 0} {
+    puts "endpoints: [llength $idle] input ports drive nothing: [lrange $idle 0 9]"
+  }
+  if {$real > 0} {
+    puts $report
+    stop_flow "unconstrained endpoints or unclocked registers, listed in $report_file"
+  }
+}
+
+# MACROS
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set site [[lindex [$block getRows] 0] getSite]
+  set site_width [$site getWidth]
+  set row_height [$site getHeight]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    if {![$inst isFixed]} {
+      stop_flow "macro $name is not fixed"
+    }
+    set box [$inst getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+    if {$x < [$core xMin] || $y < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      stop_flow "macro $name lies outside the core"
+    }
+    if {$grid > 0 && ($x % $grid != 0 || $y % $grid != 0)} {
+      stop_flow "macro $name is off the manufacturing grid"
+    }
+    if {($x - [$core xMin]) % $site_width != 0 || ($y - [$core yMin]) % $row_height != 0} {
+      stop_flow "macro $name is off the placement sites"
+    }
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+          [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        stop_flow "macro $name overlaps [$other getName]"
+      }
+    }
+    lappend macros $inst
+  }
+  puts "macros checked: [llength $macros]"
+  return [llength $macros]
+}
+
+# SUPPLIES
+# The block has no supply pins, because sign-off feeds it at the bumps, so the grid is checked without terminals.
+proc check_supplies {} {
+  set unconnected 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+        incr unconnected
+        if {$unconnected <= 10} {
+          puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+  if {$unconnected > 0} {
+    stop_flow "$unconnected supply pins are unconnected"
+  }
+  foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net -dont_require_terminals} message]} {
+      stop_flow "supply net $net: $message"
+    }
+  }
+}

@@ -1,0 +1,150 @@
+source flow/settings.tcl
+source flow/guards.tcl
+source flow/read_libraries.tcl
+set_thread_count $thread_count
+
+set out $::env(FLOW_OUT)
+set reports $out/reports
+file mkdir $reports
+read_db $::env(PLACE_IN)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+source $platform_dir/setRC.tcl
+
+# The kit gives M8 and M9 no resistance, which stops any analysis of the grid. They take the
+# extraction rules' values.
+set_layer_rc -layer M8 -resistance $resistance_m8
+set_layer_rc -layer M9 -resistance $resistance_m9
+read_constraints $::env(FLOW_SDC)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set_repair_cells $repair_flavours
+
+# PORT BUFFERS
+# Every switching port must meet a buffer before any logic. Repair removes those that synthesis put
+# in, but leaves the ones placed here. The scan ports get theirs after the stitch connects them.
+buffer_ports -buffer_cell $port_buffer
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density -random_seed $random_seed
+
+# SCAN STITCH
+# The stitch cuts the scan flops into slices by where this placement put them.
+set scan_flops {}
+if {$::env(SCAN_STITCH)} {
+  set ::env(SCAN_CHAINS_FILE) $out/scan_chains.txt
+  source flow/scan_stitch.tcl
+
+  foreach inst [$block getInsts] {
+    dict set inst_by_name [string map {\\ {}} [$inst getName]] $inst
+  }
+  set chains [open $out/scan_chains.txt]
+  while {[gets $chains line] >= 0} {
+    if {[regexp {^group (\d+) .* west ([0-9.]+) east ([0-9.]+)} $line -> group west east]} {
+      set slice($group) [list [expr {round($west * $dbu)}] [expr {round($east * $dbu)}]]
+    } elseif {[regexp {^chain (\d+) group (\d+) } $line -> chain group]} {
+      set chain_group($chain) $group
+    } elseif {[regexp {^flop (\d+) \d+ (\S+) } $line -> chain name]} {
+      lappend scan_flops [list [dict get $inst_by_name $name] $slice($chain_group($chain))]
+    }
+  }
+  close $chains
+
+  # The stitch buffers the scan outputs itself, and another buffer_ports would put a second buffer
+  # on every output.
+  buffer_ports -inputs -buffer_cell $port_buffer
+}
+
+# SECOND PLACEMENT
+# The scan flops are locked, so that only the logic follows the new chain, clock and port nets and
+# no flop can leave the slice whose group clock it now hangs on.
+if {$::env(SCAN_STITCH)} {
+  foreach entry $scan_flops {
+    [lindex $entry 0] setPlacementStatus LOCKED
+  }
+  global_placement -incremental -timing_driven -density $place_density -random_seed $random_seed
+  foreach entry $scan_flops {
+    [lindex $entry 0] setPlacementStatus PLACED
+  }
+}
+
+# REPAIR AND LEGALIZATION
+estimate_parasitics -placement
+repair_design
+detailed_placement -max_displacement $max_displacement
+
+# The stitch leaves every flop at least 1 um inside its slice edge, and legalization may still push
+# one of those nearest the edge over it. Such a flop is put back inside and legalized again with
+# every other scan flop locked where it stands, so only the logic around it gives way.
+proc flops_outside {scan_flops} {
+  set outside {}
+  foreach entry $scan_flops {
+    lassign $entry inst edges
+    set box [$inst getBBox]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {$centre < [lindex $edges 0] || $centre >= [lindex $edges 1]} {
+      lappend outside $entry
+    }
+  }
+  return $outside
+}
+
+set clearance [expr {round(1.0 * $dbu)}]
+for {set round 1} {$round <= 3} {incr round} {
+  set outside [flops_outside $scan_flops]
+  puts "scan slices: legalization $round, [llength $outside] of [llength $scan_flops] flops outside their slice"
+  if {[llength $outside] == 0} {
+    break
+  }
+  foreach entry $outside {
+    lassign $entry inst edges
+    set box [$inst getBBox]
+    set x [expr {min(max([$box xMin], [lindex $edges 0] + $clearance), [lindex $edges 1] - $clearance - [$box getDX])}]
+    puts [format "scan slices: %s back from x %.3f to %.3f um" [string map {\\ {}} [$inst getName]] \
+      [expr {double([$box xMin]) / $dbu}] [expr {double($x) / $dbu}]]
+    $inst setLocation $x [$box yMin]
+  }
+  foreach entry $scan_flops {
+    if {$entry ni $outside} {
+      [lindex $entry 0] setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement -max_displacement $max_displacement
+  foreach entry $scan_flops {
+    [lindex $entry 0] setPlacementStatus PLACED
+  }
+}
+if {[llength [flops_outside $scan_flops]] > 0} {
+  stop_flow "scan flops left their slices in legalization"
+}
+check_placement -verbose -report_file_name $reports/place_legality.rpt
+global_connect
+
+# CHECKS
+check_macros
+check_supplies
+check_endpoints $reports/place_endpoints.rpt
+
+# TIMING
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} -digits 1 \
+  > $reports/place_setup_paths.rpt
+report_checks -path_delay max -group_path_count 200 -format end -digits 1 > $reports/place_setup_ends.rpt
+report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/place_hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
+set summary [open $reports/place_summary.txt w]
+puts $summary [format "setup_wns_ps %.1f" [expr {[sta::worst_slack_cmd max] * 1e12}]]
+puts $summary [format "setup_tns_ps %.1f" [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
+puts $summary [format "hold_wns_ps %.1f" [expr {[sta::worst_slack_cmd min] * 1e12}]]
+puts $summary [format "cell_area_um2 %.1f" [expr {[rsz::design_area] * 1e12}]]
+close $summary
+report_design_area
+
+# OUTPUTS
+write_db $out/place.odb
+write_def $out/placed.def
+write_verilog -remove_cells [list $tap_master] $out/placed.v
+
+# CONGESTION
+# The global route only measures crowding here. Its routes are not kept.
+global_route -allow_congestion -congestion_report_file $reports/place_congestion.rpt -verbose

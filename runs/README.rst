@@ -1,0 +1,132 @@
+Runs
+====
+
+Each row is one run of the layout flow. All timing uses the flow constraints, 5% OCV, the macro
+corner derates and 30 ps of setup and 8 ps of hold uncertainty.
+
+- A placed run is timed at SS (0.63 V, 100 C) on placement parasitics with ideal clocks, and its
+  overflow is from a global route made only to measure crowding.
+- A run that reached the clock tree or routing gives setup at SS and hold at FF, the worse corner
+  for hold, with propagated clocks. The tree is timed on placement parasitics, a routed layout on
+  extracted ones. Overflow is then that of the global route that detailed routing started from,
+  and DRC is the router's count of violations.
+
+Area is that of every cell, taps and macros included, without fill.
+
+The netlist of runs 001 to 005 is the trial synthesis at the default ``SKID_DEPTH``. It is equal in
+content to ``build/synth/popayan_pd.v`` of the same RTL, and run 005 was repeated on that file with
+the same figures. Runs 007 to 010 use the synthesis of the RTL before ``SKID_DEPTH`` was set
+(45,309 cells at depth 8), and their records say where a figure comes from the trial netlist. Run 011
+uses the synthesis at depth 10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - overflow (tracks)
+     - DRC
+     - area (um2)
+     - record
+   * - 001
+     - placed, scan check failed
+     - +45.5
+     - 0
+     - -6.1
+     - 1
+     - not routed
+     - 10,853
+     - 001_first_placement.rst
+   * - 002
+     - second global placement (error)
+     - 
+     - 
+     - 
+     - 
+     - not routed
+     - 
+     - 002_slice_regions.rst
+   * - 003
+     - legalization (flow stop)
+     - 
+     - 
+     - 
+     - 
+     - not routed
+     - 
+     - 003_slice_clamp.rst
+   * - 004
+     - placed
+     - +17.3
+     - 0
+     - -6.1
+     - not kept
+     - not routed
+     - 10,853
+     - 004_slice_legalization.rst
+   * - 005
+     - placed
+     - +15.5
+     - 0
+     - -6.3
+     - 5
+     - not routed
+     - 10,853
+     - 005_bump_grid.rst
+   * - 006
+     - bad inputs, four flow stops
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 006_flow_stops.rst
+   * - 007
+     - placed
+     - +69.7
+     - 0
+     - -5.5
+     - 2
+     - not routed
+     - 11,564
+     - 007_slice_lock.rst
+   * - 008
+     - clock tree and repair
+     - +61.7
+     - 0
+     - +5.0
+     - 
+     - not routed
+     - 11,987
+     - 008_clock_tree.rst
+   * - 009
+     - detailed route (flow stop)
+     - 
+     - 
+     - 
+     - 0
+     - 539
+     - 
+     - 009_macro_pin_access.rst
+   * - 010
+     - routed, filled
+     - +61.9
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 12,130
+     - 010_extraction_and_ports.rst
+   * - 011
+     - routed, filled, GDS
+     - +43.9
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 12,751
+     - 011_skid_depth_10.rst
