@@ -68,8 +68,6 @@ def main():
         # The RTL reads a skid entry past SKID_DEPTH as unknown, and synthesis may fill it with
         # anything, so an x of the RTL matches either value (as the sign-off rtl check takes it).
         "golden_x: dont_care",
-        # The scan stitch gives each scan group its own copy of a clock gate that spans groups.
-        "cloned_gates: allow",
         "coarse_cells: true",
         f"clock: [{clocks}]",
         # Several clocks: glitches and crossings are left to the crossing checks.
