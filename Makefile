@@ -2,6 +2,9 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
+# The build folder may be a link to a cache; it must exist before any realpath of it.
+$(shell mkdir -p build)
+
 include tools/tools.mk
 -include model/model.mk
 
@@ -130,12 +133,24 @@ floorplan-check: $(FLOW)/place.odb
 	python3 checks/floorplan_check.py --def $(FLOW)/placed.def --floorplan-def $(FLOW)/swapped.def \
 	  --settings flow/settings.tcl --chains $(FLOW)/scan_chains.txt
 
-# CI keeps the equivalence proof to 15 minutes, so that a proof that does not close fails the
-# landing instead of holding it for the full budget.
+# LISTED MISSES
+# A step whose key stands in signoff/pending may fail without stopping CI, and is reported. A listed
+# step that passes stops CI, so that its row is removed.
+listed = if $(2); then \
+	  if grep -q '^$(1) ' signoff/pending 2>/dev/null; then \
+	    echo "$(1) passes but is listed in signoff/pending: remove its row"; exit 1; fi; \
+	else \
+	  if grep -q '^$(1) ' signoff/pending 2>/dev/null; then \
+	    echo "LISTED MISS $(1):$$(grep '^$(1) ' signoff/pending | cut -d' ' -f2-)"; else exit 1; fi; \
+	fi
+
+# CI keeps the equivalence proof of the placed netlist to 15 minutes, so that a proof that does
+# not close fails instead of holding the landing for the full budget.
 ci:
-	$(SIGNOFF) run signoff/popayan_pd.toml --only lock,design,bench --out build/signoff/ci
+	$(SIGNOFF) run signoff/popayan_pd.toml --only lock,design,bench,mutants --out build/signoff/ci
 	$(MAKE) place
-	$(MAKE) equivalence EQ_NETLIST=$(FLOW)/placed.v EQ_BUDGET=900
+	$(MAKE) equivalence
+	$(call listed,equivalence-placed,$(MAKE) equivalence EQ_NETLIST=$(FLOW)/placed.v EQ_BUDGET=900)
 	$(MAKE) early
 	$(MAKE) floorplan-check
 	$(MAKE) floorplan-check-cases

@@ -76,7 +76,7 @@ A cover marked planned does not exist yet.
        credited by the skid's reads. The accepted group crosses to each side
        through a register stage. The least depth covers a burst of four plus
        the free-count loop.
-     - placed timing of the admission loop in ``runs/`` (planned), bench runs
+     - placed and routed timing of the admission loop (runs 005 and 011), bench runs
        ``random`` and ``fill_engine``, whose scoreboard sees any record lost
        or repeated by an overflowing skid
    * - 6
@@ -88,8 +88,8 @@ A cover marked planned does not exist yet.
        4 to 10 after trial synthesis. The depth is never below the least depth,
        the gap to 51,000 is reported and never filled, and the outline is sized
        from the first synthesis.
-     - trial synthesis record with the cell count per unit in ``runs/``
-       (planned)
+     - trial synthesis record with the cell count per unit (runs, trial
+       synthesis)
    * - 7
      - A zero event clears batch 7's last bit in the cycle that batch 9 closes
        with nothing touched and is returned at once. Two returns fall in one
@@ -129,8 +129,8 @@ A cover marked planned does not exist yet.
      - moderate
      - The constraints derate the macros by the kit's own SS and FF ratios, and
        every macro read is registered before logic uses it.
-     - placed timing of the count-bank path in ``runs/`` (planned), routed
-       timing of the count-bank and queue paths (planned)
+     - timing of the count-bank path at trial synthesis, routed timing of the
+       count-bank and queue paths on extracted wires (run 011)
    * - 12
      - The bump plan put VSS 25 um off the VDD grid, bumps 35 um apart,
        denser than the 50 um pitch allows.
@@ -151,7 +151,7 @@ A cover marked planned does not exist yet.
      - A 182 by 114 um core gives 47.3% utilization, not 46%.
      - minor
      - The core is sized from the first synthesis for 46%.
-     - floorplan check script (planned)
+     - floorplan check script (``checks/floorplan_check.py``), run in CI
    * - 15
      - ``rst_n`` in mid-traffic while the lanes and engines keep running. The
        engines still return credits and releases for records from before the
