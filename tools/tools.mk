@@ -5,6 +5,9 @@ EQCHECK ?= eqcheck
 PNR ?= laypnr -no_init -exit
 SIM ?= poppy
 
+# Gate-level run of a file list $(1) with top $(2), without delays, two threads.
+SIM_GATES = $(SIM) sim -nospecify --seed 1 --threads 2 --top $(2) -f $(1)
+
 # SYNTHESIS
 
 SYNTH_TOP := popayan_pd
