@@ -115,7 +115,7 @@ define layout_picture
 endef
 
 doc/layout_placed.png: $(FLOW)/placed.def flow/picture.tcl
-	$(call layout_picture,$(FLOW)/placed.def,800)
+	$(call layout_picture,$(FLOW)/placed.def,1200)
 
 doc/layout_routed.png: $(FLOW)/final.def flow/picture.tcl
 	$(call layout_picture,$(FLOW)/final.def,480)

@@ -151,6 +151,16 @@ proc scan_row_place {segments row_ys x y half west east} {
   return ""
 }
 
+proc scan_slice {x edges_name count} {
+  upvar $edges_name edge
+  for {set g [expr {$count - 1}]} {$g > 0} {incr g -1} {
+    if {$x >= $edge($g)} {
+      return $g
+    }
+  }
+  return 0
+}
+
 proc scan_serpentine {entries row_height north_first} {
   set rows {}
   foreach entry $entries {
@@ -306,51 +316,163 @@ proc scan_stitch {} {
   }
 
   # SLICES
-  # Groups are taken west to east by x. The cfg_clk flops all join the cfg group,
-  # which takes that many fewer rclk flops.
+  # Every flop under a clock gate joins the group of the slice that holds the gate's median
+  # flop, so the gate moves onto that group's mux whole and is never copied. Each slice edge
+  # is set near its equal-count position where the cluster flops carried over it, and the
+  # ungated flops moved across it to even the counts, travel least. The cfg_clk flops all
+  # join the cfg group, which takes that many fewer rclk flops.
   set cfg_flops {}
-  set rclk_flops {}
+  set ungated {}
+  set clusters {}
   foreach inst $scan_flops {
+    set path [dict get $flop_path $inst]
     if {[dict get $flop_root $inst] eq "cfg_clk"} {
       lappend cfg_flops $inst
+    } elseif {[llength $path] == 0} {
+      lappend ungated [list $inst [dict get $flop_x $inst] [scan_name $inst]]
     } else {
-      lappend rclk_flops [list $inst [dict get $flop_x $inst] [dict get $flop_y $inst] [scan_name $inst]]
+      dict lappend clusters [lindex $path 0] $inst
     }
   }
   if {[llength $cfg_flops] > $group_size($cfg_group)} {
     error "scan stitch: [llength $cfg_flops] cfg_clk flops do not fit group $cfg_group of $group_size($cfg_group)"
   }
-  set rclk_flops [lsort -integer -index 1 [lsort -integer -index 2 [lsort -index 3 $rclk_flops]]]
+  for {set g 0} {$g < $group_count} {incr g} {
+    set take($g) $group_size($g)
+  }
+  set take($cfg_group) [expr {$group_size($cfg_group) - [llength $cfg_flops]}]
+
+  set ungated [lsort -integer -index 1 [lsort -index 2 $ungated]]
+  set ungated_xs {}
+  foreach entry $ungated {
+    lappend ungated_xs [lindex $entry 1]
+  }
+  set cluster_xs {}
+  set cluster_median {}
+  set rclk_xs $ungated_xs
+  dict for {gate insts} $clusters {
+    set xs {}
+    foreach inst $insts {
+      lappend xs [dict get $flop_x $inst]
+    }
+    set xs [lsort -integer $xs]
+    dict set cluster_xs $gate $xs
+    dict set cluster_median $gate [lindex $xs [expr {[llength $xs] / 2}]]
+    lappend rclk_xs {*}$xs
+  }
+  set rclk_xs [lsort -integer $rclk_xs]
 
   set core [$block getCoreArea]
   set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
   set core_x0 [$core xMin]
-  set next 0
+  set window [expr {25 * $dbu}]
+  set step [expr {8 * $site_width}]
   set slice_edge(0) $core_x0
-  for {set g 0} {$g < $group_count} {incr g} {
-    set take $group_size($g)
-    if {$g == $cfg_group} {
-      set take [expr {$take - [llength $cfg_flops]}]
-    }
-    set members($g) {}
-    foreach entry [lrange $rclk_flops $next [expr {$next + $take - 1}]] {
-      lappend members($g) [lindex $entry 0]
-    }
-    incr next $take
-    if {$g > 0} {
-      set west [lindex $rclk_flops [expr {$edge_index - 1}] 1]
-      set east [lindex $rclk_flops $edge_index 1]
-      set middle [expr {($west + $east) / 2}]
-      set slice_edge($g) [expr {$core_x0 + round(double($middle - $core_x0) / $site_width) * $site_width}]
-    }
-    set edge_index $next
-  }
   set slice_edge($group_count) [$core xMax]
+  set west_target 0
+  for {set b 1} {$b < $group_count} {incr b} {
+    incr west_target $take([expr {$b - 1}])
+    set equal [expr {([lindex $rclk_xs [expr {$west_target - 1}]] + [lindex $rclk_xs $west_target]) / 2}]
+    set equal [expr {$core_x0 + round(double($equal - $core_x0) / $site_width) * $site_width}]
+    set best ""
+    for {set edge [expr {$equal - $window}]} {$edge <= $equal + $window} {incr edge $step} {
+      set ungated_west [expr {[lsearch -sorted -integer -bisect $ungated_xs [expr {$edge - 1}]] + 1}]
+      set west_count $ungated_west
+      set travel 0
+      dict for {gate xs} $cluster_xs {
+        if {[dict get $cluster_median $gate] < $edge} {
+          incr west_count [llength $xs]
+          if {[lindex $xs end] >= $edge} {
+            foreach x $xs {
+              if {$x >= $edge} {
+                incr travel [expr {$x - $edge}]
+              }
+            }
+          }
+        } elseif {[lindex $xs 0] < $edge} {
+          foreach x $xs {
+            if {$x < $edge} {
+              incr travel [expr {$edge - $x}]
+            }
+          }
+        }
+      }
+      set surplus [expr {$west_count - $west_target}]
+      if {$surplus > $ungated_west || -$surplus > [llength $ungated_xs] - $ungated_west} {
+        continue
+      }
+      if {$surplus > 0} {
+        foreach x [lrange $ungated_xs [expr {$ungated_west - $surplus}] [expr {$ungated_west - 1}]] {
+          incr travel [expr {$edge - $x}]
+        }
+      } else {
+        foreach x [lrange $ungated_xs $ungated_west [expr {$ungated_west - $surplus - 1}]] {
+          incr travel [expr {$x - $edge}]
+        }
+      }
+      set offset [expr {abs($edge - $equal)}]
+      if {$best eq "" || $travel < [lindex $best 1] || ($travel == [lindex $best 1] && $offset < [lindex $best 2])} {
+        set best [list $edge $travel $offset]
+      }
+    }
+    if {$best eq ""} {
+      error "scan stitch: no edge for slice $b within [expr {$window / $dbu}] um of x [expr {double($equal) / $dbu}] um"
+    }
+    set slice_edge($b) [lindex $best 0]
+  }
   for {set g 0} {$g < $group_count} {incr g} {
     if {$slice_edge([expr {$g + 1}]) - $slice_edge($g) < 10 * $dbu} {
       error "scan stitch: slice $g is under 10 um wide"
     }
   }
+
+  # GROUP MEMBERS
+  set carried 0
+  for {set g 0} {$g < $group_count} {incr g} {
+    set members($g) {}
+    set loose($g) {}
+  }
+  dict for {gate insts} $clusters {
+    set g [scan_slice [dict get $cluster_median $gate] slice_edge $group_count]
+    foreach inst $insts {
+      lappend members($g) $inst
+      if {[scan_slice [dict get $flop_x $inst] slice_edge $group_count] != $g} {
+        incr carried
+      }
+    }
+  }
+  foreach entry $ungated {
+    lappend loose([scan_slice [lindex $entry 1] slice_edge $group_count]) [lindex $entry 0]
+  }
+
+  # Counts are evened from west to east with the ungated flops nearest each edge.
+  set balanced 0
+  for {set g 0} {$g < $group_count - 1} {incr g} {
+    set next [expr {$g + 1}]
+    set surplus [expr {[llength $members($g)] + [llength $loose($g)] - $take($g)}]
+    if {$surplus > 0} {
+      if {$surplus > [llength $loose($g)]} {
+        error "scan stitch: group $g has $surplus flops too many and too few ungated ones"
+      }
+      set loose($next) [concat [lrange $loose($g) end-[expr {$surplus - 1}] end] $loose($next)]
+      set loose($g) [lrange $loose($g) 0 end-$surplus]
+    } elseif {$surplus < 0} {
+      if {-$surplus > [llength $loose($next)]} {
+        error "scan stitch: group $g lacks [expr {-$surplus}] flops and group $next has too few ungated ones"
+      }
+      set loose($g) [concat $loose($g) [lrange $loose($next) 0 [expr {-$surplus - 1}]]]
+      set loose($next) [lrange $loose($next) [expr {-$surplus}] end]
+    }
+    incr balanced [expr {abs($surplus)}]
+  }
+  for {set g 0} {$g < $group_count} {incr g} {
+    lappend members($g) {*}$loose($g)
+    if {[llength $members($g)] != $take($g)} {
+      error "scan stitch: group $g holds [llength $members($g)] rclk flops, not $take($g)"
+    }
+  }
+  puts "scan stitch: [dict size $clusters] gated clusters, $carried of their flops carried into the slice of their gate"
+  puts "scan stitch: $balanced ungated flops moved across slice edges to even the groups"
 
   # CFG_CLK FLOPS
   # The register port straddles the centre line, so its cfg_clk flops are moved into
@@ -528,65 +650,37 @@ proc scan_stitch {} {
     lappend inserted $mux
   }
 
-  # GATED BRANCHES
-  # A clock gate keeps the flops of the first group below it. Every other group
-  # below it gets its own copy of the gate, with the same enable and test enable, on
-  # that group's mux. A gate that also clocks cells outside the chains stays on the
-  # clock port, and every group gets a copy.
-  set gate_groups {}
-  set gate_other {}
-  foreach inst $scan_flops {
-    foreach gate [dict get $flop_path $inst] {
-      dict set gate_groups $gate [dict get $flop_group $inst] 1
-    }
-  }
-  dict for {gate groups} $gate_groups {
-    foreach iterm [[[scan_clock_output $gate] getNet] getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set load [$iterm getInst]
-      if {![dict exists $flop_group $load] && ![dict exists $gate_groups $load]} {
-        dict set gate_other $gate 1
-      }
-    }
-  }
-
   # CLOCK REWIRING
-  set gate_copies 0
+  # An ungated flop goes onto its group's mux. A clock gate goes onto it with every pin it
+  # clocks, which takes along any load of the gate that is in no chain.
+  set gate_group {}
   foreach inst $scan_flops {
     set g [dict get $flop_group $inst]
     set net $group_clock([dict get $flop_root $inst],$g)
-    foreach gate [dict get $flop_path $inst] {
-      if {![info exists gate_copy($gate,$g)]} {
-        set first [lindex [lsort -integer [dict keys [dict get $gate_groups $gate]]] 0]
-        if {$g == $first && ![dict exists $gate_other $gate]} {
-          set copy $gate
-        } else {
-          lassign [scan_centre $gate] x y
-          # The copy keeps the escapes of the gate name, so its DEF and netlist names match.
-          set copy [scan_new_inst $block [[$gate getMaster] getName] "[$gate getName]_group$g" $x $y]
-          foreach iterm [$gate getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-              scan_connect [$copy findITerm [[$iterm getMTerm] getName]] [$iterm getNet]
-            }
-          }
-          set output [scan_clock_output $gate]
-          set copy_net [odb::dbNet_create $block "[[$output getNet] getName]_group$g"]
-          scan_connect [$copy findITerm [[$output getMTerm] getName]] $copy_net
-          lappend inserted $copy
-          incr gate_copies
-        }
-        scan_connect [scan_clock_input $copy] $net
-        set gate_copy($gate,$g) $copy
+    set path [dict get $flop_path $inst]
+    if {[llength $path] == 0} {
+      if {[[$inst findITerm CLK] getNet] ne $net} {
+        scan_connect [$inst findITerm CLK] $net
       }
-      set net [[scan_clock_output $gate_copy($gate,$g)] getNet]
+      continue
     }
-    if {[[$inst findITerm CLK] getNet] ne $net} {
-      scan_connect [$inst findITerm CLK] $net
+    set gate [lindex $path 0]
+    if {![dict exists $gate_group $gate]} {
+      dict set gate_group $gate $g
+      scan_connect [scan_clock_input $gate] $net
+    } elseif {[dict get $gate_group $gate] != $g} {
+      error "scan stitch: clock gate [scan_name $gate] clocks flops of groups [dict get $gate_group $gate] and $g"
     }
   }
-  puts "scan stitch: $gate_copies clock gate copies for flops of several groups"
+  set other_loads 0
+  dict for {gate g} $gate_group {
+    foreach iterm [[[scan_clock_output $gate] getNet] getITerms] {
+      if {[$iterm isInputSignal] && ![dict exists $flop_group [$iterm getInst]]} {
+        incr other_loads
+      }
+    }
+  }
+  puts "scan stitch: [dict size $gate_group] clock gates on their group muxes, none copied, $other_loads other clock pins behind them"
 
   # CHAINS AND LOCKUP LATCHES
   # A lockup latch sits where a chain passes from one clock tree to the other. It is

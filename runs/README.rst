@@ -16,8 +16,8 @@ Area is that of every cell, taps and macros included, without fill.
 The netlist of runs 001 to 005 is the trial synthesis at the default ``SKID_DEPTH``. It is equal in
 content to ``build/synth/popayan_pd.v`` of the same RTL, and run 005 was repeated on that file with
 the same figures. Runs 007 to 010 use the synthesis of the RTL before ``SKID_DEPTH`` was set
-(45,309 cells at depth 8), and their records say where a figure comes from the trial netlist. Run 011
-uses the synthesis at depth 10.
+(45,309 cells at depth 8), and their records say where a figure comes from the trial netlist. Runs 011
+and 012 use the synthesis at depth 10.
 
 .. list-table::
    :header-rows: 1
@@ -130,3 +130,12 @@ uses the synthesis at depth 10.
      - 0
      - 12,751
      - 011_skid_depth_10.rst
+   * - 012
+     - routed, filled, GDS
+     - +53.4
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 12,667
+     - 012_gates_in_one_group.rst
