@@ -1,0 +1,816 @@
+#!/usr/bin/env python3
+
+import argparse
+import itertools
+import sys
+from collections import deque
+
+# SIZES
+LANES = 4
+ENGINES = 6
+BATCHES = 512
+SEQ_MODULUS = 1 << 15
+COUNT_MODULUS = 256
+CREDITS = 8
+DEFAULT_SKID_DEPTH = 8
+ALL_ENGINES = (1 << ENGINES) - 1
+
+# A triangle may still sit in the two-entry lane buffer or in one of the two
+# coverage stages when a configuration copy lands, so the last four accepted
+# on each lane can use either configuration.
+LANE_WINDOW = 4
+
+# REGISTER MAP
+TILE_MAP0 = 0x00
+TILE_SIZE = 0x08
+ENGINE_ENABLE = 0x09
+ERROR = 0x0A
+STATUS = 0x0B
+ID = 0x0F
+ID_VALUE = 0x50440100
+ERROR_RELEASE = 0x1
+ERROR_REUSE = 0x2
+
+
+class ModelError(Exception):
+    pass
+
+
+class StimulusError(Exception):
+    pass
+
+
+class ModelLimit(Exception):
+    pass
+
+
+# RECORDS
+
+def make_handle(seq, batch, last, vertices=(0, 0, 0)):
+    handle = seq & 0x7FFF
+    handle |= (1 if last else 0) << 15
+    handle |= (batch & 0x1FF) << 16
+    handle |= (vertices[0] & 0x1FFF) << 25
+    handle |= (vertices[1] & 0x1FFF) << 38
+    handle |= (vertices[2] & 0x1FFF) << 51
+    return handle
+
+
+def split_handle(handle):
+    return {
+        "seq": handle & 0x7FFF,
+        "last": bool((handle >> 15) & 1),
+        "batch": (handle >> 16) & 0x1FF,
+        "vertices": ((handle >> 25) & 0x1FFF, (handle >> 38) & 0x1FFF, (handle >> 51) & 0x1FFF),
+    }
+
+
+def make_lane_data(box, handle):
+    x_min, x_max, y_min, y_max = box
+    data = x_min & 0x3FF
+    data |= (x_max & 0x3FF) << 10
+    data |= (y_min & 0x3FF) << 20
+    data |= (y_max & 0x3FF) << 30
+    data |= (handle & ((1 << 64) - 1)) << 40
+    return data
+
+
+def split_lane_data(data):
+    box = (data & 0x3FF, (data >> 10) & 0x3FF, (data >> 20) & 0x3FF, (data >> 30) & 0x3FF)
+    return box, (data >> 40) & ((1 << 64) - 1)
+
+
+# COVERAGE
+
+def reset_tile_map():
+    return tuple(tuple((8 * row + column) % 6 for column in range(8)) for row in range(8))
+
+
+def residues(low, high, tile_size):
+    first = low >> tile_size
+    last = high >> tile_size
+    if last - first >= 7:
+        return range(8)
+    return [(first + step) % 8 for step in range(last - first + 1)]
+
+
+def mask(box, tile_size, tile_map, enables):
+    x_min, x_max, y_min, y_max = box
+    if x_max < x_min or y_max < y_min:
+        return 0
+    result = 0
+    for row in residues(y_min, y_max, tile_size):
+        for column in residues(x_min, x_max, tile_size):
+            engine = tile_map[row][column]
+            if engine < ENGINES:
+                result |= 1 << engine
+    return result & enables
+
+
+def tile_planes(tile_map):
+    planes = [0] * ENGINES
+    for row in range(8):
+        for column in range(8):
+            engine = tile_map[row][column]
+            if engine < ENGINES:
+                planes[engine] |= 1 << (8 * row + column)
+    return planes
+
+
+def mask_from_planes(box, tile_size, planes, enables):
+    x_min, x_max, y_min, y_max = box
+    if x_max < x_min or y_max < y_min:
+        return 0
+    area = 0
+    for row in residues(y_min, y_max, tile_size):
+        for column in residues(x_min, x_max, tile_size):
+            area |= 1 << (8 * row + column)
+    result = 0
+    for engine, plane in enumerate(planes):
+        if plane & area:
+            result |= 1 << engine
+    return result & enables
+
+
+def map_row_word(row):
+    word = 0
+    for column, engine in enumerate(row):
+        word |= (engine & 0x7) << (3 * column)
+    return word
+
+
+def map_row_from_word(word):
+    return tuple((word >> (3 * column)) & 0x7 for column in range(8))
+
+
+def engines_of(mask_value):
+    return [engine for engine in range(ENGINES) if mask_value >> engine & 1]
+
+
+def seq_after(new, old):
+    return 0 < (new - old) % SEQ_MODULUS < SEQ_MODULUS // 2
+
+
+class Config:
+    __slots__ = ("tile_size", "tile_map", "enables")
+
+    def __init__(self, tile_size=0, tile_map=None, enables=ALL_ENGINES):
+        self.tile_size = tile_size
+        self.tile_map = tile_map if tile_map is not None else reset_tile_map()
+        self.enables = enables
+
+    def key(self):
+        return (self.tile_size, self.tile_map, self.enables)
+
+    def __eq__(self, other):
+        return self.key() == other.key()
+
+    def __hash__(self):
+        return hash(self.key())
+
+    def mix(self, other):
+        # Every combination of old and new value per shadow field
+        fields = []
+        for name in self.__slots__:
+            values = {getattr(self, name), getattr(other, name)}
+            fields.append(sorted(values, key=repr))
+        return {Config(*combination) for combination in itertools.product(*fields)}
+
+
+# TRIANGLES AND BATCHES
+
+class Triangle:
+
+    def __init__(self, lane, handle, box, configs):
+        fields = split_handle(handle)
+        self.lane = lane
+        self.handle = handle
+        self.box = box
+        self.seq = fields["seq"]
+        self.batch = fields["batch"]
+        self.last = fields["last"]
+        self.configs = set(configs)
+        self.options = set()
+        self.delivered = 0
+        self.excluded = 0
+        self.released = 0
+        self.index = None
+        self.generation = None
+
+    def refresh_options(self):
+        options = {mask(self.box, c.tile_size, c.tile_map, c.enables) for c in self.configs}
+        self.options = {m for m in options if m & self.delivered == self.delivered and not m & self.excluded}
+        if not self.options:
+            raise ModelError(f"seq {self.seq}: records at engines {engines_of(self.delivered)} "
+                             f"and none at {engines_of(self.excluded)} fit no mask of its box")
+
+    def possible(self):
+        result = 0
+        for option in self.options:
+            result |= option
+        return result
+
+    def certain(self):
+        result = ALL_ENGINES
+        for option in self.options:
+            result &= option
+        return result
+
+    def open_at(self, engine):
+        # Counts toward the engine until its record is delivered and released
+        bit = 1 << engine
+        return bool(self.possible() & bit) and not (self.released & bit)
+
+
+class Generation:
+
+    def __init__(self, batch):
+        self.batch = batch
+        self.triangles = []
+        self.closed = False
+        self.returned = False
+        self.poisoned = False
+        self.pending = 0
+        self.due = False
+
+    def possible(self):
+        result = 0
+        for triangle in self.triangles:
+            result |= triangle.possible()
+        return result
+
+    def sums(self):
+        totals = [0] * ENGINES
+        for triangle in self.triangles:
+            for engine in engines_of(triangle.certain()):
+                totals[engine] += 1
+        return [total % COUNT_MODULUS for total in totals]
+
+    def incomplete(self):
+        result = 0
+        for triangle in self.triangles:
+            for engine in range(ENGINES):
+                if triangle.open_at(engine):
+                    result |= 1 << engine
+        return result
+
+
+# BLOCK
+
+class PopayanModel:
+
+    def __init__(self, skid_depth=DEFAULT_SKID_DEPTH):
+        if not 4 <= skid_depth <= 10:
+            raise ValueError("SKID_DEPTH must be within 4 to 10")
+        self.max_count = skid_depth + 238
+        self.cfg_in_reset = False
+        self.rclk_in_reset = False
+        self.access = None
+        self._reset_cfg_registers()
+        self.shadow = self.cfg_config()
+        self._reset_rclk_state()
+        self.copy_taken = True
+
+    # RESETS
+
+    def _reset_cfg_registers(self):
+        self.cfg_tile_map = [list(row) for row in reset_tile_map()]
+        self.cfg_tile_size = 0
+        self.cfg_enables = ALL_ENGINES
+
+    def _reset_rclk_state(self):
+        self.expected = 0
+        self.index = 0
+        self.fixed_upto = -1
+        self.waiting = {}
+        self.lane_last = [None] * LANES
+        self.lane_recent = [deque(maxlen=LANE_WINDOW) for _ in range(LANES)]
+        self.settled = False
+        self.open = None
+        self.live = {}
+        self.latest = {}
+        self.streams = [[] for _ in range(ENGINES)]
+        self.held = [deque() for _ in range(ENGINES)]
+        self.credits = [CREDITS] * ENGINES
+        self.zero_events = []
+        self.returns = []
+        self.error_set = 0
+        self.error_either = 0
+        self.deferred_release_error = []
+        self.poisoned = set()
+
+    def assert_rclk_reset(self):
+        self.rclk_in_reset = True
+        self._reset_rclk_state()
+        self.copy_taken = False
+        if self.access is not None:
+            self.access["window"] = []
+
+    def release_rclk_reset(self):
+        self.rclk_in_reset = False
+        self._try_first_copy()
+
+    def assert_cfg_reset(self):
+        self.cfg_in_reset = True
+        self._reset_cfg_registers()
+        if self.access is not None:
+            raise StimulusError("cfg_rst_n asserted during a register access")
+
+    def release_cfg_reset(self):
+        self.cfg_in_reset = False
+        self._try_first_copy()
+
+    def reset(self):
+        self.assert_rclk_reset()
+        self.assert_cfg_reset()
+        self.release_cfg_reset()
+        self.release_rclk_reset()
+
+    def _try_first_copy(self):
+        # After rst_n the datapath takes a fresh copy before any lane accepts
+        if not self.copy_taken and not self.rclk_in_reset and not self.cfg_in_reset:
+            self.shadow = self.cfg_config()
+            self.copy_taken = True
+
+    @property
+    def ready(self):
+        return self.copy_taken and not self.rclk_in_reset
+
+    def mark_settled(self):
+        self.settled = True
+
+    # REGISTER PORT
+
+    def cfg_config(self):
+        return Config(self.cfg_tile_size, tuple(tuple(row) for row in self.cfg_tile_map), self.cfg_enables)
+
+    def access_begin(self, write, address, data=0):
+        if self.access is not None:
+            raise StimulusError("register access started before the previous one ended")
+        address &= 0x3F
+        data &= 0xFFFFFFFF
+        if self.cfg_in_reset:
+            raise StimulusError("register access started while cfg_rst_n is asserted")
+        if write:
+            if TILE_MAP0 <= address < TILE_MAP0 + 8:
+                self.cfg_tile_map[address - TILE_MAP0] = list(map_row_from_word(data))
+            elif address == TILE_SIZE:
+                self.cfg_tile_size = data & 0x3
+            elif address == ENGINE_ENABLE:
+                self.cfg_enables = data & ALL_ENGINES
+        window = []
+        for recent in self.lane_recent:
+            window.extend(recent)
+        self.access = {"write": write, "address": address, "window": window}
+
+    def access_end(self):
+        if self.access is None:
+            raise StimulusError("register access ended without a start")
+        if self.cfg_in_reset or self.rclk_in_reset:
+            raise StimulusError("a register access cannot complete while either domain is in reset")
+        access = self.access
+        self.access = None
+        self._copy(access["window"])
+        if access["write"]:
+            return 0, 0
+        return self._read_value(access["address"])
+
+    def write(self, address, data):
+        self.access_begin(True, address, data)
+        return self.access_end()
+
+    def read(self, address):
+        self.access_begin(False, address)
+        return self.access_end()
+
+    def _read_value(self, address):
+        if TILE_MAP0 <= address < TILE_MAP0 + 8:
+            return map_row_word(self.cfg_tile_map[address - TILE_MAP0]), 0xFFFFFFFF
+        if address == TILE_SIZE:
+            return self.cfg_tile_size, 0xFFFFFFFF
+        if address == ENGINE_ENABLE:
+            return self.cfg_enables, 0xFFFFFFFF
+        if address == ERROR:
+            value, care = self.expected_error()
+            return value, care | 0xFFFFFFFC
+        if address == STATUS:
+            # Ready also waits for the macro clear, which the model does not time
+            return int(self.ready), 0xFFFFFFFF if self.settled else 0xFFFFFFFE
+        if address == ID:
+            return ID_VALUE, 0xFFFFFFFF
+        return 0, 0xFFFFFFFF
+
+    def _copy(self, window):
+        new = self.cfg_config()
+        old = self.shadow
+        self.shadow = new
+        if new == old:
+            return
+        for triangle in window:
+            if triangle.index is not None and triangle.index <= self.fixed_upto:
+                continue
+            widened = set()
+            for config in triangle.configs:
+                widened |= config.mix(new)
+            self._change(triangle, lambda t=triangle, w=widened: t.configs.update(w))
+
+    # LANES AND ADMISSION
+
+    def lane(self, lane, data):
+        if not self.ready:
+            raise StimulusError(f"lane {lane} accepted a triangle while ready is low")
+        box, handle = split_lane_data(data)
+        triangle = Triangle(lane, handle, box, {self.shadow})
+        if self.lane_last[lane] is not None and not seq_after(triangle.seq, self.lane_last[lane]):
+            raise StimulusError(f"lane {lane}: seq {triangle.seq} does not follow {self.lane_last[lane]}")
+        if triangle.seq in self.waiting or not seq_after(triangle.seq, (self.expected - 1) % SEQ_MODULUS):
+            raise StimulusError(f"seq {triangle.seq} is used twice")
+        self.settled = True
+        self.lane_last[lane] = triangle.seq
+        self.lane_recent[lane].append(triangle)
+        if self.access is not None:
+            self.access["window"].append(triangle)
+        self.waiting[triangle.seq] = triangle
+        self._admit()
+        return triangle
+
+    def _admit(self):
+        while self.expected in self.waiting:
+            triangle = self.waiting.pop(self.expected)
+            self.expected = (self.expected + 1) % SEQ_MODULUS
+            triangle.index = self.index
+            self.index += 1
+            triangle.refresh_options()
+            self._join(triangle)
+
+    def _join(self, triangle):
+        generation = self.open
+        if generation is None:
+            generation = Generation(triangle.batch)
+            self.live.setdefault(triangle.batch, []).append(generation)
+            self.latest[triangle.batch] = generation
+            self.open = generation
+            if triangle.batch in self.poisoned:
+                generation.poisoned = True
+        elif generation.batch != triangle.batch:
+            raise StimulusError(f"seq {triangle.seq} changes the batch from {generation.batch} "
+                                f"to {triangle.batch} without a last")
+        triangle.generation = generation
+        generation.triangles.append(triangle)
+        for engine in engines_of(triangle.possible()):
+            self.streams[engine].append(triangle)
+        if triangle.last:
+            self._close(generation)
+
+    def _close(self, generation):
+        self.open = None
+        earlier = [g for g in self.live[generation.batch] if g is not generation and g.closed]
+        if earlier:
+            # The batch came back before its return, so the pending masks merge
+            if any(not g.due for g in earlier):
+                self.error_set |= ERROR_REUSE
+            else:
+                self.error_either |= ERROR_REUSE
+            self._poison(generation.batch)
+        generation.closed = True
+        generation.pending = generation.possible()
+        self._update(generation)
+
+    def _poison(self, batch):
+        self.poisoned.add(batch)
+        for generation in self.live.get(batch, []):
+            generation.poisoned = True
+
+    # ENGINE PORTS
+
+    def record(self, engine, handle):
+        if self.rclk_in_reset:
+            raise ModelError(f"engine {engine}: record sent during reset")
+        if self.credits[engine] == 0:
+            raise ModelError(f"engine {engine}: record sent without a credit")
+        seq = handle & 0x7FFF
+        stream = self.streams[engine]
+        position = None
+        for number, triangle in enumerate(stream):
+            if triangle.seq == seq:
+                position = number
+                break
+            if triangle.certain() >> engine & 1:
+                raise ModelError(f"engine {engine}: record of seq {seq} arrived before seq {triangle.seq}")
+        if position is None:
+            raise ModelError(f"engine {engine}: record of seq {seq} was not expected")
+        skipped = stream[:position]
+        triangle = stream[position]
+        del stream[:position + 1]
+        for other in skipped:
+            self._change(other, lambda t=other: setattr(t, "excluded", t.excluded | 1 << engine))
+        if triangle.handle != handle:
+            raise ModelError(f"engine {engine}: handle {handle:#018x} differs from {triangle.handle:#018x}")
+        self._change(triangle, lambda t=triangle: setattr(t, "delivered", t.delivered | 1 << engine))
+        self.fixed_upto = max(self.fixed_upto, triangle.index)
+        self.credits[engine] -= 1
+        self.held[engine].append(triangle)
+        return triangle
+
+    def credit(self, engine):
+        if self.rclk_in_reset:
+            return
+        if self.credits[engine] == CREDITS:
+            raise StimulusError(f"engine {engine} returned more credits than it was given")
+        self.credits[engine] += 1
+
+    def release(self, engine, batch):
+        if self.rclk_in_reset:
+            return None
+        held = self.held[engine]
+        if held and held[0].batch == batch:
+            triangle = held.popleft()
+            self._change(triangle, lambda t=triangle: setattr(t, "released", t.released | 1 << engine))
+            return triangle
+        self._stray_release(engine, batch)
+        return None
+
+    def _stray_release(self, engine, batch):
+        # Counts stay one low for good, so the batch number is poisoned
+        live = self.live.get(batch)
+        latest = live[-1] if live else None
+        if latest is None:
+            self.error_set |= ERROR_RELEASE
+        else:
+            if any(t.possible() != t.certain() for t in latest.triangles):
+                raise ModelLimit(f"stray release of batch {batch} while masks of the batch are unresolved")
+            if latest.possible() >> engine & 1:
+                self.deferred_release_error.append((latest, engine))
+            else:
+                self.error_either |= ERROR_RELEASE
+        self._poison(batch)
+
+    # COUNTS, ZERO EVENTS AND RETURNS
+
+    def _change(self, triangle, action):
+        action()
+        triangle.refresh_options()
+        generation = triangle.generation
+        if generation is None:
+            return
+        for engine in range(ENGINES):
+            stream = self.streams[engine]
+            bit = 1 << engine
+            wanted = (triangle.possible() & bit) and not (triangle.delivered & bit) and not (triangle.excluded & bit)
+            present = triangle in stream
+            if wanted and not present:
+                place = 0
+                while place < len(stream) and stream[place].index < triangle.index:
+                    place += 1
+                stream.insert(place, triangle)
+            elif present and not wanted:
+                stream.remove(triangle)
+        self._update(generation)
+
+    def _update(self, generation):
+        if not generation.closed or generation.returned:
+            return
+        incomplete = generation.incomplete()
+        for engine in engines_of(generation.pending & ~incomplete):
+            self.zero_events.append((engine, generation.batch))
+        generation.pending = incomplete
+        generation.due = incomplete == 0
+        for engine in range(ENGINES):
+            outstanding = sum(1 for t in generation.triangles if t.delivered >> engine & 1
+                              and not t.released >> engine & 1)
+            if outstanding > self.max_count:
+                raise StimulusError(f"engine {engine} holds {outstanding} records of batch {generation.batch}")
+
+    def ret(self, batch):
+        if self.rclk_in_reset:
+            raise ModelError(f"batch {batch} returned during reset")
+        candidates = [g for g in self.live.get(batch, []) if g.closed]
+        if not candidates:
+            if batch in self.poisoned:
+                return None
+            raise ModelError(f"batch {batch} returned while not closed or already returned")
+        generation = candidates[0]
+        if generation.poisoned:
+            for other in candidates:
+                self._retire(other)
+            self.returns.append(batch)
+            return generation
+        if not generation.due:
+            for triangle in generation.triangles:
+                undelivered = triangle.possible() & ~triangle.certain() & ~triangle.delivered
+                if undelivered:
+                    self._change(triangle, lambda t=triangle, u=undelivered: setattr(t, "excluded", t.excluded | u))
+        if not generation.due:
+            missing = []
+            for engine in engines_of(generation.pending):
+                seqs = [t.seq for t in generation.triangles if t.open_at(engine)]
+                missing.append(f"engine {engine} seq {seqs}")
+            raise ModelError(f"batch {batch} returned before release of " + ", ".join(missing))
+        self._retire(generation)
+        last_index = generation.triangles[-1].index
+        self.fixed_upto = max(self.fixed_upto, last_index)
+        self.returns.append(batch)
+        return generation
+
+    def _retire(self, generation):
+        generation.returned = True
+        self.live[generation.batch].remove(generation)
+
+    # VIEWS
+
+    def expected_records(self, engine):
+        return [(t.handle, bool(t.certain() >> engine & 1)) for t in self.streams[engine]]
+
+    def due_returns(self):
+        return [g.batch for live in self.live.values() for g in live if g.due and not g.poisoned]
+
+    def open_batch(self):
+        if self.open is None:
+            return None
+        return self.open.batch, self.open.sums(), self.open.possible()
+
+    def pending_mask(self, batch):
+        for generation in self.live.get(batch, []):
+            if generation.closed:
+                return generation.pending
+        return 0
+
+    def count(self, engine, batch):
+        # Flushed issues minus releases, for the newest use of the batch
+        generation = self.latest.get(batch)
+        if generation is not None:
+            if generation.poisoned:
+                return None, False
+            bit = 1 << engine
+            issued = sum(1 for t in generation.triangles if t.certain() & bit)
+            released = sum(1 for t in generation.triangles if t.released & bit)
+            final = generation.closed and all(t.possible() & bit == t.certain() & bit
+                                               for t in generation.triangles)
+            flushed = issued if generation.closed else 0
+            return (flushed - released) % COUNT_MODULUS, final
+        return 0, True
+
+    def expected_error(self):
+        value = self.error_set
+        either = self.error_either
+        for generation, engine in self.deferred_release_error:
+            done = generation.closed and not any(t.certain() >> engine & 1 and not t.released >> engine & 1
+                                                 for t in generation.triangles)
+            if done:
+                value |= ERROR_RELEASE
+            else:
+                either |= ERROR_RELEASE
+        either &= ~value
+        return value, 0x3 & ~either
+
+    def finish(self):
+        problems = []
+        if self.waiting:
+            problems.append(f"seq {sorted(self.waiting)} never admitted, seq {self.expected} is missing")
+        for generation in [g for live in self.live.values() for g in live]:
+            if generation.closed and not generation.poisoned:
+                for triangle in generation.triangles:
+                    undelivered = triangle.possible() & ~triangle.certain() & ~triangle.delivered
+                    if undelivered:
+                        self._change(triangle, lambda t=triangle, u=undelivered:
+                                     setattr(t, "excluded", t.excluded | u))
+        for engine in range(ENGINES):
+            for triangle in self.streams[engine]:
+                if triangle.certain() >> engine & 1:
+                    problems.append(f"engine {engine}: record of seq {triangle.seq} never arrived")
+        for batch in self.due_returns():
+            problems.append(f"batch {batch} was never returned")
+        return problems
+
+
+# SELF-TEST
+
+def _triangle(model, lane, seq, batch, last, box):
+    return model.lane(lane, make_lane_data(box, make_handle(seq, batch, last, (seq, seq + 1, seq + 2))))
+
+
+def _expect_failure(kind, action):
+    try:
+        action()
+    except kind:
+        return True
+    return False
+
+
+def self_test():
+    results = []
+
+    def check(name, condition):
+        results.append((name, bool(condition)))
+
+    # MASKS
+    default_map = reset_tile_map()
+    cases = [
+        ("single tile", (0, 0, 0, 0), 0, default_map, ALL_ENGINES, 0b000001),
+        ("two columns", (0, 1, 0, 0), 0, default_map, ALL_ENGINES, 0b000011),
+        ("column wrap", (6, 9, 0, 0), 0, default_map, ALL_ENGINES, 0b000011),
+        ("tile size 1", (2, 5, 0, 1), 1, default_map, ALL_ENGINES, 0b000110),
+        ("two rows", (0, 3, 4, 11), 2, default_map, ALL_ENGINES, 0b010100),
+        ("eight columns", (0, 63, 0, 0), 3, default_map, ALL_ENGINES, 0b111111),
+        ("enables", (0, 63, 0, 0), 3, default_map, 0b101010, 0b101010),
+        ("screen corner", (1020, 1023, 1023, 1023), 0, default_map, ALL_ENGINES, 0b001111),
+        ("empty box", (5, 4, 0, 0), 0, default_map, ALL_ENGINES, 0),
+    ]
+    sparse_map = tuple(tuple(4 if (row, column) == (2, 3) else 6 + (column & 1) for column in range(8))
+                       for row in range(8))
+    cases.append(("no-engine entries", (0, 1023, 0, 1023), 0, sparse_map, ALL_ENGINES, 0b010000))
+    for name, box, size, tile_map, enables, wanted in cases:
+        planes = tile_planes(tile_map)
+        check(f"mask {name}", mask(box, size, tile_map, enables) == wanted
+              and mask_from_planes(box, size, planes, enables) == wanted)
+
+    # REGISTERS
+    model = PopayanModel()
+    check("reset tile map row 1", model.read(TILE_MAP0 + 1) == (map_row_word((2, 3, 4, 5, 0, 1, 2, 3)), 0xFFFFFFFF))
+    model.write(TILE_SIZE, 0xFFFFFFFF)
+    check("tile size keeps two bits", model.read(TILE_SIZE)[0] == 3)
+    model.write(TILE_SIZE, 0)
+    check("identification", model.read(ID)[0] == ID_VALUE and model.read(0x3F)[0] == 0)
+
+    # BATCH LIFE CYCLE
+    first = _triangle(model, 1, 1, 5, False, (0, 1, 0, 0))
+    check("admission waits for seq 0", model.expected_records(0) == [])
+    zero = _triangle(model, 0, 0, 5, False, (0, 0, 0, 0))
+    last = _triangle(model, 0, 2, 5, True, (2, 2, 0, 0))
+    check("records in sequence order",
+          [h for h, _ in model.expected_records(0)] == [zero.handle, first.handle]
+          and [h for h, _ in model.expected_records(1)] == [first.handle]
+          and [h for h, _ in model.expected_records(2)] == [last.handle])
+    check("pending mask at close", model.pending_mask(5) == 0b000111)
+    check("out-of-order record refused", _expect_failure(ModelError, lambda: model.record(0, first.handle)))
+    for engine, triangle in ((0, zero), (0, first), (1, first), (2, last)):
+        model.record(engine, triangle.handle)
+    check("credits taken", model.credits[:3] == [6, 7, 7])
+    check("early return refused", _expect_failure(ModelError, lambda: model.ret(5)))
+    model.release(0, 5)
+    model.release(1, 5)
+    check("zero event of engine 1", model.zero_events == [(1, 5)] and model.pending_mask(5) == 0b000101)
+    model.release(0, 5)
+    check("count of engine 2 before release", model.count(2, 5) == (1, True))
+    model.release(2, 5)
+    check("batch due after last release", model.due_returns() == [5])
+    model.ret(5)
+    check("second return refused", _expect_failure(ModelError, lambda: model.ret(5)))
+
+    # REUSE AND EMPTY BATCH
+    _triangle(model, 1, 3, 5, True, (9, 8, 0, 0))
+    check("empty batch due at close", model.due_returns() == [5])
+    model.ret(5)
+    check("no error on legal traffic", model.expected_error() == (0, 0x3) and model.finish() == [])
+
+    # ERRORS
+    model.release(3, 9)
+    check("stray release sets the release error", model.expected_error() == (ERROR_RELEASE, 0x3))
+    model = PopayanModel()
+    _triangle(model, 0, 0, 7, True, (0, 0, 0, 0))
+    _triangle(model, 1, 1, 7, True, (0, 0, 0, 0))
+    check("early reuse sets the reuse error", model.expected_error() == (ERROR_REUSE, 0x3))
+    model.reset()
+    check("rst_n clears the errors", model.expected_error() == (0, 0x3))
+
+    # RESET OF THE REGISTER DOMAIN ALONE
+    model.write(ENGINE_ENABLE, 0b000010)
+    model.assert_cfg_reset()
+    model.release_cfg_reset()
+    kept = _triangle(model, 0, 0, 3, True, (0, 1, 0, 0))
+    check("cfg_rst_n keeps the datapath copy", kept.options == {0b000010})
+    model.read(ID)
+    fresh = _triangle(model, 1, 1, 4, True, (0, 1, 0, 0))
+    check("next access copies reset values", fresh.options == {0b000011})
+
+    # CONFIGURATION CHANGE UNDER TRAFFIC
+    model = PopayanModel()
+    moving = _triangle(model, 2, 0, 1, False, (0, 0, 0, 0))
+    model.write(ENGINE_ENABLE, 0b111110)
+    check("triangle in coverage may use either value", moving.options == {0b000001, 0})
+    later = _triangle(model, 3, 1, 1, True, (0, 1, 0, 0))
+    model.record(1, later.handle)
+    model.release(1, 1)
+    check("return waits for the unresolved triangle", model.due_returns() == [])
+    model.ret(1)
+    check("return settles the unresolved triangle", moving.options == {0})
+
+    failed = [name for name, passed in results if not passed]
+    for name, passed in results:
+        print(f"{'PASS' if passed else 'FAIL'} {name}")
+    print(f"self-test: {len(results) - len(failed)} passed, {len(failed)} failed")
+    return not failed
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Popayan-PD reference model")
+    parser.add_argument("--self-test", action="store_true", help="run the built-in checks")
+    arguments = parser.parse_args()
+    if arguments.self_test:
+        return 0 if self_test() else 1
+    parser.print_help()
+    return 2
+
+
+if __name__ == "__main__":
+    sys.exit(main())
