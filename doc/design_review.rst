@@ -32,7 +32,7 @@ A cover marked planned does not exist yet.
        cycle's close. A release that meets the waiting flush of its own batch
        takes both in one op. Full rate is stated for batches of 32 or more,
        and the plan derives the short-batch rate.
-     - bench run ``short_batches``, pipeline model (planned)
+     - bench run ``short_batches``, pipeline model (``make model``)
    * - 2
      - Batches 16, 17 and 18 share bank word 2 and are released on
        consecutive cycles. With forwarding matched on the batch, op 18 reads
@@ -42,7 +42,7 @@ A cover marked planned does not exist yet.
      - Whole result words are forwarded from every op ahead whose write has
        not landed, matched on the word address, newest first.
      - bench run ``bank_word`` (the macro model returns unknown data on a read
-       during a write), pipeline model (planned)
+       during a write), pipeline model (``make model``)
    * - 3
      - Batch B's last triangle goes to engines 0 and 1, which release it in the
        same cycle. With no forwarding in the pending-mask pipeline, the two
@@ -53,7 +53,7 @@ A cover marked planned does not exist yet.
      - ``batch_free`` uses the count bank's stages and word forwarding, clears
        the zero events of one batch that wait together in one op, and takes a
        close before any zero event of its batch.
-     - pipeline model (planned), bench runs ``short_batches`` and
+     - pipeline model (``make model``), bench runs ``short_batches`` and
        ``bank_word``
    * - 4
      - Random masks averaging 1.5 engines. The queue's write and read ports

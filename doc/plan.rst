@@ -752,6 +752,34 @@ findings 1, 2, 3 and 7 are their first cases, and each counterexample becomes a
 bench run. Both leave out the coverage datapath, the register port and the
 resets, which the bench covers.
 
+With every fix of the review in place both models find no error (messages:
+about 2.3 million states in under two minutes; pipeline: about 1.7 million
+states in under four). With a fix switched off (the ``FIX_*`` constants) each
+gives its counterexample in a few seconds: the flush queue overflows without
+the flush-full cut, a flush op reads a bank word on the edge an op ahead writes
+it without word forwarding, two zero events of one batch lose a bit without
+mask forwarding, a zero event applied ahead of its close leaves the batch
+pending, and an empty close returned outside the modify stage gives two returns
+in one cycle. The models settled these rules, which this plan states above:
+
+- Finality is judged when an op enters the bank pipeline, and the open batch
+  covers a batch until the cycle its flush-queue entry exists.
+- Bank priority is a forced release, then a flush, then a held release. A held
+  release of the batch at the flush head leaves merged with it.
+- A zero-event op takes the engines in turn and clears every FIFO head that
+  holds its batch. Merging serves throughput only, so the order of returns is
+  free and the bench compares them as a set.
+- The flush-full cut counts the close in the accepted-group register.
+
+To end within five minutes the models are cut down: two lanes, two engines, two
+or three batch numbers sharing one word, one skid slot and one credit, a
+one-entry flush queue, two-entry zero-event FIFOs, batches of at most two
+triangles and counts of two or three bits. The messages model leaves out the
+coalescer and zero-event merging, and the pipeline model keeps one engine's bank
+to a single cycle. Neither covers the 8-bit count wrap, multi-slot admission or
+engines 2 to 5. The bound ``SKID_DEPTH + 238`` is derived above and assumed by
+both models, not checked by them.
+
 The project's own scripts cover the scan shift simulation through every chain, a
 short four-state simulation in which no control output is unknown after reset,
 the floorplan and scan target check, and the targets that sign-off does not
