@@ -530,7 +530,7 @@ Detection is not complete. An extra release that arrives before its batch's
 flush only lowers the final count, and a reuse whose close comes after the
 earlier use has been returned is not seen. A stray release of the open batch
 from an engine that the batch never touches is not final, so it leaves that
-engine's count at 255 unflagged; the error shows only when the number next
+engine's count at 255 unflagged. The error shows only when the number next
 touches that engine, and that later use is returned one release early. Both bits stay set until ``rst_n``,
 and the block keeps running. Recovery is ``rst_n`` with the resets of the lanes
 and engines. Traffic that breaks the other rules above (a number offered twice,
