@@ -47,7 +47,8 @@
       "+test=errors",
       "+test=fill_engine",
       "+test=cfg_reset_copy",
-      "+test=latency"
+      "+test=latency",
+      "+test=capture"
     ]
   },
   "spec": "doc/interface.rst",

@@ -23,9 +23,22 @@ module fakeregfile_128x64 (
   // READ PORT
   // A read of the word being written on the same edge returns unknown data.
   // The random term scrambles it in two-state simulators, where x reads as 0.
+  // The design never issues such a read, so the model reports it as an
+  // error. The first edges are skipped, because a netlist starts from random
+  // state and reset has not yet reached the macro pins.
+  localparam int SETTLE_EDGES = 16;
+
+  int edges = 0;
+
   always @(posedge rclk) begin
+    if (edges < SETTLE_EDGES) begin
+      edges <= edges + 1;
+    end
     if (ren_in) begin
       if (wen_in && waddr_in == raddr_in) begin
+        if (edges >= SETTLE_EDGES) begin
+          $error("%m: word %0d read on the edge that writes it, at %0t", raddr_in, $realtime);
+        end
         rdata_out <= {64{1'bx}} ^ {$urandom(), $urandom()};
       end else begin
         rdata_out <= memory[raddr_in];

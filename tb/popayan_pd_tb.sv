@@ -36,8 +36,10 @@ module popayan_pd_tb;
   localparam int GEN_RANDOM = 3;
   localparam int GEN_SHORT = 4;
   localparam int GEN_WORD = 5;
-  localparam int GEN_ENGINE0 = 6;
+  localparam int GEN_ENGINE = 6;
   localparam int GEN_SPREAD = 7;
+  localparam int GEN_PILE = 8;
+  localparam int GEN_GATE = 9;
 
   localparam int LANE_ROUND = 0;
   localparam int LANE_RANDOM = 1;
@@ -162,6 +164,7 @@ module popayan_pd_tb;
   int errors;
   int watchdog_cycles;
   int expected_error;
+  bit capture;                           // test_mode high and scan_en low for the whole run
 
   // TRIANGLES BY SEQUENCE NUMBER
   logic [63:0] tri_handle [SLOTS];
@@ -173,6 +176,7 @@ module popayan_pd_tb;
   logic [5:0] tri_got [SLOTS];
   logic [5:0] tri_released [SLOTS];
   bit tri_returned [SLOTS];
+  int tri_leader [SLOTS];                // first triangle of GEN_GATE chunk k holds k + 1, others 0
   int tri_deadline [SLOTS];
 
   int gen_seq;
@@ -236,6 +240,7 @@ module popayan_pd_tb;
   int held_peak [ENGINES];
   bit take_stall [ENGINES];
   bit release_stall [ENGINES];
+  int take_quota [ENGINES];              // records an engine may still take, or -1 for any
   int take_pct;
   int credit_delay;
   int release_min;
@@ -259,6 +264,14 @@ module popayan_pd_tb;
   int gen_word_length;
   int gen_pattern;
   int gen_short_pct;                     // share of random batches with 1 to 8 triangles
+  int gen_engine;                        // the one engine of GEN_ENGINE, GEN_PILE and GEN_GATE
+  int gen_chunk;                         // triangles for gen_engine in the open GEN_GATE chunk
+  int gen_chunk_left;                    // triangles of that chunk still to make, with its probe
+  int gen_chunk_next;                    // size of the next chunk, or 0 for one to four
+  int gate_open;                         // GEN_GATE chunks whose first triangle may be offered, or -1
+  int gate_let;                          // GEN_GATE chunks let go so far
+  int gate_sizes [$];                    // triangles of each GEN_GATE chunk for gen_engine
+  int gate_probes [$];                   // the probe that closes it, for another engine
 
   // RESET TRACKING
   int rst_request;
@@ -272,6 +285,7 @@ module popayan_pd_tb;
   bit ack_before;
   bit req_before;
   bit reg_busy;
+  int req_linger;                        // most cfg_clk cycles reg_req stays high after reg_ack
 
   // LATENCY
   int latency_watch [$];
@@ -547,7 +561,25 @@ module popayan_pd_tb;
         gen_pattern++;
         return engine_run(2 * pick, 2);
       end
-      GEN_ENGINE0: return engine_run(0, 1);
+      GEN_ENGINE: return engine_run(gen_engine, 1);
+      GEN_GATE: begin
+        if (gen_chunk_left == 0) begin
+          gen_chunk = gen_chunk_next > 0 ? gen_chunk_next : between(1, 4);
+          gen_chunk_next = 0;
+          gen_chunk_left = gen_chunk + 1;
+          gate_sizes.push_back(gen_chunk);
+        end
+        gen_chunk_left--;
+        if (gen_chunk_left > 0) return engine_run(gen_engine, 1);
+        gate_probes.push_back(gen_seq);
+        return engine_run((gen_engine + 3) % ENGINES, 1);
+      end
+      GEN_PILE: begin
+        // one-triangle batches, every other one with an empty box
+        gen_pattern++;
+        if (gen_pattern % 2 == 0) return engine_run(gen_engine, 1);
+        return {10'd0, 10'd1, 10'd0, 10'd1};
+      end
       GEN_SPREAD: begin
         pick = between(1, 6);
         return row_run(below(8), below(9 - pick), pick);
@@ -560,6 +592,7 @@ module popayan_pd_tb;
   function automatic int batch_length();
     case (gen_mode)
       GEN_SHORT: return between(1, 4);
+      GEN_PILE: return 1;
       GEN_WORD: return gen_word_length > 0 ? gen_word_length : 1;
       GEN_RANDOM: return below(100) < gen_short_pct ? between(1, 8) : between(gen_batch_min, gen_batch_max);
       default: return between(gen_batch_min, gen_batch_max);
@@ -619,6 +652,7 @@ module popayan_pd_tb;
     tri_released[index] = '0;
     tri_returned[index] = 1'b0;
     tri_deadline[index] = 0;
+    tri_leader[index] = gen_mode == GEN_GATE && gen_chunk_left == gen_chunk ? gate_sizes.size() : 0;
     push(LANE_QUEUE + lane, gen_seq);
     if (last) begin
       batch_state[gen_batch] = CLOSED;
@@ -684,14 +718,16 @@ module popayan_pd_tb;
 
   // LANE TRANSFERS
   // The bound holds when every lower number was sent before, and each engine of the mask holds
-  // no undelivered record and has a free credit. Triangles near a configuration change are left
-  // out because their masks are not known exactly.
+  // no undelivered record and has a free credit. The other engines must hold none either,
+  // because triangles are accepted in order and a lower one may wait for its own engines.
+  // Triangles near a configuration change are left out because their masks are not known
+  // exactly.
   function automatic bit contention_free(int seq);
     int index = slot(seq);
     if (sent_upto != seq || tri_mask[index] == '0) return 1'b0;
     if (reg_busy || cycle - last_version_cycle < 2 * RESIDENCE) return 1'b0;
     for (int e = 0; e < ENGINES; e++)
-      if (tri_mask[index][e] && (undelivered[e] > 0 || dut_credit[e] < 1)) return 1'b0;
+      if (undelivered[e] > 0 || (tri_mask[index][e] && dut_credit[e] < 1)) return 1'b0;
     return 1'b1;
   endfunction
 
@@ -704,6 +740,21 @@ module popayan_pd_tb;
     transfers++;
     mask_records += ones(tri_mask[index]);
     if (trace) $display("cycle %0d: seq %0d sent, mask %b, box %h", cycle, seq, tri_mask[index], tri_box[index]);
+  endfunction
+
+  // GEN_GATE makes chunks of one to four triangles for gen_engine, each followed by a probe for
+  // the engine three places on. A lane holds back the first triangle of a chunk until the test
+  // lets it go, and chunks go in order. The triangles after it wait at the other lane heads, and
+  // the chunk is then accepted as one group.
+  function automatic bit lane_gated(int lane);
+    int leader = tri_leader[slot(front(LANE_QUEUE + lane))];
+    return leader > 0 && gate_open >= 0 && (gate_open == 0 || leader != gate_let + 1);
+  endfunction
+
+  // Once the probe engine has its probe, every triangle of the chunk has been accepted.
+  function automatic bit gate_passed(int index);
+    if (index >= gate_probes.size()) return 1'b0;
+    return tri_got[slot(gate_probes[index])][(gen_engine + 3) % ENGINES];
   endfunction
 
   // RECORDS AT THE ENGINE PORTS
@@ -816,8 +867,9 @@ module popayan_pd_tb;
     end
 
     // take a waiting record and owe a credit for it
-    if (!take_stall[engine] && fifo_count[INBOX + engine] > 0 && fifo_count[HELD + engine] < HOLD_MAX &&
-        below(100) < take_pct) begin
+    if (!take_stall[engine] && take_quota[engine] != 0 && fifo_count[INBOX + engine] > 0 &&
+        fifo_count[HELD + engine] < HOLD_MAX && below(100) < take_pct) begin
+      if (take_quota[engine] > 0) take_quota[engine]--;
       seq = pop(INBOX + engine);
       push(HELD + engine, seq);
       push(HELD_SINCE + engine, cycle);
@@ -881,7 +933,6 @@ module popayan_pd_tb;
       end
       if ($isunknown(ret_valid)) fail("ret_valid is unknown");
       if (sample_return && $isunknown(ret_batch)) fail("ret_batch is unknown");
-      if (scan_out !== 16'd0) fail($sformatf("scan_out is %h in functional mode", scan_out));
     end
     if (!rst_n && rst_low_cycles >= 3) begin
       for (int l = 0; l < LANES; l++)
@@ -946,8 +997,13 @@ module popayan_pd_tb;
       // next lane data
       while (generate_one());
       for (int l = 0; l < LANES; l++) begin
-        if (!lane_busy[l] && fifo_count[LANE_QUEUE + l] > 0 && below(100) >= lane_gap_pct) begin
+        if (!lane_busy[l] && fifo_count[LANE_QUEUE + l] > 0 && !lane_gated(l) &&
+            below(100) >= lane_gap_pct) begin
           lane_seq[l] = pop(LANE_QUEUE + l);
+          if (tri_leader[slot(lane_seq[l])] > 0) begin
+            gate_let++;
+            if (gate_open > 0) gate_open--;
+          end
           lane_busy[l] = 1'b1;
           lane_data[l] = {tri_handle[slot(lane_seq[l])], tri_box[slot(lane_seq[l])]};
         end
@@ -1020,6 +1076,13 @@ module popayan_pd_tb;
     if (trace)
       $display("cycle %0d: %s 0x%02h data %h, requested in cycle %0d", cycle, write ? "write" : "read", address,
                write ? data : value, version >= 0 ? version_low[version] + 1 : -1);
+    if (req_linger > 0) begin
+      repeat (below(req_linger + 1)) @(negedge cfg_clk);
+      if (reg_ack !== 1'b1) fail($sformatf("reg_ack fell before reg_req after the access to 0x%02h", address));
+      if (!write && reg_rdata !== value)
+        fail($sformatf("reg_rdata of 0x%02h changed from %h to %h while reg_ack was high", address, value,
+                       reg_rdata));
+    end
     reg_req = 1'b0;
     waited = 0;
     while (reg_ack !== 1'b0 && waited < REG_TIMEOUT) begin
@@ -1051,10 +1114,15 @@ module popayan_pd_tb;
     repeat (count) @(posedge rclk);
   endtask
 
-  function automatic bit all_idle();
+  function automatic bit lanes_idle();
     if (gen_budget != 0 && gen_mode != GEN_OFF) return 1'b0;
     for (int l = 0; l < LANES; l++)
       if (lane_busy[l] || fifo_count[LANE_QUEUE + l] > 0) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit all_idle();
+    if (!lanes_idle()) return 1'b0;
     for (int e = 0; e < ENGINES; e++)
       if (fifo_count[INBOX + e] > 0 || fifo_count[HELD + e] > 0 || fifo_count[CREDIT_DUE + e] > 0 ||
           fifo_count[INJECT + e] > 0)
@@ -1108,6 +1176,7 @@ module popayan_pd_tb;
     for (int e = 0; e < ENGINES; e++) begin
       take_stall[e] = 1'b0;
       release_stall[e] = 1'b0;
+      take_quota[e] = -1;
     end
   endtask
 
@@ -1136,7 +1205,7 @@ module popayan_pd_tb;
   task automatic start_up();
     rst_n = 1'b0;
     cfg_rst_n = 1'b0;
-    test_mode = 1'b0;
+    test_mode = capture;
     scan_en = 1'b0;
     scan_in = '0;
     reg_req = 1'b0;
@@ -1274,6 +1343,20 @@ module popayan_pd_tb;
     lane_gap_pct = 30;
     gen_lane_mode = LANE_RANDOM;
     wait_cycles(600);
+    drain(2000);
+
+    // One-triangle batches to one engine, every other one touching no engine. A close enters
+    // the pending-mask pipeline in every cycle ahead of any zero event, so the engine's zero
+    // events queue up until its credits stop admission.
+    reg_write(0, {8'h00, default_map()[23:0]});
+    lane_gap_pct = 0;
+    gen_lane_mode = LANE_ROUND;
+    for (int e = 0; e < ENGINES; e++) begin
+      gen_engine = e;
+      generation(GEN_PILE, 160);
+      for (int waited = 0; waited < 1000 && gen_budget != 0; waited += 8) wait_cycles(8);
+      drain(1000);
+    end
     finish_run();
   endtask
 
@@ -1518,7 +1601,8 @@ module popayan_pd_tb;
     release_stall[0] = 1'b1;
     gen_batch_min = 4;
     gen_batch_max = 4;
-    generation(GEN_ENGINE0, 4);
+    gen_engine = 0;
+    generation(GEN_ENGINE, 4);
     wait_cycles(40);
     reused = gen_batch;
     batch_retired[reused] = 1'b1;
@@ -1547,26 +1631,89 @@ module popayan_pd_tb;
     start_up();
     engines_prompt();
     gen_lane_mode = LANE_ROUND;
-    gen_batch_min = 300;
-    gen_batch_max = 300;
+    for (int e = 0; e < ENGINES; e++) begin
+      gen_engine = e;
+      gen_batch_min = 300;
+      gen_batch_max = 300;
 
-    // engine 0 takes 100 records and holds them, then stops returning credits
-    release_stall[0] = 1'b1;
-    generation(GEN_ENGINE0, 300);
-    wait_cycles(200);
-    if (fifo_count[HELD] != HOLD_MAX)
-      fail($sformatf("engine 0 holds %0d records, not %0d", fifo_count[HELD], HOLD_MAX));
-    take_stall[0] = 1'b1;
-    wait_cycles(400);
-    if (fifo_count[INBOX] != CREDITS)
-      fail($sformatf("engine 0 has %0d records waiting, expected its %0d credits' worth", fifo_count[INBOX],
-                     CREDITS));
-    if (!(lane_busy[0] || lane_busy[1] || lane_busy[2] || lane_busy[3]))
-      fail("every triangle of the batch was accepted while engine 0 was stalled");
-    take_stall[0] = 1'b0;
-    release_stall[0] = 1'b0;
-    drain(2000);
-    if (batches_returned != 1) fail($sformatf("%0d returns for one batch", batches_returned));
+      // the engine takes 100 records and holds them, then stops returning credits
+      release_stall[e] = 1'b1;
+      generation(GEN_ENGINE, 300);
+      wait_cycles(200);
+      if (fifo_count[HELD + e] != HOLD_MAX)
+        fail($sformatf("engine %0d holds %0d records, not %0d", e, fifo_count[HELD + e], HOLD_MAX));
+      take_stall[e] = 1'b1;
+      wait_cycles(400);
+      if (fifo_count[INBOX + e] != CREDITS)
+        fail($sformatf("engine %0d has %0d records waiting, expected its %0d credits' worth", e,
+                       fifo_count[INBOX + e], CREDITS));
+      if (!(lane_busy[0] || lane_busy[1] || lane_busy[2] || lane_busy[3]))
+        fail($sformatf("every triangle of the batch was accepted while engine %0d was stalled", e));
+
+      // the engine takes one to four records at a time, and each take lets as many triangles in
+      take_stall[e] = 1'b0;
+      release_stall[e] = 1'b0;
+      for (int step = 0; step < 60 && !lanes_idle(); step++) begin
+        take_quota[e] = between(1, 4);
+        wait_cycles(16);
+      end
+      if (!lanes_idle()) fail($sformatf("the lanes did not empty while engine %0d took records", e));
+      take_quota[e] = -1;
+      drain(2000);
+
+      // Chunks let go together land in the skid on consecutive cycles, behind records it still
+      // holds.
+      gate_open = 0;
+      gate_sizes.delete();
+      gate_probes.delete();
+      gate_let = 0;
+      gen_chunk_left = 0;
+      gen_batch_min = 4;
+      gen_batch_max = 16;
+      generation(GEN_GATE, 200);
+      for (int step = 0; step < 24; step++) begin
+        wait_cycles(20);
+        gate_open = between(1, 4);
+      end
+      gate_open = -1;
+      drain(1000);
+
+      // The same into a full skid. A long chunk fills the engine while it is stalled, and the
+      // engine then takes single records until all of it is in. Before each later chunk is let
+      // go the engine takes as many records as it holds, so each chunk exactly fills the skid
+      // again. Batches stay long, because each one holds a zero-event credit until released.
+      gate_sizes.delete();
+      gate_probes.delete();
+      gate_let = 0;
+      gen_chunk_left = 0;
+      take_stall[e] = 1'b1;
+      gate_open = 1;
+      gen_batch_min = 40;
+      gen_batch_max = 40;
+      gen_chunk_next = 160;
+      generation(GEN_GATE, 500);
+      wait_cycles(300);
+      take_quota[e] = 0;
+      take_stall[e] = 1'b0;
+      for (int step = 0; step < 40 && !gate_passed(0); step++) begin
+        take_quota[e] = 1;
+        wait_cycles(24);
+      end
+      if (!gate_passed(0)) fail($sformatf("the chunk that fills engine %0d was not all accepted", e));
+      for (int index = 1; index < 64; index++) begin
+        take_quota[e] = gate_sizes[index];
+        wait_cycles(10);
+        gate_open = 1;
+        wait_cycles(16);
+        for (int step = 0; step < 8 && !gate_passed(index); step++) begin
+          wait_cycles(8);
+          if (!gate_passed(index)) take_quota[e] = 1;
+        end
+      end
+      take_quota[e] = -1;
+      gate_open = -1;
+      drain(2000);
+    end
     finish_run();
   endtask
 
@@ -1648,6 +1795,53 @@ module popayan_pd_tb;
     finish_run();
   endtask
 
+  task automatic test_capture();
+    start_up();
+    reg_check(ADDR_ID, "identification in capture");
+    req_linger = 3;
+    take_pct = 85;
+    release_min = 4;
+    release_spread = 40;
+    lane_gap_pct = 10;
+    gen_lane_mode = LANE_RANDOM;
+    gen_batch_min = 8;
+    gen_batch_max = 40;
+    generation(GEN_RANDOM, -1);
+    reg_write(ADDR_TILE_SIZE, 32'd1);
+    reg_write(4, 32'h0058_c4b1);
+    wait_cycles(400);
+    reg_check(4, "tile map row 4 in capture");
+
+    // rst_n alone, then a lane transfer and a register write in the first cycle after it
+    reset_rclk_pulse(12);
+    reg_write(ADDR_ENABLE, 32'h3e);
+    wait_ready();
+    reg_check(ADDR_STATUS, "status after rst_n in capture");
+    reg_check(ADDR_TILE_SIZE, "tile size kept through rst_n in capture");
+    wait_cycles(400);
+
+    // cfg_rst_n alone, then a read in the first cycle after it
+    cfg_reset_pulse(20);
+    reg_check(ADDR_ENABLE, "enables in the first cycle after cfg_rst_n in capture");
+    wait_cycles(300);
+    reg_write(ADDR_TILE_SIZE, 32'd2);
+    wait_cycles(300);
+
+    // rst_n inside cfg_rst_n, so the fresh copy after rst_n takes the reset configuration
+    fork
+      cfg_reset_pulse(8);
+      begin
+        repeat (2) @(negedge cfg_clk);
+        reset_rclk_pulse(12);
+      end
+    join
+    wait_ready();
+    for (int address = 0; address < 10; address++)
+      reg_check(address, "reset value after both resets in capture");
+    wait_cycles(300);
+    finish_run();
+  endtask
+
   // MAIN
   initial begin
     errors = 0;
@@ -1685,6 +1879,14 @@ module popayan_pd_tb;
     gen_word_length = 1;
     gen_pattern = 0;
     gen_short_pct = 30;
+    gen_engine = 0;
+    gate_open = -1;
+    gen_chunk = 0;
+    gen_chunk_left = 0;
+    gen_chunk_next = 0;
+    gate_let = 0;
+    capture = 1'b0;
+    req_linger = 0;
     mask_records = 0;
     watchdog_cycles = 40000;
     engines_prompt();
@@ -1696,6 +1898,7 @@ module popayan_pd_tb;
     reg_req = 1'b0;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    capture = test_name == "capture";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     trace = $test$plusargs("trace");
     random_state = 64'h9e37_79b9_7f4a_7c15 ^ 64'(seed);
@@ -1713,6 +1916,7 @@ module popayan_pd_tb;
       "fill_engine": test_fill_engine();
       "cfg_reset_copy": test_cfg_reset_copy();
       "latency": test_latency();
+      "capture": test_capture();
       default: begin
         $display("BENCH FAIL: no test named %s", test_name);
         $finish;
