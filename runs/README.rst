@@ -139,3 +139,12 @@ and 012 use the synthesis at depth 10.
      - 0
      - 12,667
      - 012_gates_in_one_group.rst
+   * - 013
+     - whole sign-off of run 011
+     - all met
+     - 0
+     - +10.8
+     - 
+     - 0 (55 of 273 windows)
+     - 12,751
+     - 013_first_signoff.rst
