@@ -87,7 +87,8 @@ straight into a flop.
      - 16
      - shift clock of the chain's group
      - 2.0 ns in ``shift``
-     - chain outputs, low in ``func``
+     - chain outputs; in ``func`` and ``capture`` each shows the last flop of
+       its chain and carries no meaning
    * - ``lane<i>_valid``
      - in
      - 1
@@ -330,8 +331,9 @@ Latency
 A triangle transferred at edge n must have ``eng<e>_rec_valid`` high in a cycle
 that starts no later than edge n + 10 (seen high when sampled at edge n + 11 at
 the latest), for every engine in its mask. The bound applies when every lower
-sequence number has already been transferred, the block holds no undelivered
-record for those engines, and each of them has a free credit.
+sequence number has already been transferred and has reached every engine of
+its mask, the block holds no undelivered record for those engines, and each of
+them has a free credit.
 
 
 Register port
@@ -593,3 +595,8 @@ held low. ``rclk``, ``cfg_clk`` and all four shift clocks are stopped low
 whenever ``scan_en`` or ``test_mode`` changes. Otherwise a group clock mux can
 switch from a low clock to a high one and add an edge. The chains, groups and
 shift clocks are given in the Popayan-PD integration notes, Scan.
+
+In ``capture`` (``test_mode`` high, ``scan_en`` low) the block works as in
+``func``, except that ``rst_n`` and ``cfg_rst_n`` reach their domains without
+the reset synchronizers, so each takes effect, and ends, at the first rising
+edge of its clock after the port changes.

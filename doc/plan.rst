@@ -466,8 +466,9 @@ Memories
 Both clocks of every macro are on ``rclk``. Each macro sits behind a wrapper
 (``sram_128x64_tp``, ``sram_64x64_tp``). We write the simulation models
 ourselves, because the kit's models have the wrong ports. The model returns
-unknown data for a read of the address being written on the same edge, and the
-design does not depend on it.
+unknown data for a read of the address being written on the same edge. The
+block never reads a word of a macro on the edge that writes it, and the model
+reports such a read as an error.
 
 The kit gives these macros a typical view only. The constraints derate that view
 by the kit's own ratios between corners, measured on its flops and gates (about
@@ -718,7 +719,8 @@ follows the same rules at transaction level. The bench's runs:
    * - ``random``
      - random masks, lane gaps, credit and release delays, the random-mask rate
    * - ``short_batches``
-     - batches of one to four triangles with every engine releasing each cycle
+     - batches of one to four triangles with every engine releasing each cycle,
+       and one-triangle batches that pile up zero events
    * - ``bank_word``
      - release bursts on consecutive batches that share a bank word
    * - ``reset_rclk``
@@ -732,11 +734,15 @@ follows the same rules at transaction level. The bench's runs:
    * - ``errors``
      - stray and extra releases, early batch reuse
    * - ``fill_engine``
-     - one batch filling every store of one engine, no error raised
+     - one batch filling every store of each engine in turn, no error raised,
+       then groups written into a full skid buffer
    * - ``cfg_reset_copy``
      - ``cfg_rst_n`` while a write's copy is under way
    * - ``latency``
      - the 10-cycle bound, also held by an assertion in every run
+   * - ``capture``
+     - ``test_mode`` high and ``scan_en`` low, traffic, register accesses and
+       each reset alone with the synchronizers bypassed
 
 Every run checks that each record reaches exactly the engines of its mask, in
 sequence order, unchanged and once, that no engine gets more records than its
