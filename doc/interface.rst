@@ -87,7 +87,7 @@ straight into a flop.
      - 16
      - shift clock of the chain's group
      - 2.0 ns in ``shift``
-     - chain outputs; in ``func`` and ``capture`` each shows the last flop of
+     - chain outputs. In ``func`` and ``capture`` each shows the last flop of
        its chain and carries no meaning
    * - ``lane<i>_valid``
      - in
