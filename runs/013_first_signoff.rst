@@ -45,8 +45,13 @@ Findings
   configuration and status data they qualify, the reset bypass of the test modes and the scan
   outputs. On run 012's layout 12 of 13 items then pass. The cfg_clk reset entry still fails: the
   check traces the raw ``cfg_rst_n`` to ``u_reg_port.access``, ``reg_ack``, ``reg_rdata`` and 33
-  more cfg_clk flops as if they were first synchronizer stages. The path has not been explained
-  yet, and the item is listed as open.
+  more cfg_clk flops as if they were first synchronizer stages. The cause is in the synthesized
+  netlist: the test-mode bypass of the cfg_clk reset synchronizer (``test_mode ? cfg_rst_n :
+  stage[1]``) became an AOI222 with the consensus term ``cfg_rst_n`` AND ``stage[1]``, so the raw
+  reset stays wired to the reset logic in func mode, where ``test_mode`` = 0 makes it
+  unobservable but not disconnected. The fix, a bypass built from kit cells in the reset
+  synchronizer wrapper, changes the RTL and waits for the next layout. The item is listed as
+  open.
 - IR drop: the peak workload draws 109 mW at SS (the sign-off power corner), about twice the
   plan's estimate of 45 to 57 mW. The average drop alone is 14.9 mV (2.4%) and the worst lies at
   the queue macros in the two south corners, the points furthest from the eight bumps. The grid
