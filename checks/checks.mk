@@ -93,3 +93,45 @@ clock-tree-check-cases: $(FLOW)/cts.def
 	$(call expect_clock_failure,detached_macro,$(CLOCK_RUNS)/detached.def,$(CLOCK_MAX_INSERTION),$(CLOCK_MAX_SKEW),skew)
 
 .PHONY: clock-tree-check clock-tree-check-cases
+
+# RESET X CHECK
+# Four-state runs from an unknown start through both resets, on the RTL and on a netlist.
+XCHECK := build/xcheck
+XCHECK_NETLIST ?= $(SYNTH_NETLIST)
+XCHECK_MODELS := $(addprefix --macro-model ,$(wildcard sim/fakeregfile_*.sv))
+
+define reset_xcheck_run
+	@test -n '$(value SIM_GATES)' || { echo "tools/tools.mk defines no SIM_GATES"; exit 1; }
+	@rm -rf $(1)
+	python3 checks/reset_xcheck/file_list.py --out $(1) $(2) $(XCHECK_MODELS)
+	$(call SIM_GATES,$(1)/files.f,reset_xcheck_tb) > $(1)/sim.log 2>&1; status=$$?; \
+	  grep -E 'reset xcheck: ' $(1)/sim.log | head -n 12; \
+	  test $$status -eq 0 && grep -q '^reset xcheck: PASS' $(1)/sim.log \
+	  || { echo "reset xcheck: $(1) failed, see $(1)/sim.log"; exit 1; }
+endef
+
+reset-xcheck: $(XCHECK_NETLIST)
+	@test -n "$(RTL_FILES)" || { echo "reset xcheck: design.json lists no RTL files"; exit 1; }
+	$(call reset_xcheck_run,$(XCHECK)/rtl,--rtl $(RTL_FILES))
+	$(call reset_xcheck_run,$(XCHECK)/netlist,--netlist $(XCHECK_NETLIST))
+
+# A copy of the RTL with reg_ack left out of its reset must fail on reg_ack.
+XCHECK_BAD := $(XCHECK)/bad
+
+reset-xcheck-bad:
+	@test -n "$(RTL_FILES)" || { echo "reset xcheck: design.json lists no RTL files"; exit 1; }
+	@rm -rf $(XCHECK_BAD)/rtl
+	@mkdir -p $(XCHECK_BAD)/rtl
+	cp $(RTL_FILES) $(XCHECK_BAD)/rtl/
+	patch --quiet --no-backup-if-mismatch -d $(XCHECK_BAD)/rtl -p1 < checks/reset_xcheck/reg_ack_no_reset.patch
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reset-xcheck-run-bad > $(XCHECK_BAD)/make.log 2>&1; then \
+	  cat $(XCHECK_BAD)/make.log; echo "reset xcheck passed reg_ack without its reset"; exit 1; fi
+	@grep -q 'unknown at .*reg_ack=x' $(XCHECK_BAD)/make.log \
+	  || { cat $(XCHECK_BAD)/make.log; echo "reset xcheck failed, but not on reg_ack"; exit 1; }
+	@grep -E 'reset xcheck: (FAIL|unknown|in reset)' $(XCHECK_BAD)/make.log | head -n 4
+	@echo "reset xcheck fails on reg_ack without its reset"
+
+reset-xcheck-run-bad:
+	$(call reset_xcheck_run,$(XCHECK_BAD)/run,--rtl $(addprefix $(XCHECK_BAD)/rtl/,$(notdir $(RTL_FILES))))
+
+.PHONY: reset-xcheck reset-xcheck-bad reset-xcheck-run-bad
