@@ -135,11 +135,12 @@ A cover marked planned does not exist yet.
      - The bump plan put VSS 25 um off the VDD grid, bumps 35 um apart,
        denser than the 50 um pitch allows.
      - moderate
-     - One 50 um grid with the rails alternating in a checkerboard, about four
-       bumps of each rail over the core. IR is treated as the hardest power
-       target.
-     - sign-off ir with the feed points from the power-grid settings
-       (planned), shift-mode IR by the project's own script (planned)
+     - One 50 um grid with the rails alternating in a checkerboard, six bumps
+       of each rail over the die with the origin of run 014. IR is treated as
+       the hardest power target.
+     - sign-off ir with the feed points from the power-grid settings (runs 013
+       and 014, still above the limit), shift-mode IR by the project's own
+       script (planned)
    * - 13
      - The ``cfg_clk`` flops have no path to a shift clock.
      - minor

@@ -36,8 +36,9 @@ foreach {layer strap} [list M5 $strap_m5 M6 $strap_m6 M7 $strap_m7] {
   add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset $offset
 }
 
-# Straps on M8 and M9 follow the bump grid, not the core edge. Every bump footprint then covers
-# two straps of each rail, whichever rail the bump carries. Offsets are to strap centres.
+# Straps on M8 and M9 follow the bump grid, not the core edge. The pitch divides the bump pitch
+# and the bump lies midway between a VSS and a VDD strap, so every bump footprint covers three
+# straps of each rail, whichever rail the bump carries. Offsets are to strap centres.
 set die [$block getDieArea]
 lassign $bump_origin bump_x bump_y
 set bump_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu + $bump_x}]

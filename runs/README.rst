@@ -148,3 +148,12 @@ and 012 use the synthesis at depth 10.
      - 0 (55 of 273 windows)
      - 12,751
      - 013_first_signoff.rst
+   * - 014
+     - routed, filled, GDS, IR sign-off
+     - +35.0
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 12,658
+     - 014_bump_rows_and_strap_pitch.rst
