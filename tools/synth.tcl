@@ -39,6 +39,7 @@ set_keep_hierarchy -all -across
 
 link_design
 set_dont_touch [get_cells -hierarchical -filter {ref_name =~ ICG*} *]
+set_dont_touch [get_cells -hierarchical -filter {ref_name =~ AO22x1* || ref_name =~ INVx1*} *]
 
 set module_of {}
 foreach instance [get_cells -hierarchical -filter {is_hierarchical == true} *] {
