@@ -768,13 +768,17 @@ proc scan_stitch {} {
       set layer [[$box getTechLayer] getName]
       set width [expr {[$box xMax] - [$box xMin]}]
       set height [expr {[$box yMax] - [$box yMin]}]
-      set pitch [expr {4 * $width}]
+
+      # The pin's centre goes on a routing track of its layer, or the router cannot reach it on grid.
+      set grid [$block findTrackGrid [$box getTechLayer]]
+      lassign [$grid getGridPatternX 0] track_origin track_count track_step
+      set pitch [expr {2 * $track_step}]
       set middle [expr {($west + $east) / 2}]
       set found ""
       for {set step 0} {$step < ($east - $west) / $pitch} {incr step} {
         foreach side {1 -1} {
           set x [expr {$middle + $side * $step * $pitch}]
-          set x [expr {$x - $x % $width}]
+          set x [expr {$x - ($x - $track_origin) % $track_step - $width / 2}]
           set clear [expr {$x - $width >= $west && $x + 2 * $width <= $east}]
           foreach span $taken {
             if {$x + 2 * $width > [lindex $span 0] && $x - $width < [lindex $span 1]} {
