@@ -147,7 +147,7 @@ listed = if $(2); then \
 # CI keeps the equivalence proof of the placed netlist to 15 minutes, so that a proof that does
 # not close fails instead of holding the landing for the full budget.
 ci:
-	$(SIGNOFF) run signoff/popayan_pd.toml --only lock,design,bench,mutants --out build/signoff/ci
+	$(SIGNOFF) run signoff/popayan_pd.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 	$(MAKE) place
 	$(MAKE) equivalence
 	$(call listed,equivalence-placed,$(MAKE) equivalence EQ_NETLIST=$(FLOW)/placed.v EQ_BUDGET=900)
@@ -172,3 +172,4 @@ clean:
 .PHONY: floorplan pdn place cts route final gds picture picture-routed layout-config early floorplan-check ci clean
 
 include checks/checks.mk
+include flow/handoff.mk
