@@ -1,0 +1,80 @@
+FLOW ?= build/flow
+
+# LAYOUT TARGETS
+# Starting and final utilization, SLVT share and hold-buffer area, read from the DEFs, the routed
+# netlist and the kit's LEF in place.
+LAYOUT_TARGETS := build/checks/layout_targets
+TARGET_LEFS = $(addprefix --lef $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef \
+                $(foreach flavour,R L SL,asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+                fakeregfile_128x64.lef fakeregfile_64x64.lef)
+
+layout-targets: $(FLOW)/final.def $(FLOW)/final.v
+	@mkdir -p $(LAYOUT_TARGETS)
+	python3 -B checks/layout_targets.py --floorplan-def $(FLOW)/swapped.def --def $(FLOW)/final.def \
+	  --netlist $(FLOW)/final.v $(TARGET_LEFS) | tee $(LAYOUT_TARGETS)/final.txt
+
+# Each case must fail, and on the item it was made for.
+define expect_target_failure
+	@if python3 -B checks/layout_targets.py $(TARGET_LEFS) $(2) > $(LAYOUT_TARGETS)/$(1).out 2>&1; then \
+	  cat $(LAYOUT_TARGETS)/$(1).out; echo "layout targets passed the bad input $(1)"; exit 1; fi
+	@grep -q -E '^FAIL $(3)' $(LAYOUT_TARGETS)/$(1).out \
+	  || { cat $(LAYOUT_TARGETS)/$(1).out; echo "layout targets failed $(1), but not on $(3)"; exit 1; }
+	@echo "layout targets fail on $(1): $$(grep '^FAIL' $(LAYOUT_TARGETS)/$(1).out | cut -d' ' -f2-3 | xargs)"
+endef
+
+layout-targets-bad:
+	@mkdir -p $(LAYOUT_TARGETS)
+	$(call expect_target_failure,slvt_heavy,--only slvt-share \
+	  --netlist tests/cases/layout_targets_slvt_heavy.v,slvt-share [0-9.]+%)
+	$(call expect_target_failure,unknown_cell,--only slvt-share \
+	  --netlist tests/cases/layout_targets_unknown_cell.v,slvt-share unreadable .*unknown cell)
+	$(call expect_target_failure,hold_heavy,--only hold-buffers \
+	  --def tests/cases/layout_targets_hold_heavy.def,hold-buffers [0-9.]+%)
+	$(call expect_target_failure,low_start,--only start-utilization \
+	  --floorplan-def tests/cases/layout_targets_hold_heavy.def,start-utilization [0-9.]+%)
+	$(call expect_target_failure,unparsed,--only hold-buffers \
+	  --def tests/cases/layout_targets_unparsed.def,hold-buffers unreadable)
+	$(call expect_target_failure,missing_file,--only netlist-def \
+	  --netlist tests/cases/no_such_file.v,netlist-def unreadable)
+
+.PHONY: layout-targets layout-targets-bad
+
+# SHIFT IR DROP
+# Static drop per rail at the random-fill shift load, judged at 1.25 times that load, then the
+# functional estimate by the same method. Each run writes its feed points, power report and pin
+# voltages under its own folder.
+SHIFT_IR := build/checks/shift_ir
+SHIFT_IR_LIMIT := 3
+SHIFT_IR_SOURCES := signoff/layout.toml
+
+define shift_ir_run
+	mkdir -p $(2) && env IR_MODE=$(1) IR_OUT=$(2) IR_SOURCES=$(3) IR_LIMIT_PCT=$(4) IR_DB=$(FLOW)/final.odb \
+	  SIGNOFF_CORNER=SS $(PNR) checks/shift_ir.tcl > $(2)/run.log 2>&1; status=$$?; \
+	  grep -E '^(shift-ir|func-ir|PASS|FAIL|ESTIMATE|FLOW ERROR|Error)' $(2)/run.log; exit $$status
+endef
+
+shift-ir: $(FLOW)/final.odb
+	@( $(call shift_ir_run,shift,$(SHIFT_IR)/shift,$(SHIFT_IR_SOURCES),$(SHIFT_IR_LIMIT)) ); shift=$$?; \
+	  ( $(call shift_ir_run,func,$(SHIFT_IR)/func,$(SHIFT_IR_SOURCES),$(SHIFT_IR_LIMIT)) ) && exit $$shift
+
+# Each case must fail, and on the item it was made for. The corner case feeds the grid only from
+# the south-west VDD bump and the VSS bump nearest to it.
+define expect_ir_failure
+	@if ( $(call shift_ir_run,shift,$(SHIFT_IR)/$(1),$(2),$(3)) ) > $(SHIFT_IR)/$(1).out 2>&1; then \
+	  cat $(SHIFT_IR)/$(1).out; echo "shift IR check passed the bad input $(1)"; exit 1; fi
+	@grep -q -E '$(strip $(4))' $(SHIFT_IR)/$(1).out \
+	  || { cat $(SHIFT_IR)/$(1).out; echo "shift IR check failed $(1), but not on $(strip $(4))"; exit 1; }
+	@echo "shift IR check fails on $(1): $$(grep -m 1 -E '^(FAIL|FLOW ERROR)' $(SHIFT_IR)/$(1).out)"
+endef
+
+shift-ir-bad: $(FLOW)/final.odb
+	@mkdir -p $(SHIFT_IR)
+	$(call expect_ir_failure,tight_limit,$(SHIFT_IR_SOURCES),0.1,^FAIL shift-ir VDD [0-9.]+%)
+	$(call expect_ir_failure,corner_feed,tests/cases/shift_ir_corner_sources.toml,$(SHIFT_IR_LIMIT), \
+	  ^FAIL shift-ir VDD [0-9.]+%)
+	$(call expect_ir_failure,off_grid_feed,tests/cases/shift_ir_off_grid_sources.toml,$(SHIFT_IR_LIMIT), \
+	  ^FAIL shift-ir sources)
+	$(call expect_ir_failure,missing_sources,tests/cases/no_such_file.toml,$(SHIFT_IR_LIMIT), \
+	  ^FLOW ERROR: cannot read)
+
+.PHONY: shift-ir shift-ir-bad
