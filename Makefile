@@ -166,10 +166,40 @@ picture: doc/layout_placed.png
 picture-routed: doc/layout_routed.png
 layout-config: signoff/layout.toml
 
+# WHOLE SIGN-OFF
+# Rebuilds the layout and the hand-off views, runs the sign-off command and every own check, and
+# fails if any of them fails. Each step runs even when an earlier one failed, and its log stays in
+# build/signoff/steps. The committed sign-off configuration must match the layout it describes.
+SIGNOFF_STEPS := layout-config-unchanged signoff-run floorplan-check floorplan-check-cases \
+  clock-tree-check-routed clock-tree-check-cases scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad \
+  layout-targets layout-targets-bad shift-ir shift-ir-bad handoff-check-cases
+
+signoff:
+	$(MAKE) gds
+	$(MAKE) handoff
+	@mkdir -p build/signoff/steps
+	@status=0; for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step > build/signoff/steps/$$step.log 2>&1; then \
+	    echo "PASS $$step"; else echo "FAIL $$step (build/signoff/steps/$$step.log)"; status=1; fi; \
+	done; exit $$status
+
+signoff-run: $(FLOW)/final.gds
+	$(SIGNOFF) run signoff/popayan_pd.toml --out build/signoff/full
+
+layout-config-unchanged: $(FLOW)/final.gds
+	$(MAKE) --no-print-directory -W flow/layout_config.py layout-config
+	@git diff --exit-code --stat signoff/layout.toml \
+	  || { echo "signoff/layout.toml no longer matches the layout: commit the new one"; exit 1; }
+
+clock-tree-check-routed: $(FLOW)/final.def
+	$(MAKE) --no-print-directory clock-tree-check CLOCK_DEF=$(FLOW)/final.def
+
 clean:
 	rm -rf $(FLOW) $(SYNTH_DIR) build/eq build/signoff
 
-.PHONY: floorplan pdn place cts route final gds picture picture-routed layout-config early floorplan-check ci clean
+.PHONY: floorplan pdn place cts route final gds picture picture-routed layout-config early floorplan-check ci clean \
+  signoff signoff-run layout-config-unchanged clock-tree-check-routed
 
 include checks/checks.mk
 include flow/handoff.mk
+include checks/targets.mk
