@@ -17,7 +17,8 @@ The netlist of runs 001 to 005 is the trial synthesis at the default ``SKID_DEPT
 content to ``build/synth/popayan_pd.v`` of the same RTL, and run 005 was repeated on that file with
 the same figures. Runs 007 to 010 use the synthesis of the RTL before ``SKID_DEPTH`` was set
 (45,309 cells at depth 8), and their records say where a figure comes from the trial netlist. Runs 011
-and 012 use the synthesis at depth 10.
+to 014 use the synthesis at depth 10, and runs 015 on its successor with the reset synchronizers'
+bypass built from kit cells (47,836 cells).
 
 .. list-table::
    :header-rows: 1
@@ -157,3 +158,21 @@ and 012 use the synthesis at depth 10.
      - 0
      - 12,658
      - 014_bump_rows_and_strap_pitch.rst
+   * - 015
+     - detailed route (flow stop)
+     - +41.6 (tree)
+     - 0
+     - +6.1 (tree)
+     - 0
+     - 4
+     - 
+     - 015_scan_port_tracks.rst
+   * - 016
+     - routed, filled, GDS, IR sign-off
+     - +56.2
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 12,645
+     - 016_routed_after_bypass.rst
