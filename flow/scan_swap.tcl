@@ -39,6 +39,14 @@ proc scan_swap {} {
       lappend kept $inst
       continue
     }
+
+    # A synchronizer's first stage (the wrapper's register meta) stays a plain flop. Its output
+    # must feed its second stage and nothing else, and a chain would load it with the next scan
+    # cell.
+    if {[regexp {(^|[./])meta(\$|$)} [string map {\\ {}} [$inst getName]]]} {
+      lappend kept $inst
+      continue
+    }
     if {![regexp {^([A-Za-z0-9]+)_(ASAP7_75t_[A-Z]+)$} [$master getName] -> function flavour]
         || ![dict exists $scan_twin $function]} {
       lappend unknown "[get_full_name $cell] ([$master getName])"
@@ -99,7 +107,7 @@ proc scan_swap {} {
     puts "scan swap: $count flops to $master"
     incr total $count
   }
-  puts "scan swap: $total flops swapped, [llength $kept] kept with an asynchronous pin"
+  puts "scan swap: $total flops swapped, [llength $kept] kept (reset synchronizers and synchronizer first stages)"
   foreach inst $kept {
     puts "scan swap: kept [string map {\\ {}} [$inst getName]] ([[$inst getMaster] getName])"
   }
