@@ -89,6 +89,43 @@ proc flops_outside {scan_flops} {
   return $outside
 }
 
+# A flop put back over a macro would be pushed out of the slice again, so it goes to the nearest
+# row where the macro and its halo leave room.
+set macro_boxes {}
+set halo [expr {round($macro_halo * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set core [$block getCoreArea]
+
+proc free_row {x y width} {
+  global macro_boxes row_height core
+  for {set step 0} {$step < 400} {incr step} {
+    foreach candidate [list [expr {$y + $step * $row_height}] [expr {$y - $step * $row_height}]] {
+      if {$candidate < [$core yMin] || $candidate + $row_height > [$core yMax]} {
+        continue
+      }
+      set clear 1
+      foreach box $macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x < $x1 && $x + $width > $x0 && $candidate < $y1 && $candidate + $row_height > $y0} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        return $candidate
+      }
+    }
+  }
+  return $y
+}
+
 set clearance [expr {round(1.0 * $dbu)}]
 for {set round 1} {$round <= 3} {incr round} {
   set outside [flops_outside $scan_flops]
@@ -100,9 +137,11 @@ for {set round 1} {$round <= 3} {incr round} {
     lassign $entry inst edges
     set box [$inst getBBox]
     set x [expr {min(max([$box xMin], [lindex $edges 0] + $clearance), [lindex $edges 1] - $clearance - [$box getDX])}]
-    puts [format "scan slices: %s back from x %.3f to %.3f um" [string map {\\ {}} [$inst getName]] \
-      [expr {double([$box xMin]) / $dbu}] [expr {double($x) / $dbu}]]
-    $inst setLocation $x [$box yMin]
+    set y [free_row $x [$box yMin] [$box getDX]]
+    puts [format "scan slices: %s back from (%.3f, %.3f) to (%.3f, %.3f) um" [string map {\\ {}} [$inst getName]] \
+      [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    $inst setLocation $x $y
   }
   foreach entry $scan_flops {
     if {$entry ni $outside} {
