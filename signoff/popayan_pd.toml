@@ -129,10 +129,11 @@ modes = ["func"]
 reason = "cfg_clk reset synchronizer, asynchronous assertion"
 
 # A chain that ends on a cfg_clk flop drives its scan_out in every mode, but the port carries
-# data only in shift mode, where the chain has one shift clock.
+# data only in shift mode, where the chain has one shift clock. Which register port flop ends a
+# chain follows the placement.
 [[crossing]]
 scheme = "other"
-from = ["u_reg_port.rst_delay[0]", "u_reg_port.u_file.g_row[*].row_value"]
+from = ["u_reg_port.*"]
 to = ["scan_out"]
 reason = "scan_out carries chain data only in shift mode"
 
