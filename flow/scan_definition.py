@@ -43,7 +43,7 @@ def read_lef_cells(paths):
 def cell_role(master):
     if re.match(r"(BUF|HB)", master):
         return ("buffer", "A", "Y", False)
-    if master.startswith("INV"):
+    if re.match(r"(INV|CKINV)", master):
         return ("inverter", "A", "Y", True)
     if master.startswith("DLL"):
         return ("lockup", "D", "Q", False)
