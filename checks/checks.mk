@@ -25,6 +25,7 @@ floorplan-check-cases:
 	$(call expect_floorplan_failure,missing_file,--def tests/cases/no_such_file.def,unreadable)
 
 # SCAN SHIFT SIMULATION
+# On the routed netlist, hold buffers and repair included.
 # SIM_GATES from tools/tools.mk runs a gate-level file list with a given top, without delays.
 SCAN_SHIFT := build/scan/shift
 SCAN_SHIFT_MODELS := $(addprefix --macro-model ,$(wildcard sim/fakeregfile_*.sv))
@@ -32,17 +33,17 @@ SCAN_SHIFT_MODELS := $(addprefix --macro-model ,$(wildcard sim/fakeregfile_*.sv)
 define scan_shift_run
 	@test -n '$(value SIM_GATES)' || { echo "tools/tools.mk defines no SIM_GATES"; exit 1; }
 	@mkdir -p $(1)
-	python3 checks/scan_shift/scan_shift.py prepare --netlist $(FLOW)/placed.v --chains $(2) \
+	python3 checks/scan_shift/scan_shift.py prepare --netlist $(FLOW)/final.v --chains $(2) \
 	  --out $(1) $(SCAN_SHIFT_MODELS)
 	$(call SIM_GATES,$(1)/files.f,scan_shift_tb) > $(1)/sim.log 2>&1; status=$$?; \
 	  python3 checks/scan_shift/scan_shift.py check --chains $(2) --log $(1)/sim.log && test $$status -eq 0
 endef
 
-scan-shift: $(FLOW)/place.odb
+scan-shift: $(FLOW)/final.odb
 	$(call scan_shift_run,$(SCAN_SHIFT),$(FLOW)/scan_chains.txt)
 
 # The same run with chain 0 given the wrong inversion must fail on chain 0.
-scan-shift-bad: $(FLOW)/place.odb
+scan-shift-bad: $(FLOW)/final.odb
 	@mkdir -p $(SCAN_SHIFT)_bad
 	sed -E '/^chain 0 /{s/inversion 0/inversion 1/;t;s/inversion 1/inversion 0/}' \
 	  $(FLOW)/scan_chains.txt > $(SCAN_SHIFT)_bad/scan_chains.txt

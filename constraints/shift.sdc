@@ -6,7 +6,8 @@ source $constraints_dir/clocks_shift.tcl
 
 # Shift holds test mode and the scan enable on, so group mux k passes shift_clk<k>.
 set_case_analysis 1 [get_ports {test_mode scan_en}]
-# The tester parks rclk and cfg_clk low while shifting. The macros, which have no scan, stay on rclk.
+# The tester parks rclk and cfg_clk low while shifting. The macros hang on the register tree below
+# the group muxes, so they take their group's shift clock too.
 set_case_analysis 0 [get_ports {rclk cfg_clk}]
 
 source $constraints_dir/derates.tcl

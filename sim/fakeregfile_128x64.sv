@@ -25,7 +25,9 @@ module fakeregfile_128x64 (
   // The random term scrambles it in two-state simulators, where x reads as 0.
   // The design never issues such a read, so the model reports it as an
   // error. The first edges are skipped, because a netlist starts from random
-  // state and reset has not yet reached the macro pins.
+  // state and reset has not yet reached the macro pins. In scan shift the
+  // macros take their group's shift clock with random enables, where such a
+  // read is harmless, and that simulation defines MACRO_COLLISIONS_ALLOWED.
   localparam int SETTLE_EDGES = 16;
 
   int edges = 0;
@@ -36,9 +38,11 @@ module fakeregfile_128x64 (
     end
     if (ren_in) begin
       if (wen_in && waddr_in == raddr_in) begin
+`ifndef MACRO_COLLISIONS_ALLOWED
         if (edges >= SETTLE_EDGES) begin
           $error("%m: word %0d read on the edge that writes it, at %0t", raddr_in, $realtime);
         end
+`endif
         rdata_out <= {64{1'bx}} ^ {$urandom(), $urandom()};
       end else begin
         rdata_out <= memory[raddr_in];

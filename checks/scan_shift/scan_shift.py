@@ -298,6 +298,9 @@ def prepare(args):
     write_models(args.models, models)
     cycles = write_testbench(testbench, args.top, ports, chains, groups, set(args.high))
     with open(os.path.join(args.out, "files.f"), "w") as out:
+        # The macros shift on their group's clock with random enables, so their models allow a
+        # read of the word being written.
+        out.write("+define+MACRO_COLLISIONS_ALLOWED\n")
         for path in [models, *args.macro_model, args.netlist, testbench]:
             out.write(os.path.abspath(path) + "\n")
     print(f"scan shift: {len(chains)} chains, {cycles} shifts, files in {args.out}")
