@@ -790,3 +790,20 @@ The project's own scripts cover the scan shift simulation through every chain, a
 short four-state simulation in which no control output is unknown after reset,
 the floorplan and scan target check, and the targets that sign-off does not
 measure.
+
+
+RTL freeze
+==========
+
+The RTL is frozen. The bench runs reach 100% of the RTL's lines (706) and
+branches (221) with no exclusion, and coverage runs in CI with the mutants. The
+last change before the freeze built the reset synchronizers' test bypass from
+two kit cells (an AO22 and an inverter). Synthesis had built it as an AOI222
+with the consensus term ``cfg_rst_n`` AND ``stage[1]``, which left the raw
+``cfg_rst_n`` wired to the ``cfg_clk`` reset logic in functional mode, and the
+crossing check of the first whole sign-off traced it there. The outline is
+frozen with the RTL at a die of 204.660 by 127.980 um (26,192 um2).
+
+From the freeze on, an RTL change needs a reason from a sign-off or flow
+report, a review finding or a failing test, and its commit names that reason.
+A change after sign-off is made as an ECO on the routed database.
