@@ -184,6 +184,12 @@ rail of the bump at that origin, are set in the block's power-grid settings, and
 the chip's bumps must lie on that grid. The M8 and M9 straps run under every
 bump position. Signals inside the block use M1 to M7.
 
+The layout assumes a VDD bump 25 um west of the die centre, level with it, and
+16 um square pads. On the 204.66 by 127.98 um die that gives three rows of four
+bumps, at x = 27.3, 77.3, 127.3 and 177.3 um and y = 14.0, 64.0 and 114.0 um,
+six of each rail, with VDD at (27.3, 14.0). The sign-off and the own IR check
+feed the grid at points on the M9 straps under each pad.
+
 The block uses at most 2.4% static drop per rail at its own peak workload, which
 is 3% at 1.25 times that load. The chip's own drop to the bumps adds to this, so
 the chip's share must be budgeted on top.
@@ -192,7 +198,9 @@ the chip's share must be budgeted on top.
 Hand-off views
 ==============
 
-The Makefile builds these views from the routed database.
+``make handoff`` builds these views from the routed database into
+``build/handoff``, and ``make handoff-check-cases`` shows each of its checks
+failing on a spoiled view.
 
 .. list-table::
    :header-rows: 1
@@ -200,24 +208,36 @@ The Makefile builds these views from the routed database.
 
    * - View
      - Content
-   * - GDS
-     - the layout, with the macros merged
-   * - LEF
-     - outline, pins and obstructions
-   * - Liberty
-     - one timing model per corner, SS and FF
-   * - netlist
-     - the scan-inserted gate-level netlist
-   * - SPEF
-     - extracted parasitics
-   * - SDC
-     - one per mode, ``func``, ``shift`` and ``capture``
-   * - chain and group definition
-     - chains, groups, shift clocks, inversion and lockup latches
-   * - pin orders
-     - the position of every pin, edge by edge
+   * - GDS (``popayan_pd.gds``)
+     - the layout, with the kit's cells merged; the register-file macros are
+       empty cells of the kit
+   * - LEF (``popayan_pd.lef``)
+     - outline, pins, and obstructions on M1 to M9 over the whole die
+   * - Liberty (``popayan_pd_SS.lib``, ``_FF``, ``_TT``)
+     - one timing model per corner, each written with only its corner loaded,
+       from the functional constraints without their driving cell
+   * - netlist (``popayan_pd.v``, ``popayan_pd_power.v``)
+     - the scan-inserted gate-level netlist, without and with supply
+       connections
+   * - SPEF (``popayan_pd.spef``)
+     - extracted parasitics; the kit's extraction rules hold one process
+       corner, so one file serves every corner
+   * - SDC (``popayan_pd_func.sdc``, ``_shift``, ``_capture``)
+     - one self-contained file per mode, read back and checked to time the
+       block exactly as the project's constraints do
+   * - chain and group definition (``popayan_pd_scan.txt``)
+     - the test protocol, groups, shift clocks, chains, inversion and lockup
+       latches, traced in the routed layout
+   * - pin orders (``popayan_pd_pins.txt``)
+     - every pin, edge by edge, with its layer and centre
+   * - ``manifest.txt``
+     - each file's size and checksum and the commit it was built from
 
 The macros have only a typical timing view, derated for the other corners, so
 every timing figure in these views that passes through a macro is an estimate.
+The timing models leave out the exceptions that end on internal pins (the
+crossing delays and the hold false paths), and the mode SDCs time some ports
+against internal register clock pins, which resolve only on the flat netlist
+with its SPEF.
 Until the block is signed off the views come from the best routed database, and
 the README says so.
