@@ -29,10 +29,10 @@ set tap_distance 24.0
 set rail_width 0.018
 set strap_m5 {0.12 5.4 0.6}                ;# width, pitch, offset from the core edge
 set strap_m6 {0.288 5.4 0.8}
-set strap_m7 {0.544 10.8 2.7}
+set strap_m7 {0.544 5.4 2.7}               ;# pitch halved for the macros' current
 set strap_m8 {2.0 6.25}                    ;# width, pitch; placed on the bump grid
 set strap_m9 {2.0 6.25}
-set macro_strap_m5 {0.12 2.0 0.8}          ;# width, pitch, offset from the macro edge
+set macro_strap_m5 {0.312 2.0 0.8}         ;# width, pitch, offset from the macro edge
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
 set resistance_m8 8.4e-3
