@@ -183,8 +183,11 @@ signoff:
 	    echo "PASS $$step"; else echo "FAIL $$step (build/signoff/steps/$$step.log)"; status=1; fi; \
 	done; exit $$status
 
+# The run's figures go to runs/signoff.csv, which is committed with the run record.
+SIGNOFF_JOBS ?= 6
+
 signoff-run: $(FLOW)/final.gds
-	$(SIGNOFF) run signoff/popayan_pd.toml --out build/signoff/full
+	$(SIGNOFF) run signoff/popayan_pd.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/full
 
 layout-config-unchanged: $(FLOW)/final.gds
 	$(MAKE) --no-print-directory -W flow/layout_config.py layout-config
