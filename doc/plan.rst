@@ -623,6 +623,14 @@ bumps of each rail over the core, IR is the hardest power target, so the grid is
 designed for it from the first floorplan, and clock gates are used wherever a
 register bank holds its value.
 
+Each macro's whole current enters the grid through the M5 straps over it and
+their vias to M6 and M7, so those straps are wider than the core's and the M7
+straps are twice as dense. The kit's Liberty view of each register file also
+carries internal energy on its two clock pins, about 6 mW a macro at 1.1 GHz.
+We take the macros' power for IR as the figures above alone. The sign-off
+command adds those figures to the view's own power, so its drop reads higher
+than the project's own IR check (runs 016 and 021).
+
 
 Budgets
 =======
@@ -796,13 +804,14 @@ RTL freeze
 ==========
 
 The RTL is frozen. The bench runs reach 100% of the RTL's lines (706) and
-branches (221) with no exclusion, and coverage runs in CI with the mutants. The
-last change before the freeze built the reset synchronizers' test bypass from
-two kit cells (an AO22 and an inverter). Synthesis had built it as an AOI222
-with the consensus term ``cfg_rst_n`` AND ``stage[1]``, which left the raw
-``cfg_rst_n`` wired to the ``cfg_clk`` reset logic in functional mode, and the
-crossing check of the first whole sign-off traced it there. The outline is
-frozen with the RTL at a die of 204.660 by 127.980 um (26,192 um2).
+branches (221) with no exclusion (sign-off coverage, run 021), and coverage runs
+in CI with the mutants. The last change before the freeze built the reset
+synchronizers' test bypass from two kit cells (an AO22 and an inverter).
+Synthesis had built it as an AOI222 with the consensus term ``cfg_rst_n`` AND
+``stage[1]``, which left the raw ``cfg_rst_n`` wired to the ``cfg_clk`` reset
+logic in functional mode, and the crossing check of the first whole sign-off
+traced it there. The outline is frozen with the RTL at a die of 204.660 by
+127.980 um (26,192 um2).
 
 From the freeze on, an RTL change needs a reason from a sign-off or flow
 report, a review finding or a failing test, and its commit names that reason.
