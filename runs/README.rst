@@ -11,7 +11,9 @@ corner derates and 30 ps of setup and 8 ps of hold uncertainty.
   extracted ones. Overflow is then that of the global route that detailed routing started from,
   and DRC is the router's count of violations.
 
-Area is that of every cell, taps and macros included, without fill.
+Area is that of every cell, taps and macros included, without fill. ``signoff.csv`` holds the
+figures that the sign-off command wrote (``signoff run --record``) for the last whole run it
+recorded.
 
 The netlist of runs 001 to 005 is the trial synthesis at the default ``SKID_DEPTH``. It is equal in
 content to ``build/synth/popayan_pd.v`` of the same RTL, and run 005 was repeated on that file with
@@ -176,3 +178,48 @@ bypass built from kit cells (47,836 cells).
      - 0
      - 12,645
      - 016_routed_after_bypass.rst
+   * - 017
+     - whole sign-off of run 016, stopped after crossings
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 12,645
+     - 017_signoff_stopped_at_crossings.rst
+   * - 018
+     - routed, filled, GDS
+     - +63.2
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 12,663
+     - 018_synchronizers_off_chain.rst
+   * - 019
+     - whole sign-off of run 018
+     - +76.7
+     - 0
+     - +7.7
+     - 
+     - 0 judged (55 of 273 windows)
+     - 12,663
+     - 019_whole_signoff.rst
+   * - 020
+     - routed, filled, GDS
+     - +53.5
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 12,623
+     - 020_macro_straps.rst
+   * - 021
+     - whole sign-off of run 020 (make signoff)
+     - +66.0
+     - 0
+     - +9.2
+     - 
+     - 0 judged (55 of 273 windows)
+     - 12,623
+     - 021_make_signoff.rst
