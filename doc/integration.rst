@@ -172,7 +172,9 @@ lengths differ by at most one, and the groups' flop counts differ by at most
 one. A chain may invert between ``scan_in`` and ``scan_out``, because the kit's
 scan flop has only an inverted output. The chain and group definition, a
 hand-off file, lists for each chain its group, shift clock, ports, length, flops
-in order, inversion and lockup latches. The SRAM macros are not scanned.
+in order, inversion and lockup latches. The SRAM macros and the synchronizers'
+first stages are not scanned. The macros take their group's shift clock during
+shift, so their contents do not survive it.
 
 
 Power

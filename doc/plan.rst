@@ -503,11 +503,14 @@ After the first global placement the stitching script:
   trees.
 
 A chain stays within its group, so every shift path launches and captures on one
-shift clock. No chain ends on a synchronizer's first stage. Clock gates take
-``scan_en`` on their test enable. The macros' clock pins stay on ``rclk`` and
-are not part of any chain. ASAP7's scan flop has only an inverted output, so a
-chain may invert, and the chain and group definition gives each chain's parity
-with its flops, ports, shift clock and lockup latches. It is a hand-off file.
+shift clock. The five synchronizer first stages stay plain flops outside the
+chains, so each feeds only its second stage. Clock gates take ``scan_en`` on
+their test enable. The macros hang on the register tree below the group muxes,
+so in shift they take their group's shift clock. They are in no chain, and
+their contents do not survive shift. ASAP7's scan flop has only an inverted
+output, so a chain may invert, and the chain and group definition gives each
+chain's parity with its flops, ports, shift clock and lockup latches. It is a
+hand-off file.
 
 
 Floorplan
