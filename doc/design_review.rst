@@ -10,8 +10,6 @@ kept, and the plan was then fixed. Rows 15 to 18 come from a second reading of
 the plan, of limits, resets and mode changes. They held for the plan and are
 settled in the specification.
 
-A cover marked planned does not exist yet.
-
 .. list-table::
    :header-rows: 1
    :widths: 4 36 9 31 20
@@ -139,15 +137,16 @@ A cover marked planned does not exist yet.
        of each rail over the die with the origin of run 014. IR is treated as
        the hardest power target.
      - sign-off ir with the feed points from the power-grid settings (runs 013
-       and 014, still above the limit), shift-mode IR by the project's own
-       script (planned)
+       to 021, still above the limit for the macro power that sign-off
+       adds), shift-mode IR by the project's own check (``make shift-ir``,
+       runs 018 and 020)
    * - 13
      - The ``cfg_clk`` flops have no path to a shift clock.
      - minor
      - The register port sits inside one slice, and a mux on the ``cfg_clk``
        root selects that slice's shift clock.
-     - scan shift simulation through every chain, shift-mode timing in
-       sign-off (planned)
+     - scan shift simulation through every chain (``make scan-shift``) and
+       shift-mode timing in sign-off (run 021)
    * - 14
      - A 182 by 114 um core gives 47.3% utilization, not 46%.
      - minor
