@@ -53,7 +53,9 @@ puts "clock tree: $swapped muxes and clock gates made SLVT"
 # The tree's own buffers are SLVT, which repair may not use elsewhere.
 set_wire_rc -clock -layer $clock_wire_layer
 unset_dont_use [concat $clock_buffers $clock_root_buffer $clock_macro_buffer]
+set held [hold_scan_flops]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_tree_skew
+release_scan_flops $held
 estimate_parasitics -placement
 
 # MACROS ON THE REGISTER TREE
@@ -175,7 +177,7 @@ repair_timing -setup -setup_margin $setup_margin
 # give that delay in less area than buffers.
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-detailed_placement -max_displacement $max_displacement
+legalize_holding_flops $max_displacement
 check_placement -verbose -report_file_name $reports/cts_legality.rpt
 global_connect
 

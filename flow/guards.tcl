@@ -122,3 +122,28 @@ proc check_supplies {} {
     }
   }
 }
+
+# Scan flops are held where they stand while the tree builder and the legalizer place new cells,
+# so that no flop leaves the slice whose group clock it hangs on.
+proc hold_scan_flops {} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  return $held
+}
+
+proc release_scan_flops {held} {
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+proc legalize_holding_flops {max_displacement} {
+  set held [hold_scan_flops]
+  detailed_placement -max_displacement $max_displacement
+  release_scan_flops $held
+}
