@@ -171,7 +171,8 @@ layout-config: signoff/layout.toml
 # fails if any of them fails. Each step runs even when an earlier one failed, and its log stays in
 # build/signoff/steps. The committed sign-off configuration must match the layout it describes.
 SIGNOFF_STEPS := layout-config-unchanged signoff-run floorplan-check floorplan-check-cases \
-  clock-tree-check-routed clock-tree-check-cases scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad \
+  clock-tree-check-routed clock-tree-check-cases scan-shift scan-shift-bad scan-shift-parked-high \
+  reset-xcheck reset-xcheck-bad \
   layout-targets layout-targets-bad shift-ir shift-ir-bad handoff-check-cases
 
 signoff:

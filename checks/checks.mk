@@ -56,7 +56,23 @@ scan-shift-bad: $(FLOW)/final.odb
 scan-shift-run-bad:
 	$(call scan_shift_run,$(SCAN_SHIFT)_bad,$(SCAN_SHIFT)_bad/scan_chains.txt)
 
-.PHONY: floorplan-check-cases scan-shift scan-shift-bad scan-shift-run-bad
+# With shift_clk0 parked high while test_mode and scan_en rise, group 0's mux switches from the
+# low rclk to the high shift clock and gives the group an edge of its own. The run must report it.
+# This is why every clock must be stopped low when the mode changes.
+SCAN_PARKED := build/scan/parked_high
+
+scan-shift-parked-high: $(FLOW)/final.odb
+	@test -n '$(value SIM_GATES)' || { echo "tools/tools.mk defines no SIM_GATES"; exit 1; }
+	@mkdir -p $(SCAN_PARKED)
+	python3 checks/scan_shift/scan_shift.py prepare --netlist $(FLOW)/final.v --chains $(FLOW)/scan_chains.txt \
+	  --out $(SCAN_PARKED) $(SCAN_SHIFT_MODELS) --park-high 0
+	@if $(call SIM_GATES,$(SCAN_PARKED)/files.f,scan_shift_tb) > $(SCAN_PARKED)/sim.log 2>&1; then \
+	  echo "scan shift saw no extra edge with shift_clk0 parked high"; exit 1; fi
+	@grep -q 'group 0 flops changed at .* off their own edge' $(SCAN_PARKED)/sim.log \
+	  || { tail -n 20 $(SCAN_PARKED)/sim.log; echo "scan shift failed, but not on group 0's extra edge"; exit 1; }
+	@echo "scan shift with shift_clk0 parked high: $$(grep -m1 -o 'group 0 flops changed at [0-9]*' $(SCAN_PARKED)/sim.log) ps"
+
+.PHONY: floorplan-check-cases scan-shift scan-shift-bad scan-shift-run-bad scan-shift-parked-high
 
 # CLOCK TREE CHECK
 # rclk insertion and skew over every register and macro clock pin, on the tree's database or, with

@@ -185,7 +185,9 @@ settled in the specification.
      - moderate
      - Every clock stops low whenever ``scan_en`` or ``test_mode`` changes, as
        the integration notes and the chain definition state.
-     - scan shift simulation, which parks the clocks low, and the integration
+     - scan shift simulation, which parks the clocks low, its run with
+       ``shift_clk0`` parked high, which shows group 0 taking an extra edge at
+       the mode change (``make scan-shift-parked-high``), and the integration
        notes, Clocks and test
 
 The review also checked and found holding the macro area (3,323.9 um2), the pin

@@ -128,7 +128,7 @@ def write_models(source_dir, path):
 
 
 # TESTBENCH
-def write_testbench(path, top, ports, chains, groups, high_inputs):
+def write_testbench(path, top, ports, chains, groups, high_inputs, parked_high=()):
     shift_ports = [f"shift_clk{g}" for g in sorted(groups)]
     driven = {"scan_in", "scan_en", "test_mode", *shift_ports}
     longest = max(chain["length"] for chain in chains.values())
@@ -217,9 +217,17 @@ def write_testbench(path, top, ports, chains, groups, high_inputs):
     emit("      pattern[c] = random_bits(c + 1);")
     emit("      scan_in[c] = pattern[c][0];")
     emit("    end")
+    # A group parked high while the mode changes shows why every clock must be stopped low then:
+    # its mux switches from the low rclk to the high shift clock and gives its flops an edge.
+    for g in parked_high:
+        emit(f"    shift_clk[{g}] = 1'b1;")
     emit(f"    #{PERIOD};")
     emit("    test_mode = 1'b1;")
     emit("    scan_en = 1'b1;")
+    if parked_high:
+        emit(f"    #{PERIOD // 2};")
+        for g in parked_high:
+            emit(f"    shift_clk[{g}] = 1'b0;")
     emit("  end")
     emit("")
     for g in sorted(groups):
@@ -296,7 +304,7 @@ def prepare(args):
     models = os.path.join(args.out, "cells.v")
     testbench = os.path.join(args.out, "scan_shift_tb.sv")
     write_models(args.models, models)
-    cycles = write_testbench(testbench, args.top, ports, chains, groups, set(args.high))
+    cycles = write_testbench(testbench, args.top, ports, chains, groups, set(args.high), args.park_high)
     with open(os.path.join(args.out, "files.f"), "w") as out:
         # The macros shift on their group's clock with random enables, so their models allow a
         # read of the word being written.
@@ -334,6 +342,8 @@ def main():
         os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/verilog/stdcell"))
     step.add_argument("--macro-model", action="append", default=[])
     step.add_argument("--high", action="append", default=["rst_n", "cfg_rst_n"])
+    step.add_argument("--park-high", type=int, action="append", default=[],
+                      help="group whose shift clock is high while the mode changes")
     step = commands.add_parser("check")
     step.add_argument("--chains", required=True)
     step.add_argument("--log", required=True)
