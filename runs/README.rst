@@ -223,3 +223,21 @@ bypass built from kit cells (47,836 cells).
      - 0 judged (55 of 273 windows)
      - 12,623
      - 021_make_signoff.rst
+   * - 022
+     - routed, filled, GDS
+     - +52.6
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 12,712
+     - 022_flops_held.rst
+   * - 023
+     - whole sign-off of run 022 (make signoff)
+     - +71.7
+     - 0
+     - +9.4
+     - 
+     - 0 judged (55 of 273 windows)
+     - 12,712
+     - 023_make_signoff.rst
