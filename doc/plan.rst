@@ -632,7 +632,7 @@ straps are twice as dense. The kit's Liberty view of each register file also
 carries internal energy on its two clock pins, about 6 mW a macro at 1.1 GHz.
 We take the macros' power for IR as the figures above alone. The sign-off
 command adds those figures to the view's own power, so its drop reads higher
-than the project's own IR check (runs 016 and 021).
+than the project's own IR check (runs 016 and 023).
 
 
 Budgets
@@ -807,7 +807,7 @@ RTL freeze
 ==========
 
 The RTL is frozen. The bench runs reach 100% of the RTL's lines (706) and
-branches (221) with no exclusion (sign-off coverage, run 021), and coverage runs
+branches (221) with no exclusion (sign-off coverage, run 023), and coverage runs
 in CI with the mutants. The last change before the freeze built the reset
 synchronizers' test bypass from two kit cells (an AO22 and an inverter).
 Synthesis had built it as an AOI222 with the consensus term ``cfg_rst_n`` AND
