@@ -11,7 +11,6 @@ top_supply_layer = "M9"
 
 [power]
 corner = "SS"
-macro_mw = { fakeregfile_128x64 = 1.1, fakeregfile_64x64 = 0.7 }
 
 [[timing.clock]]
 name = "rclk"
@@ -82,3 +81,7 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_triangles_per_kcycle"
 min = 4000
+
+[[goal]]
+figure = "die_area_um2"
+max = 26200
