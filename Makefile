@@ -154,6 +154,8 @@ ci:
 	$(MAKE) early
 	$(MAKE) floorplan-check
 	$(MAKE) floorplan-check-cases
+	$(MAKE) clock-gate-probe
+	$(MAKE) clock-gate-probe-bad
 
 floorplan: $(FLOW)/floorplan.odb
 pdn: $(FLOW)/pdn.odb
@@ -172,7 +174,7 @@ layout-config: signoff/layout.toml
 # build/signoff/steps. The committed sign-off configuration must match the layout it describes.
 SIGNOFF_STEPS := layout-config-unchanged signoff-run floorplan-check floorplan-check-cases \
   clock-tree-check-routed clock-tree-check-cases scan-shift scan-shift-bad scan-shift-parked-high \
-  reset-xcheck reset-xcheck-bad \
+  reset-xcheck reset-xcheck-bad clock-gate-probe clock-gate-probe-bad \
   layout-targets layout-targets-bad shift-ir shift-ir-bad handoff-check-cases
 
 signoff:
@@ -207,3 +209,4 @@ clean:
 include checks/checks.mk
 include flow/handoff.mk
 include checks/targets.mk
+include checks/probe.mk
