@@ -2,40 +2,93 @@
 Popayan-PD integration notes
 ============================
 
-Popayan-PD is a flat hard block of about 51,000 cells and 13 SRAM macros,
-clocked at 1.1 GHz on ``rclk``, with its register port on a 200 MHz ``cfg_clk``.
-It sits between the four geometry lanes, which feed it from the south, and the
-six raster engines, three on each side. These notes give what the chip must
-provide and what it receives. The ports and their protocols are in the
-Popayan-PD interface specification.
+Popayan-PD is a flat hard block of about 48,000 cells and 13 register-file
+macros in ASAP7. The datapath runs on ``rclk`` at 1.1 GHz, the register port on
+a 200 MHz ``cfg_clk`` that is asynchronous to it, and scan shift on four phases
+of a 200 MHz shift clock. The block sits between the four geometry lanes, which
+feed it from the south, and the six raster engines, three on each side. These
+notes give what the chip must provide and what it receives. The ports and their
+protocols are in the Popayan-PD interface specification.
+
+Every figure that depends on the layout run (die size, pin positions, clock
+latencies, drop) is collected in the table of section Layout figures, which
+names the run that made it. The other sections give the rules and refer to that
+table.
 
 
 Pins
 ====
 
-The outline is a 1.6 to 1 rectangle with its long edges north and south.
+The outline is a 1.6 to 1 rectangle with its long edges north and south. Every
+pin is a 0.4 um shape at the die edge, 0.024 um wide on M5 along the north and
+south edges and 0.032 um wide on M6 along the west and east edges. Positions
+count west to east on the north and south edges and south to north on the west
+and east edges. The pin-order file of the hand-off lists every pin with its
+layer and centre, and the spans of each group along its edge are given in
+Layout figures.
 
-.. list-table::
+.. list-table:: Port groups by edge
    :header-rows: 1
-   :widths: 14 86
+   :widths: 22 10 8 14 46
 
-   * - Edge
-     - Pins, in order
-   * - south
-     - lanes 0 and 1, then ``ret_valid`` and ``ret_batch`` in the middle of
-       the edge, then lanes 2 and 3, from west to east
-   * - west
-     - engines 0, 1 and 2 from south to north, each level with its own queue
-       and count macros
-   * - east
-     - engines 3, 4 and 5 from south to north, mirroring the west side
-   * - north
-     - register port, resets, test and scan ports, shift clocks and
-       ``cfg_clk``, with ``rclk`` in the middle of the edge and each scan
-       group's ``scan_in`` and ``scan_out`` bits above its slice
+   * - Group
+     - Edge
+     - Layer
+     - Positions
+     - Order within the group
+   * - lane 0, lane 1
+     - south
+     - M5
+     - 1-106, 107-212
+     - ``lane<i>_valid``, ``lane<i>_ready``, ``lane<i>_data[0]`` to ``[103]``
+   * - batch returns
+     - south
+     - M5
+     - 213-222
+     - ``ret_valid``, ``ret_batch[0]`` to ``[8]``
+   * - lane 2, lane 3
+     - south
+     - M5
+     - 223-328, 329-434
+     - as lanes 0 and 1
+   * - engines 0, 1, 2
+     - west
+     - M6
+     - 1-76, 77-152, 153-228
+     - ``eng<e>_rec_valid``, ``eng<e>_rec_data[0]`` to ``[63]``,
+       ``eng<e>_credit``, ``eng<e>_rel_valid``, ``eng<e>_rel_batch[0]`` to
+       ``[8]``
+   * - engines 3, 4, 5
+     - east
+     - M6
+     - 1-76, 77-152, 153-228
+     - as engines 0 to 2, level with them
+   * - scan groups 0 and 1
+     - north
+     - M5
+     - 1-8, 9-16
+     - ``scan_in[c]`` then ``scan_out[c]`` for each chain c of the group,
+       above the group's slice
+   * - register port
+     - north
+     - M5
+     - 17-89
+     - ``reg_req``, ``reg_we``, ``reg_addr[0]`` to ``[5]``, ``reg_wdata[0]``
+       to ``[31]``, ``reg_ack``, ``reg_rdata[0]`` to ``[31]``
+   * - clocks, resets, test
+     - north
+     - M5
+     - 90-99
+     - ``cfg_rst_n``, ``cfg_clk``, ``rclk`` (at the middle of the edge),
+       ``rst_n``, ``test_mode``, ``scan_en``, ``shift_clk0`` to ``shift_clk3``
+   * - scan groups 2 and 3
+     - north
+     - M5
+     - 100-107, 108-115
+     - as scan groups 0 and 1
 
-The exact position of every pin is in the pin-order file that the flow writes
-for each edge.
+Each engine's pins are level with its own queue and count macros. The 8 bits
+``reg_wdata[31:24]`` are placed but drive nothing inside the block.
 
 
 Timing at the ports
@@ -78,28 +131,145 @@ hold in ``func`` and ``capture``. The scan ports are timed in ``shift``.
      - 2.0 ns
      - 2.0 ns
      - the shift clock of the chain's group
+   * - functional ports, in ``shift``
+     - 500 ps
+     - 500 ps
+     - each of the four shift clocks
 
-The block's ``rclk`` insertion is at most 350 ps, with skew within 80 ps over
-its registers and macro clock pins. The chip balances the neighbours' clocks
-against that mean arrival, so the budgets hold at both ends. ``cfg_clk`` is
-asynchronous to ``rclk``, and every crossing between them is inside the block.
+In ``func`` and ``capture`` the scan ports are also timed on ``rclk`` with 400
+ps, because the chains still reach the flops' scan inputs. The minimum budget is
+0 everywhere. The specification limits ``rclk`` insertion to 350 ps and its
+skew to 80 ps over the registers and macro clock pins, and the chip balances
+the neighbours' clocks against the block's mean arrival so that the budgets
+hold at both ends. Every crossing between ``rclk`` and ``cfg_clk`` is inside
+the block.
+
+
+Constraints at the top
+======================
+
+The block's mode constraints count each budget from a reference register, the
+one whose clock arrival is nearest the mean at every corner. That register pin
+exists only in the flat netlist. The timing models are written with
+``write_timing_model`` in the ``func`` mode, one corner at a time. It keeps arcs
+between ports and drops exceptions that end on internal pins. We therefore hand off a third form of the
+constraints, one file per mode and corner on the block's ports only
+(``popayan_pd_<mode>_<corner>_ports.sdc``). In it each budget is rewritten as a
+delay from the clock edge at the block's own clock pin:
+
+- input, maximum: budget plus the late latency of the reference register,
+- input, minimum: the early latency,
+- output, maximum: budget less the early latency,
+- output, minimum: the late latency, negated.
+
+The latencies are those of the routed layout at that corner and are listed in
+Layout figures. A lane input, for example, gets 500 ps plus the late ``rclk``
+latency as its maximum input delay. The ports-only files keep the clocks,
+uncertainties, mode settings, drivers, loads and exceptions of the mode
+constraints. They leave out the block's derates and name no library in their
+driving cells, so they read at any corner.
+
+Each file is checked as it is written. A fresh session times every port of the
+flat netlist with the ports-only file and the block's derates, and the slacks
+must equal those of the mode constraints when clock reconvergence credit is
+left out of both. With that credit, the flat timing is better by up to the
+figure in Layout figures, so the plain delays are that much pessimistic.
+
+What each constraint becomes at the top:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 27 23 30
+
+   * - Constraint of the block
+     - Timing model
+     - Ports-only file
+     - What the chip applies
+   * - Port budgets from the mean clock arrival, by reference pin
+     - Not as budgets. Each input has setup and hold arcs and each output a
+       clock-to-output arc against the block's clock pin, with the block's
+       insertion inside them.
+     - Plain delays from the block's clock pin, per corner.
+     - With the model, nothing more. For budgeting the neighbours, the
+       ports-only delays of the corner.
+   * - ``rst_n`` and ``cfg_rst_n`` bounded to 909.1 ps inside, ignoring clock
+       latency, with no hold or removal
+     - A setup arc to ``rclk`` and to ``cfg_clk`` respectively, no hold arc.
+       The bound itself is met inside and not modelled.
+     - Carried unchanged.
+     - Both resets are asynchronous in ``func``, since the synchronizers are
+       inside. In ``capture``, see Resets.
+   * - ``rclk`` and ``cfg_clk`` crossings, 909.1 ps both ways ignoring clock
+       latency, no hold check
+     - Not present. No port-to-port path crosses.
+     - Carried unchanged, as they name only clocks.
+     - The chip clocks that drive ``rclk`` and ``cfg_clk`` are asynchronous.
+       Timing the block flat, the chip applies the same two maximum delays and
+       two hold false paths between those clocks, not
+       ``set_clock_groups -asynchronous``, which would drop the bound.
+   * - Derates, 0.95 early and 1.05 late on every cell and net, and the macro
+       derates of each corner
+     - Setup and hold arcs hold them. Clock-to-output arcs hold no on-chip
+       variation, so outputs time about 5% fast through the model.
+     - Left out.
+     - ``set_timing_derate -early -cell_delay 0.95`` and
+       ``set_timing_derate -late -cell_delay 1.05`` on the model's cell.
+       With them, every port times within a few picoseconds of the flat
+       timing (Layout figures). Timed flat, the block takes the derates from
+       the mode constraints.
+   * - Mode settings on ``test_mode``, ``scan_en`` and the clocks
+     - Written in ``func`` only. ``test_mode``, ``scan_en`` and the shift
+       clocks have no arcs. Capture's port timing equals func's. There is no
+       model of ``shift``.
+     - One file per mode.
+     - ``shift`` is timed on the flat netlist with its parasitics and the
+       ``shift`` mode constraints, or against the ports-only budgets.
+   * - Driving cell and load on every port
+     - Written without drivers, which the model would count into every arc.
+     - Carried, as the assumption of the budgets.
+     - The real drivers and loads replace them.
+
+Two limits remain. The mode constraints name the slow library in their driving
+cells, so they read only in a session that has the SS corner loaded, as they
+were written. Also, ``scan_out[4]`` to ``scan_out[7]`` are driven from
+``cfg_clk`` flops but budgeted on ``rclk`` in ``func`` and ``capture``. On that
+crossing the bound ignores clock latency, which in the mode constraints also
+drops the reference latency, while the ports-only delay keeps it. Through the
+ports-only file these four outputs therefore time better by the early ``rclk``
+latency. They carry no meaning outside ``shift``, and in ``shift`` they agree.
 
 
 Resets
 ======
 
-``rst_n`` and ``cfg_rst_n`` are asynchronous, active low, and each passes
-through its own synchronizer inside the block. Each is held low for at least 10
-ns while ``rclk`` and ``cfg_clk`` run.
+``rst_n`` and ``cfg_rst_n`` are asynchronous and active low. Each passes
+through its own synchronizer inside the block and must be held low for at
+least 10 ns while ``rclk`` and ``cfg_clk`` run.
 
 ``rst_n`` must be asserted only together with the resets of the geometry lanes
 and the engines. Those discard every record, credit and release from before the
-reset, and the lanes restart their sequence numbers at 0. Asserted in
-mid-traffic on its own, it would leave the neighbours holding credits and
-releases that the block no longer knows. ``cfg_rst_n`` may be asserted on its
-own at any time. It clears the configuration registers, while the datapath keeps
-its copy until the next register write. What each reset does is given in the
-interface specification, Resets.
+reset, and the lanes restart their sequence numbers at 0. Asserted alone in
+mid-traffic, it would leave the neighbours holding credits and releases that
+the block no longer knows.
+
+``cfg_rst_n`` may be asserted on its own at any time. It then does the
+following:
+
+- The configuration registers return to their reset values.
+- The datapath keeps its copy of the configuration and goes on with it until
+  the next register write, which copies the configuration as it then stands.
+  A read copies nothing.
+- ``ERROR`` and ``STATUS`` do not change.
+- An access under way is not acknowledged. The master drops ``reg_req`` and
+  may start it again from the first cycle after the reset ends.
+
+The interface specification, section Resets, gives the whole behaviour.
+
+In ``test_mode`` the synchronizers are bypassed and each reset takes effect at
+the first rising edge of its clock after the port changes. The block holds its
+own path from each reset pin within one ``rclk`` period (909.1 ps), so in
+``capture`` a reset change must reach the block's pin at least that long before
+the clock edge that is to see it, or be made while the clocks are stopped.
 
 
 Clocks and test
@@ -124,14 +294,58 @@ Clocks and test
    * - ``capture``
      - 1
      - 0
-     - ``rclk`` and ``cfg_clk``, each pulsed on its own
+     - ``rclk`` and ``cfg_clk``, each pulsed on its own, shift clocks low
 
-The four shift clocks are four phases of one 200 MHz clock, rising at 0, 1.25,
-2.5 and 3.75 ns of its 5 ns period. The test controller must stop ``rclk``,
-``cfg_clk`` and all four shift clocks low whenever ``scan_en`` or ``test_mode``
-changes. A group clock mux that switches while one of its inputs is high can
-otherwise pass a rising edge that neither clock made. In ``test_mode`` the reset
-synchronizers are bypassed, so the tester drives the resets directly.
+The four shift clocks are four phases of one 200 MHz clock. Each has a 5 ns
+period and is high for 2.5 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Clock
+     - Rises at
+     - Clocks in ``shift``
+   * - ``shift_clk0``
+     - 0 ns
+     - scan group 0
+   * - ``shift_clk1``
+     - 1.25 ns
+     - scan group 1, with the ``cfg_clk`` flops and their lockup latches
+   * - ``shift_clk2``
+     - 2.5 ns
+     - scan group 2
+   * - ``shift_clk3``
+     - 3.75 ns
+     - scan group 3
+
+Every clock of the block must be stopped low whenever ``scan_en`` or
+``test_mode`` changes. That is ``rclk``, ``cfg_clk`` and all four shift clocks,
+each with its last edge a falling one before the change and none until after
+it. A group clock mux that switches while one of its inputs is high passes a
+rising edge that neither clock made, and the group's flops shift once more. The
+flow builds the ``scan_en`` and ``test_mode`` trees to settle within one
+``rclk`` period, so the first clock edge after a change should come at least
+909.1 ps later at the block's pins.
+
+.. list-table:: Mode changes
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Change
+     - Sequence
+   * - ``func`` to ``shift``
+     - Stop ``rclk`` and ``cfg_clk`` low, raise ``test_mode`` and ``scan_en``,
+       then start the shift clocks.
+   * - ``shift`` to ``capture``
+     - Stop the four shift clocks low, lower ``scan_en``, then pulse ``rclk``
+       and ``cfg_clk``.
+   * - ``capture`` to ``shift``
+     - Stop ``rclk`` and ``cfg_clk`` low, raise ``scan_en``, then start the
+       shift clocks.
+   * - ``shift`` or ``capture`` to ``func``
+     - Stop every clock low, lower ``scan_en`` and ``test_mode``, then start
+       ``rclk`` and ``cfg_clk``.
 
 
 Scan
@@ -172,37 +386,75 @@ lengths differ by at most one, and the groups' flop counts differ by at most
 one. A chain may invert between ``scan_in`` and ``scan_out``, because the kit's
 scan flop has only an inverted output. The chain and group definition, a
 hand-off file, lists for each chain its group, shift clock, ports, length, flops
-in order, inversion and lockup latches. The SRAM macros and the synchronizers'
-first stages are not scanned. The macros take their group's shift clock during
-shift, so their contents do not survive it.
+in order, inversion and lockup latches.
+
+The register-file macros and the synchronizers' first stages are not scanned.
+The macros hang on the register clock tree below the group muxes, so in
+``shift`` they take their group's shift clock and lose their contents. A test
+that reads them must write them first, after the last shift.
 
 
 Power
 =====
 
-The block's grid runs up to M9 and expects to be fed from bumps on one 50 um
-grid, with VDD and VSS alternating in a checkerboard. The grid's origin, and the
-rail of the bump at that origin, are set in the block's power-grid settings, and
-the chip's bumps must lie on that grid. The M8 and M9 straps run under every
-bump position. Signals inside the block use M1 to M7.
+The block's grid runs up to M9 and is fed from bumps on one 50 um grid, with VDD
+and VSS alternating in a checkerboard, so the bumps of one rail are 70.7 um
+apart on the diagonals. The grid assumes that a VDD bump lies 25 um west of the
+die centre, level with it, that the pads are 16 um square, and that the block
+is placed unrotated and unmirrored. The chip's bumps must lie on that grid. The
+M8 and M9 straps have a 6.25 um pitch, which divides the bump pitch, and each
+bump lies midway between a VSS and a VDD strap, so every pad covers three M9
+straps of each rail. Signals inside the block use M1 to M7.
 
-The layout assumes a VDD bump 25 um west of the die centre, level with it, and
-16 um square pads. On the 204.66 by 127.98 um die that gives three rows of four
-bumps, at x = 27.3, 77.3, 127.3 and 177.3 um and y = 14.0, 64.0 and 114.0 um,
-six of each rail, with VDD at (27.3, 14.0). The sign-off and the own IR check
-feed the grid at points on the M9 straps under each pad.
+On the die of Layout figures this gives three rows of four bumps, six of each
+rail:
 
-The block uses at most 2.4% static drop per rail at its own peak workload, which
-is 3% at 1.25 times that load. The chip's own drop to the bumps adds to this, so
-the chip's share must be budgeted on top.
+.. list-table:: Bump sites and rails
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - y \\ x (um)
+     - 27.33
+     - 77.33
+     - 127.33
+     - 177.33
+   * - 113.99
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 63.99
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 13.99
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+
+The sign-off IR analysis and the project's own IR check feed each bump through
+points on the three M9 straps of its rail under the pad, up to five points a
+strap (84 for VDD and 90 for VSS in all).
+
+The specification allows the block 3% static drop per rail at 1.25 times each
+mode's peak load, which is 2.4% (15.1 mV at the SS supply of 0.63 V) at the
+peak itself. That share is measured from the bump feed points, so it covers the
+block's grid alone. In the chip the drop of the package, the bumps and the
+chip's own routing to them adds to it at every cell of the block, so a limit
+that the chip sets for the whole supply path is shared between the levels. The
+chip's share at the block's bumps is its limit less the block's drop. The
+current layout does not meet the block's share in sign-off (Layout figures),
+so until it does, the chip must budget its own share against the measured
+drop, not against 2.4%.
 
 
 Hand-off views
 ==============
 
 ``make handoff`` builds these views from the routed database into
-``build/handoff``, and ``make handoff-check-cases`` shows each of its checks
-failing on a spoiled view.
+``build/handoff``, reads each one back, and writes the manifest.
 
 .. list-table::
    :header-rows: 1
@@ -211,35 +463,162 @@ failing on a spoiled view.
    * - View
      - Content
    * - GDS (``popayan_pd.gds``)
-     - the layout, with the kit's cells merged; the register-file macros are
+     - the layout, with the kit's cells merged. The register-file macros are
        empty cells of the kit
    * - LEF (``popayan_pd.lef``)
-     - outline, pins, and obstructions on M1 to M9 over the whole die
+     - outline, pins with VDD and VSS on their M9 straps, and obstructions on
+       M1 to M9 over the whole die
    * - Liberty (``popayan_pd_SS.lib``, ``_FF``, ``_TT``)
      - one timing model per corner, each written with only its corner loaded,
-       from the functional constraints without their driving cell
+       from the ``func`` constraints without their driving cells
    * - netlist (``popayan_pd.v``, ``popayan_pd_power.v``)
      - the scan-inserted gate-level netlist, without and with supply
        connections
    * - SPEF (``popayan_pd.spef``)
-     - extracted parasitics; the kit's extraction rules hold one process
+     - extracted parasitics. The kit's extraction rules hold one process
        corner, so one file serves every corner
-   * - SDC (``popayan_pd_func.sdc``, ``_shift``, ``_capture``)
-     - one self-contained file per mode, read back and checked to time the
-       block exactly as the project's constraints do
+   * - mode constraints (``popayan_pd_func.sdc``, ``_shift``, ``_capture``)
+     - one self-contained file per mode for the flat netlist, read back and
+       checked to time the block exactly as the project's constraints do
+   * - ports-only constraints (``popayan_pd_func_SS_ports.sdc`` and the other
+       eight)
+     - one file per mode and corner on the block's ports only, as in
+       Constraints at the top
    * - chain and group definition (``popayan_pd_scan.txt``)
      - the test protocol, groups, shift clocks, chains, inversion and lockup
        latches, traced in the routed layout
    * - pin orders (``popayan_pd_pins.txt``)
      - every pin, edge by edge, with its layer and centre
+   * - ``readback.txt``
+     - one line for each view read back, as below
    * - ``manifest.txt``
-     - each file's size and checksum and the commit it was built from
+     - each view's size and checksum and the commit it was built from
+
+Each view is read back by the tool that an integrator would use for it, and
+``make handoff`` fails if any read fails or finds an unexpected count.
+
+.. list-table:: Read-back
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - View
+     - Reader
+     - Passes when
+   * - GDS
+     - KLayout
+     - the only top cell is ``popayan_pd``, its box is the abstract's
+       outline, every metal layer of the abstract has shapes, and the only
+       empty cells are the register-file stubs
+   * - LEF, pin orders
+     - OpenROAD, fresh database
+     - one BLOCK cell of the die's size, every port of the pin orders as a
+       pin with its direction, VDD and VSS with M9 shapes, and each pin centre
+       of the pin orders inside a shape of that pin on its layer
+   * - Liberty
+     - OpenSTA
+     - the file reads with no message, every port is a pin, every output has
+       a clock-to-output arc, and every input has a setup arc except the
+       clocks, the inputs held in ``func`` and the inputs that drive nothing
+   * - netlists
+     - Yosys
+     - the hierarchy check passes against the kit's cells as black boxes
+       (with supply pins for the power netlist), the port bits match, both
+       hold the same cells, and every instance of the power netlist has VDD
+       and VSS
+   * - SPEF
+     - OpenSTA, with the netlist
+     - it reads with no message, and every driver without parasitics drives
+       no load
+   * - mode constraints
+     - OpenSTA, with the netlist
+     - each reads with no message at SS and FF and makes its mode's clocks
+   * - ports-only constraints
+     - OpenSTA, with the model of the corner in a one-instance top
+     - each reads with no message. For ``func`` and ``capture``, with the
+       derate of Constraints at the top on the model, every port within a
+       single clock times within 5 ps of the flat timing
+   * - chain and group definition
+     - against the netlist
+     - each chain's flops exist with the listed cells and are connected in
+       the listed order from ``scan_in`` to ``scan_out``, with the listed
+       lockup latches and inversion
+
+``make handoff-check-cases`` shows every check made as a view is written or
+read back failing on a spoiled view.
 
 The macros have only a typical timing view, derated for the other corners, so
 every timing figure in these views that passes through a macro is an estimate.
-The timing models leave out the exceptions that end on internal pins (the
-crossing delays and the hold false paths), and the mode SDCs time some ports
-against internal register clock pins, which resolve only on the flat netlist
-with its SPEF.
 Until the block is signed off the views come from the best routed database, and
 the README says so.
+
+
+Layout figures
+==============
+
+These figures come from the routed layout of run 022, whose hand-off views and
+read-back were made by ``make handoff``, and from its sign-off in run 023. A
+new layout run replaces this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Figure
+     - Value
+     - Source
+   * - die
+     - 204.660 by 127.980 um
+     - run 022
+   * - pin spans, south edge (x, um)
+     - lane 0 43.45 to 71.96, lane 1 72.25 to 100.81, returns 101.10 to
+       103.55, lane 2 103.84 to 132.54, lane 3 132.68 to 161.24
+     - pin orders, run 022
+   * - pin spans, west and east edges (y, um)
+     - engines 0 and 3 2.45 to 35.54, engines 1 and 4 45.65 to 78.74,
+       engines 2 and 5 93.07 to 126.03
+     - pin orders, run 022
+   * - pin spans, north edge (x, um)
+     - scan group 0 57.04 to 59.05, scan group 1 76.52 to 78.54, register
+       port 82.81 to 100.14, ``cfg_rst_n`` 100.33, ``cfg_clk`` 100.57,
+       ``rclk`` 102.35, ``rst_n`` 105.95, ``test_mode`` 106.91, ``scan_en``
+       107.87, ``shift_clk0`` to ``shift_clk3`` 108.83 to 111.71, scan group 2
+       115.98 to 118.09, scan group 3 145.60 to 147.61
+     - pin orders, run 022
+   * - ``rclk`` insertion and skew at SS
+     - 283.8 ps and 50.4 ps
+     - clock tree check, run 023
+   * - ``rclk`` reference latency, early and late (ps)
+     - SS 212.9 and 251.9, FF 137.3 and 160.4, TT 163.8 and 192.5
+     - ports-only constraints, run 022
+   * - ``cfg_clk`` reference latency, early and late (ps)
+     - SS 132.8 and 159.8, FF 81.7 and 96.9, TT 99.6 and 119.0
+     - ports-only constraints, run 022
+   * - ``shift_clk0`` reference latency, early and late (ps)
+     - SS 206.7 and 247.1, FF 135.4 and 159.2, TT 160.4 and 190.1
+     - ports-only constraints, run 022
+   * - ``shift_clk1`` reference latency, early and late (ps)
+     - SS 213.4 and 252.6, FF 136.0 and 158.8, TT 163.0 and 191.6
+     - ports-only constraints, run 022
+   * - ``shift_clk2`` reference latency, early and late (ps)
+     - SS 191.6 and 226.9, FF 122.1 and 142.6, TT 146.4 and 172.2
+     - ports-only constraints, run 022
+   * - ``shift_clk3`` reference latency, early and late (ps)
+     - SS 203.3 and 240.1, FF 131.3 and 153.1, TT 156.3 and 183.6
+     - ports-only constraints, run 022
+   * - clock reconvergence credit that the ports-only files lack, at most
+     - ``func`` and ``capture`` SS 23.8, FF 14.3, TT 17.8 ps, ``shift`` SS
+       29.4, FF 17.4, TT 21.8 ps
+     - ports-only constraints, run 022
+   * - ports through the timing model with the derate, largest difference
+       from the flat timing
+     - SS 2.6, FF 1.9, TT 2.1 ps (``func`` and ``capture``, 991 ports)
+     - read-back, run 022
+   * - static drop at the peak workload, sign-off
+     - 2.82% on VDD and 2.86% on VSS (17.8 and 18.0 mV), open against 2.4%,
+       at 108.6 mW at SS, of which 78.5 mW is the macros' Liberty view that
+       the specification does not count
+     - sign-off, run 023
+   * - static drop, project's own IR check
+     - ``func`` estimate with the specification's macro power 1.17% on VDD
+       and 1.56% on VSS, ``shift`` at 1.25 times its load 0.33% and 0.43%
+     - own IR check, run 023

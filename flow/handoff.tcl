@@ -2,7 +2,7 @@ source flow/settings.tcl
 source flow/guards.tcl
 
 set view $::env(HANDOFF_VIEW)
-if {$view in {lib lib_check sdc sdc_check}} {
+if {$view in {lib lib_check sdc sdc_check ports ports_check}} {
   source flow/read_libraries.tcl
 }
 set_thread_count 4
@@ -99,6 +99,162 @@ proc reread_constraints {file} {
     stop_flow "$warnings messages while reading $file"
   }
   puts "constraints: $file read back with no message"
+}
+
+# PORT BUDGETS ON THE CLOCK PINS
+# The mode constraints count each port budget from the clock arrival at a reference register.
+# These procedures rewrite them as delays from the edge at the block's own clock pin, at one corner.
+
+# Early and late latency of the clock's rising edge at a register clock pin, in ps.
+proc reference_latency {name clock} {
+  set pin [get_pins $name]
+  if {[llength $pin] != 1} {
+    stop_flow "the reference pin $name is not in the netlist"
+  }
+  sta::redirect_string_begin
+  report_arrival -digits 6 $pin
+  set report [sta::redirect_string_end]
+  set pattern "\\([string map {[ \\[ ] \\]} $clock] \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)"
+  if {![regexp $pattern $report -> early late]} {
+    stop_flow "no rising edge of $clock reaches $name"
+  }
+  set rise [expr {[lindex [[lindex [get_clocks $clock] 0] waveform] 0] * 1e12}]
+  return [list [expr {$early - $rise}] [expr {$late - $rise}]]
+}
+
+# Input delays add the latency, output delays take it off. A maximum takes the late arrival of
+# an input's reference and the early one of an output's, as the timer does for the reference pin.
+proc plain_delay {command value side latency} {
+  lassign $latency early late
+  switch -- $command,$side {
+    set_input_delay,max  { return [expr {$value + $late}] }
+    set_input_delay,min  { return [expr {$value + $early}] }
+    set_output_delay,max { return [expr {$value - $early}] }
+    set_output_delay,min { return [expr {$value - $late}] }
+  }
+  stop_flow "no rule for $command -$side"
+}
+
+# Writes the mode constraints without the library of each driving cell, so that they read at any
+# corner, and returns their lines.
+proc constraints_at_corner {source target} {
+  set lines [split [read_file_text $source] "\n"]
+  set stream [open $target w]
+  foreach line $lines {
+    if {[regexp {^set_driving_cell } $line]} {
+      regsub { -library \S+} $line {} line
+    }
+    puts $stream $line
+  }
+  close $stream
+  return [split [read_file_text $target] "\n"]
+}
+
+# Writes the ports-only constraints and a file of the derates that they leave out.
+proc write_port_constraints {lines source target derates_file corner} {
+  set delay_pattern {^(set_input_delay|set_output_delay) (\S+) -clock \[get_clocks \{([^\}]+)\}\]((?: -[a-z_]+)*) -reference_pin \[get_pins \{([^\}]+)\}\] (\[get_ports .*\])$}
+  set latencies {}
+  set body {}
+  set derates {}
+  set rewritten 0
+  foreach line $lines {
+    # The file constrains the block wherever it is instantiated, so it names no current design.
+    if {[regexp {^# (generated-by|libraries):} $line] || [regexp {^current_design } $line]} {
+      continue
+    }
+    if {[regexp {^set_timing_derate } $line]} {
+      lappend derates $line
+      continue
+    }
+    if {![regexp {reference_pin} $line]} {
+      lappend body $line
+      continue
+    }
+    if {![regexp $delay_pattern $line -> command value clock options pin ports]} {
+      stop_flow "cannot rewrite the reference pin in: $line"
+    }
+    set sides [regexp -all -inline {\-(?:min|max)\M} $options]
+    if {[llength $sides] != 1} {
+      stop_flow "a delay with a reference pin gives no single -min or -max: $line"
+    }
+    set side [string range [lindex $sides 0] 1 end]
+    if {![dict exists $latencies $pin]} {
+      dict set latencies $pin [list $clock {*}[reference_latency $pin $clock]]
+    }
+    lassign [dict get $latencies $pin] reference_clock early late
+    if {$reference_clock ne $clock} {
+      stop_flow "$pin serves as reference for $reference_clock and $clock"
+    }
+    set value [plain_delay $command $value $side [list $early $late]]
+    lappend body [format "%s %.4f -clock \[get_clocks {%s}\]%s %s" $command $value $clock $options $ports]
+    incr rewritten
+  }
+  if {$rewritten == 0} {
+    stop_flow "$source names no reference pin"
+  }
+  if {[llength $derates] == 0} {
+    stop_flow "$source sets no derate"
+  }
+
+  set stream [open $target w]
+  puts $stream "# Constraints of $::design on its ports only, at corner $corner, written by flow/handoff.tcl"
+  puts $stream "# from [file tail $source]. Each port budget counts from the edge at the block's clock pin,"
+  puts $stream "# which is the budget plus the latency at $corner of the reference register that the mode"
+  puts $stream "# constraints name. The block's derates are left out."
+  dict for {pin latency} $latencies {
+    lassign $latency clock early late
+    puts $stream [format "# %s: reference %s, latency %.3f ps early, %.3f ps late" $clock $pin $early $late]
+  }
+  puts $stream [join $body "\n"]
+  close $stream
+
+  set stream [open $derates_file w]
+  puts $stream [join $derates "\n"]
+  close $stream
+  dict for {pin latency} $latencies {
+    lassign $latency clock early late
+    puts [format "ports: %s latency at %s %.3f ps early, %.3f ps late, reference %s" $clock $corner $early $late $pin]
+  }
+  puts "ports: $rewritten port delays rewritten, [llength $derates] derates left out"
+}
+
+# Worst setup and hold slack through every port, in ps, as {port {max min ...}}: with the clock
+# reconvergence credit, without it, and without it and without the paths between clocks. The last
+# step makes those paths false, so it comes last in the session.
+proc port_slacks {} {
+  set ports [concat [all_inputs] [all_outputs]]
+  set slacks {}
+  foreach step {credit plain within} {
+    set ::sta_crpr_enabled [expr {$step eq "credit"}]
+    if {$step eq "within"} {
+      foreach from [all_clocks] {
+        foreach to [all_clocks] {
+          if {$from ne $to} {
+            set_false_path -from $from -to $to
+          }
+        }
+      }
+    }
+    foreach port $ports {
+      foreach side {slack_max slack_min} {
+        set value [get_property $port $side]
+        if {[string is double -strict $value] && abs($value) < 1e20} {
+          set value [format %.3f $value]
+        } else {
+          set value none
+        }
+        dict lappend slacks [get_full_name $port] $value
+      }
+    }
+  }
+  return $slacks
+}
+
+proc same_slack {a b} {
+  if {$a eq "none" || $b eq "none"} {
+    return [expr {$a eq $b}]
+  }
+  return [expr {abs($a - $b) <= 0.011}]
 }
 
 # LIBERTY CHECK
@@ -238,6 +394,79 @@ switch -- $view {
     if {$found ne $expected} {
       stop_flow "$::env(HANDOFF_SDC) does not time the block as the constraints it was written from"
     }
+  }
+  ports {
+    if {[llength $corners] != 1} {
+      stop_flow "port constraints take one corner, not $corners"
+    }
+    set corner [lindex $corners 0]
+    read_wires $::env(HANDOFF_SPEF)
+    set work $::env(HANDOFF_WORK)
+    file mkdir $work
+    set lines [constraints_at_corner $::env(HANDOFF_SDC) $work/flat.sdc]
+    read_constraints $work/flat.sdc
+    write_port_constraints $lines $::env(HANDOFF_SDC) $::env(HANDOFF_PORTS_SDC) $work/derates.sdc $corner
+    set stream [open $work/port_slack.txt w]
+    dict for {port values} [port_slacks] {
+      puts $stream "$port $values"
+    }
+    close $stream
+  }
+  ports_check {
+    # The derates of the mode constraints, then the ports-only file, in a fresh session. Without
+    # the clock reconvergence credit every port must time exactly as with the reference pins.
+    # Where a port's worst path runs between clocks under a bound that ignores clock latency, the
+    # reference latency drops out of the mode constraints but stays in a plain delay, so there
+    # only the timing within each clock must agree, and the port is reported.
+    set work $::env(HANDOFF_WORK)
+    read_wires $::env(HANDOFF_SPEF)
+    read_constraints $work/derates.sdc
+    reread_constraints $::env(HANDOFF_PORTS_SDC)
+    set expected {}
+    foreach line [split [string trim [read_file_text $work/port_slack.txt]] "\n"] {
+      dict set expected [lindex $line 0] [lrange $line 1 end]
+    }
+    set found [port_slacks]
+    if {[lsort [dict keys $found]] ne [lsort [dict keys $expected]]} {
+      stop_flow "$::env(HANDOFF_PORTS_SDC) is timed on other ports than the mode constraints"
+    }
+    set differing {}
+    set crossing {}
+    set credit 0.0
+    dict for {port values} $found {
+      lassign $values credit_max credit_min plain_max plain_min within_max within_min
+      lassign [dict get $expected $port] flat_credit_max flat_credit_min flat_plain_max flat_plain_min \
+        flat_within_max flat_within_min
+      foreach value [list $within_max $within_min] reference [list $flat_within_max $flat_within_min] {
+        if {![same_slack $value $reference]} {
+          lappend differing "$port $value/$reference"
+        }
+      }
+      if {![same_slack $plain_max $flat_plain_max] || ![same_slack $plain_min $flat_plain_min]} {
+        if {[same_slack $flat_plain_max $flat_within_max] && [same_slack $flat_plain_min $flat_within_min]} {
+          lappend differing "$port $plain_max/$flat_plain_max $plain_min/$flat_plain_min"
+        } else {
+          lappend crossing [format "%s %s/%s %s/%s" $port $plain_max $flat_plain_max $plain_min $flat_plain_min]
+        }
+        continue
+      }
+      foreach value [list $credit_max $credit_min] reference [list $flat_credit_max $flat_credit_min] {
+        if {$value ne "none" && $reference ne "none"} {
+          if {$value > $reference + 0.011} {
+            lappend differing "$port $value/$reference"
+          }
+          set credit [expr {max($credit, $reference - $value)}]
+        }
+      }
+    }
+    if {[llength $differing] > 0} {
+      stop_flow "$::env(HANDOFF_PORTS_SDC) does not time the ports as the mode constraints: [llength $differing] slacks differ ([lrange $differing 0 5])"
+    }
+    foreach entry $crossing {
+      puts "ports: apart on a path between clocks, setup and hold slack here/with reference pins: $entry"
+    }
+    puts [format "ports: %s times %d ports as the mode constraints, up to %.3f ps pessimistic by the clock reconvergence credit, %d ports apart where a path between clocks ignores clock latency" \
+      [file tail $::env(HANDOFF_PORTS_SDC)] [dict size $found] $credit [llength $crossing]]
   }
   default {
     stop_flow "no view $view"
