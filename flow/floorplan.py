@@ -115,10 +115,16 @@ def classify(macros):
 def outline(settings, figures, macros):
     macro_area = sum(macro["width"] * macro["height"] for macro in macros)
     needed = figures["cell_area"] + figures["scan_growth"] + macro_area
-    core_target = needed / number(settings, "utilization")
-    aspect = number(settings, "aspect_ratio")
-    core_width = snap_up(math.sqrt(core_target * aspect), 0.0, SITE_WIDTH)
-    core_height = snap_up(core_target / core_width, 0.0, ROW_HEIGHT)
+    if "core_size" in settings:
+        core_width, core_height = numbers(settings, "core_size")
+        if abs(snap_up(core_width, 0.0, SITE_WIDTH) - core_width) > 1e-6 \
+                or abs(snap_up(core_height, 0.0, ROW_HEIGHT) - core_height) > 1e-6:
+            sys.exit(f"floorplan.py: core size {core_width} x {core_height} um is off the site and row grid")
+    else:
+        core_target = needed / number(settings, "utilization")
+        aspect = number(settings, "aspect_ratio")
+        core_width = snap_up(math.sqrt(core_target * aspect), 0.0, SITE_WIDTH)
+        core_height = snap_up(core_target / core_width, 0.0, ROW_HEIGHT)
     margin_x = number(settings, "core_margin_x")
     margin_y = number(settings, "core_margin_y")
     core = (margin_x, margin_y, margin_x + core_width, margin_y + core_height)

@@ -10,6 +10,7 @@ set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 # FLOORPLAN
 set utilization 0.46
 set aspect_ratio 1.6
+set core_size {200.340 125.280}            ;# frozen with the RTL; sized at 46% from its synthesis
 set core_margin_y 1.35                     ;# five rows
 set core_margin_x 2.16                     ;# keeps the die at the core's ratio
 set macro_channel 12.0                     ;# clear width at a macro pin edge
