@@ -19,6 +19,10 @@ read_liberty $kit_dir/fakeregfile_64x64.lib
 # DFFHQx4 and the falling-edge flops have none, and latches and scan flops come only from scan
 # insertion. DFFASRHQNx1 stays for the reset synchronizers, which are never swapped.
 set_dont_use {DFFHQx4_* DFFLQ* SDF* DHL* DLL*}
+
+# The kit's fast RVT view describes XOR2 and XNOR2 with other timing arcs than its slow view, and
+# a timer that loads both corners drops those fast arcs, so hold repair would not see them.
+set_dont_use {XOR2*_ASAP7_75t_R XNOR2*_ASAP7_75t_R}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 set_port_buffer BUFx2_ASAP7_75t_R
 
