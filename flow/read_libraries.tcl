@@ -22,6 +22,25 @@ foreach flavour {R L SL} {
 read_lef $platform_dir/lef/fakeregfile_128x64.lef
 read_lef $platform_dir/lef/fakeregfile_64x64.lef
 
+# Some groups ship two dated files of one view. The first is read, which is only safe while their
+# contents match.
+proc check_same_libraries {files} {
+  set first {}
+  foreach path $files {
+    set stream [open $path rb]
+    set data [read $stream]
+    close $stream
+    if {[string match *.gz $path]} {
+      set data [zlib gunzip $data]
+    }
+    if {$first eq {}} {
+      set first $data
+    } elseif {$data ne $first} {
+      error "[lindex $files 0] and $path differ; choose one of them"
+    }
+  }
+}
+
 # TIMING VIEWS
 # The macros have a typical view only, which every corner shares. The constraints derate it.
 foreach corner $corners {
@@ -29,6 +48,7 @@ foreach corner $corners {
   foreach flavour {RVT LVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE SEQ} {
       set files [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib*]]
+      check_same_libraries $files
       read_liberty {*}$corner_option [lindex $files 0]
     }
   }
@@ -39,7 +59,7 @@ foreach corner $corners {
 # CELLS FOR REPAIR
 # Repair keeps to the threshold flavours of the settings and never adds scan, clock gate or latch cells.
 proc set_repair_cells {flavours} {
-  set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHL* DLL* DFFHQx4*}
+  set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHL* DLL* DFFHQx4* XOR2*_ASAP7_75t_R XNOR2*_ASAP7_75t_R}
   foreach flavour {R L SL} {
     if {$flavour ni $flavours} {
       lappend dont_use *_ASAP7_75t_$flavour
