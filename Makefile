@@ -90,12 +90,28 @@ $(FLOW)/route.odb: $(FLOW)/route.sha256
 	$(call run_stage,route,$(BOTH_CORNERS) ROUTE_IN=$(FLOW)/cts.odb $(PNR) flow/route.tcl)
 	@grep -E '^(detailed route|antennas):' $(FLOW)/logs/route.log
 
+# CHANGES ON THE ROUTED LAYOUT
+# ECO_CHANGES names a change list to apply first. The margins can be raised for one run.
+ECO_CHANGES ?=
+ECO_OVERRIDES := $(foreach name,ECO_HOLD_MARGIN ECO_SETUP_MARGIN ECO_LIMIT_MARGIN,$(if $($(name)),$(name)=$($(name))))
+
+$(FLOW)/eco.sha256: $(FLOW)/route.odb FORCE
+	$(call content_stamp,$(FLOW)/route.odb flow/eco.tcl flow/eco_changes.py flow/reports.tcl $(FLOW_SCRIPTS) \
+	  $(CONSTRAINT_SOURCES) $(ECO_CHANGES),ECO_CHANGES=$(ECO_CHANGES) $(strip $(ECO_OVERRIDES)))
+
+$(FLOW)/eco.odb: $(FLOW)/eco.sha256
+	$(call run_stage,eco,$(BOTH_CORNERS) ECO_IN=$(FLOW)/route.odb ECO_CHANGES=$(ECO_CHANGES) $(ECO_OVERRIDES) \
+	  $(PNR) flow/eco.tcl)
+	@cat $(FLOW)/reports/eco_summary.txt
+
+$(FLOW)/eco.def: $(FLOW)/eco.odb
+
 # FILL, OUTPUTS AND EXTRACTED TIMING
-$(FLOW)/final.sha256: $(FLOW)/route.odb FORCE
-	$(call content_stamp,$(FLOW)/route.odb flow/final.tcl flow/reports.tcl $(FLOW_SCRIPTS) $(CONSTRAINT_SOURCES))
+$(FLOW)/final.sha256: $(FLOW)/eco.odb FORCE
+	$(call content_stamp,$(FLOW)/eco.odb flow/final.tcl flow/reports.tcl $(FLOW_SCRIPTS) $(CONSTRAINT_SOURCES))
 
 $(FLOW)/final.odb: $(FLOW)/final.sha256
-	$(call run_stage,final,$(BOTH_CORNERS) FINAL_IN=$(FLOW)/route.odb $(PNR) flow/final.tcl)
+	$(call run_stage,final,$(BOTH_CORNERS) FINAL_IN=$(FLOW)/eco.odb $(PNR) flow/final.tcl)
 	@cat $(FLOW)/reports/final_summary.txt
 
 $(FLOW)/final.def $(FLOW)/final.v: $(FLOW)/final.odb
@@ -162,6 +178,7 @@ pdn: $(FLOW)/pdn.odb
 place: $(FLOW)/place.odb
 cts: $(FLOW)/cts.odb
 route: $(FLOW)/route.odb
+eco: $(FLOW)/eco.odb
 final: $(FLOW)/final.odb
 gds: $(FLOW)/final.gds
 picture: doc/layout_placed.png
@@ -203,7 +220,7 @@ clock-tree-check-routed: $(FLOW)/final.def
 clean:
 	rm -rf $(FLOW) $(SYNTH_DIR) build/eq build/signoff
 
-.PHONY: floorplan pdn place cts route final gds picture picture-routed layout-config early floorplan-check ci clean \
+.PHONY: floorplan pdn place cts route eco final gds picture picture-routed layout-config early floorplan-check ci clean \
   signoff signoff-run layout-config-unchanged clock-tree-check-routed
 
 include checks/checks.mk

@@ -4,7 +4,7 @@ import re
 import sys
 
 FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL)$")
-HOLD_NAME = re.compile(r"^hold\d+$")
+HOLD_NAME = re.compile(r"^(hold\d+|eco_hold\w*)$")
 DELAY_CELL = re.compile(r"^HB\w*_ASAP7_75t_")
 ITEMS = ("start-utilization", "final-utilization", "filled-utilization", "slvt-share",
          "hold-buffers", "hold-cells", "netlist-def")

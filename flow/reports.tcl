@@ -40,7 +40,7 @@ proc report_stage_timing {reports stage} {
       if {[string match *_ASAP7_75t_SL [$master getName]]} {
         incr slvt_cells
       }
-      if {[regexp {^hold\d+$} [$inst getName]]} {
+      if {[regexp {^(hold\d+|eco_hold\w*)$} [$inst getName]]} {
         set hold_area [expr {$hold_area + $area}]
       }
     }

@@ -16,19 +16,6 @@ read_constraints $::env(FLOW_SDC)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_repair_cells $repair_flavours
 
-# Routes in detail and returns the violations left, which the router lists in its report.
-proc route_in_detail {report} {
-  file delete $report
-  detailed_route -output_drc $report -verbose 1
-  if {![file exists $report]} {
-    stop_flow "the router wrote no report $report"
-  }
-  set stream [open $report]
-  set count [regexp -all -line {^\s*violation type} [read $stream]]
-  close $stream
-  return $count
-}
-
 # GLOBAL ROUTE
 # Crowding is judged here. The router fails on overflow, and detailed routing starts only from a
 # route without it.
@@ -68,39 +55,20 @@ if {$setup_slack < $route_start_slack} {
 }
 
 # DETAILED ROUTE
-set violations [route_in_detail $reports/route_drc.rpt]
+# The router lists the violations it leaves in its report, which must exist and be empty.
+set drc_report $reports/route_drc.rpt
+file delete $drc_report
+detailed_route -output_drc $drc_report -verbose 1
+if {![file exists $drc_report]} {
+  stop_flow "the router wrote no report $drc_report"
+}
+set stream [open $drc_report]
+set violations [regexp -all -line {^\s*violation type} [read $stream]]
+close $stream
 puts "detailed route: $violations violations"
 if {$violations > 0} {
   write_db $out/route_failed.odb
-  stop_flow "detailed route left $violations violations, listed in $reports/route_drc.rpt"
-}
-
-# HOLD ON EXTRACTED WIRES
-# The extracted tree differs from its estimate, which moves hold at the ports (their delays count
-# from the mean clock arrival). Where hold misses its margin on the extracted layout, it is repaired
-# once more and the new cells are routed around the standing wires.
-read_extracted_parasitics $platform_dir/rcx_patterns.rules $out/routed.spef
-read_constraints $::env(FLOW_SDC)
-report_stage_timing $reports routed
-set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
-puts [format "routed: worst hold slack %.1f ps" $hold_slack]
-if {$hold_slack < $hold_margin} {
-  global_route -start_incremental
-  unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-  set_repair_cells $repair_flavours
-  legalize_holding_flops $max_displacement
-  check_placement -verbose -report_file_name $reports/route_legality.rpt
-  if {[catch {global_route -end_incremental} message]} {
-    write_db $out/route_failed.odb
-    stop_flow "global route of the hold cells: $message"
-  }
-  set violations [route_in_detail $reports/route_drc.rpt]
-  puts "detailed route after hold repair: $violations violations"
-  if {$violations > 0} {
-    write_db $out/route_failed.odb
-    stop_flow "detailed route after hold repair left $violations violations, listed in $reports/route_drc.rpt"
-  }
+  stop_flow "detailed route left $violations violations, listed in $drc_report"
 }
 
 # ANTENNAS

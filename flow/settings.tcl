@@ -60,5 +60,12 @@ set hold_buffer_percent 10
 set hold_cells {HB*_ASAP7_75t_R HB*_ASAP7_75t_L}
 set route_start_slack -45                  ;# ps, 5% of the rclk period
 
+# CHANGES ON THE ROUTED LAYOUT
+set eco_rounds 2
+set eco_setup_margin 0                     ;# ps
+set eco_limit_margin 0                     ;# percent of each slew, load and fanout limit
+set eco_delay_cells 3                      ;# most delay cells put before one pin
+set eco_buffer BUFx4_ASAP7_75t_R
+
 # FILL
 set fill_cells {FILLER FILLERxp5}          ;# in every threshold flavour, since fill must match its row
