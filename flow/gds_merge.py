@@ -58,7 +58,10 @@ def main():
     if empty:
         sys.exit(f"gds_merge.py: {len(empty)} cells have no layout: {', '.join(empty[:10])}")
 
-    design.write(args.output)
+    # Dates in the GDS header would make every merge differ.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    design.write(args.output, options)
     print(f"gds_merge: {len(used)} cells under {top.name}, {len(kept_empty)} left empty: {', '.join(kept_empty)}")
     print(f"gds_merge: wrote {args.output}, top cell {top.name}, box {top.dbbox()}")
 
