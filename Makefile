@@ -192,7 +192,7 @@ layout-config: signoff/layout.toml
 SIGNOFF_STEPS := layout-config-unchanged signoff-run floorplan-check floorplan-check-cases \
   clock-tree-check-routed clock-tree-check-cases scan-shift scan-shift-bad scan-shift-parked-high \
   reset-xcheck reset-xcheck-bad clock-gate-probe clock-gate-probe-bad \
-  layout-targets layout-targets-bad shift-ir shift-ir-bad handoff-check-cases
+  layout-targets layout-targets-bad shift-ir shift-ir-bad func-ir func-ir-bad handoff-check-cases
 
 signoff:
 	$(MAKE) gds

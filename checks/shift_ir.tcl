@@ -23,131 +23,187 @@ if {![string is double -strict $limit_pct] || $limit_pct <= 0} {
 }
 set macro_mw {fakeregfile_128x64 1.1 fakeregfile_64x64 0.7}
 set macro_hz 1.1e9                         ;# the rate of the macro figures
-set func_activity 0.2                      ;# transitions per rclk cycle, estimate only
 
-# DESIGN AND PARASITICS
+# DESIGN
 read_db $::env(IR_DB)
-source $platform_dir/setRC.tcl
-set_layer_rc -layer M8 -resistance $resistance_m8
-set_layer_rc -layer M9 -resistance $resistance_m9
-read_extracted_parasitics $platform_dir/rcx_patterns.rules $out/final.spef
-set ::clock_tree_built 1
-read_constraints constraints/$mode.sdc
-
 set block [ord::get_db_block]
 
-# ACTIVITY
 if {$mode eq "shift"} {
-  set clock shift_clk0
-  set held_high [get_ports {scan_en test_mode rst_n cfg_rst_n}]
-  set parked [get_ports {rclk cfg_clk}]
-  set clock_ports [get_ports {rclk cfg_clk shift_clk*}]
-  set fixed [lmap port [concat $held_high $clock_ports] {get_full_name $port}]
-  set data_inputs {}
-  foreach port [all_inputs] {
-    if {[get_full_name $port] ni $fixed} {
-      lappend data_inputs $port
+  source $platform_dir/setRC.tcl
+  set_layer_rc -layer M8 -resistance $resistance_m8
+  set_layer_rc -layer M9 -resistance $resistance_m9
+  read_extracted_parasitics $platform_dir/rcx_patterns.rules $out/final.spef
+  set ::clock_tree_built 1
+  read_constraints constraints/$mode.sdc
+
+  # ACTIVITY
+  if {$mode eq "shift"} {
+    set clock shift_clk0
+    set held_high [get_ports {scan_en test_mode rst_n cfg_rst_n}]
+    set parked [get_ports {rclk cfg_clk}]
+    set clock_ports [get_ports {rclk cfg_clk shift_clk*}]
+    set fixed [lmap port [concat $held_high $clock_ports] {get_full_name $port}]
+    set data_inputs {}
+    foreach port [all_inputs] {
+      if {[get_full_name $port] ni $fixed} {
+        lappend data_inputs $port
+      }
+    }
+    set_power_activity -input_ports $held_high -activity 0 -duty 1
+    set_power_activity -input_ports $parked -activity 0 -duty 0
+    set_power_activity -input_ports $data_inputs -activity 0.5 -duty 0.5 -clock $clock
+
+    # Random fill: every scan flop takes a new random bit in each shift cycle. The activity is set
+    # on each scan input, because the power engine carries it through only one register per chain.
+    set scan_inputs [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SI"]
+    set scan_flops [get_cells -of_objects $scan_inputs]
+    set lockups [all_registers -level_sensitive]
+    set_power_activity -pins $scan_inputs -activity 0.5 -duty 0.5 -clock $clock
+    if {[llength $lockups] > 0} {
+      set_power_activity -pins [get_pins -of_objects $lockups -filter "direction == input && is_clock == 0"] \
+        -activity 0.5 -duty 0.5 -clock $clock
+    }
+
+    # The power engine opens a clock gate by its functional enable alone and ignores the test
+    # enable, so with scan_en high every gate output is given the full clock by hand.
+    set gate_outputs [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "direction == output"]
+    set_power_activity -pins $gate_outputs -activity 2 -duty 0.5 -clock $clock
+  }
+
+  # The clock port's own activity gives its rate in transitions per second, whatever the time unit.
+  lassign [get_property [get_ports $clock] activity] clock_density clock_duty clock_origin
+  if {$clock_origin ne "clock" || $clock_density <= 0} {
+    stop_flow "$clock has no clock activity ($clock_origin)"
+  }
+  set clock_hz [expr {$clock_density / 2.0}]
+
+  # POWER
+  sta::redirect_string_begin
+  report_power
+  set power_report [sta::redirect_string_end]
+  set stream [open $out/power.rpt w]
+  puts $stream $power_report
+  close $stream
+  set power {}
+  foreach group {Macro Total} {
+    if {![regexp -line "^$group\\s+\\S+\\s+\\S+\\s+\\S+\\s+(\\S+)\\s" $power_report -> watts]
+        || ![string is double -strict $watts]} {
+      stop_flow "no $group line in the power report, see $out/power.rpt"
+    }
+    dict set power $group $watts
+  }
+  set cell_watts [expr {[dict get $power Total] - [dict get $power Macro]}]
+
+  if {$mode eq "shift"} {
+    set expected_data [expr {0.5 * $clock_hz}]
+    set expected_clock [expr {2.0 * $clock_hz}]
+    set short_data 0
+    set short_clock 0
+    foreach flop $scan_flops {
+      foreach pin [get_pins -of_objects $flop -filter "direction == output"] {
+        if {[lindex [get_property $pin activity] 0] < 0.99 * $expected_data} {
+          incr short_data
+        }
+      }
+      foreach pin [get_pins -of_objects $flop -filter "is_clock == 1"] {
+        if {[lindex [get_property $pin activity] 0] < 0.99 * $expected_clock} {
+          incr short_clock
+        }
+      }
+    }
+    puts [format "shift-ir: random fill on %d scan flops and %d lockup latches, %d clock gates opened;\
+      %d flop outputs and %d flop clocks below the intended activity" \
+      [llength $scan_flops] [llength $lockups] [llength $gate_outputs] $short_data $short_clock]
+    if {[llength $scan_flops] == 0 || $short_data > 0 || $short_clock > 0} {
+      puts "FAIL shift-ir activity: the random fill did not reach every scan flop"
+      exit 1
     }
   }
-  set_power_activity -input_ports $held_high -activity 0 -duty 1
-  set_power_activity -input_ports $parked -activity 0 -duty 0
-  set_power_activity -input_ports $data_inputs -activity 0.5 -duty 0.5 -clock $clock
 
-  # Random fill: every scan flop takes a new random bit in each shift cycle. The activity is set
-  # on each scan input, because the power engine carries it through only one register per chain.
-  set scan_inputs [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SI"]
-  set scan_flops [get_cells -of_objects $scan_inputs]
-  set lockups [all_registers -level_sensitive]
-  set_power_activity -pins $scan_inputs -activity 0.5 -duty 0.5 -clock $clock
-  if {[llength $lockups] > 0} {
-    set_power_activity -pins [get_pins -of_objects $lockups -filter "direction == input && is_clock == 0"] \
-      -activity 0.5 -duty 0.5 -clock $clock
+  # MACRO POWER
+  # The macros' Liberty power is a placeholder, so each macro is given the specification's figure,
+  # scaled from 1.1 GHz to the mode's clock. In shift the macros' own clock is parked, so that
+  # figure is an allowance, not a measured load.
+  set scale [expr {$clock_hz / $macro_hz}]
+  set macro_watts 0.0
+  set macro_powers {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {![dict exists $macro_mw $master]} {
+      stop_flow "the specification gives no power for macro $master"
+    }
+    set watts [expr {[dict get $macro_mw $master] * 1e-3 * $scale}]
+    lappend macro_powers [$inst getName] $watts
+    set macro_watts [expr {$macro_watts + $watts}]
   }
+  set model_watts [expr {$cell_watts + $macro_watts}]
+  puts [format "$mode-ir: %s %.1f MHz; cells %.2f mW, macros %.2f mW by the specification (%.2f mW by Liberty),\
+    %.2f mW in all" $clock [expr {$clock_hz * 1e-6}] [expr {$cell_watts * 1e3}] [expr {$macro_watts * 1e3}] \
+    [expr {[dict get $power Macro] * 1e3}] [expr {$model_watts * 1e3}]]
 
-  # The power engine opens a clock gate by its functional enable alone and ignores the test
-  # enable, so with scan_en high every gate output is given the full clock by hand.
-  set gate_outputs [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "direction == output"]
-  set_power_activity -pins $gate_outputs -activity 2 -duty 0.5 -clock $clock
 } else {
-  # A global activity also overrides the held ports (scan_en, test_mode, resets), and treats every
-  # clock gate as open, which is why this figure is only an estimate.
-  set clock rclk
-  set_power_activity -global -activity $func_activity -duty 0.5
-}
-
-# The clock port's own activity gives its rate in transitions per second, whatever the time unit.
-lassign [get_property [get_ports $clock] activity] clock_density clock_duty clock_origin
-if {$clock_origin ne "clock" || $clock_density <= 0} {
-  stop_flow "$clock has no clock activity ($clock_origin)"
-}
-set clock_hz [expr {$clock_density / 2.0}]
-
-# POWER
-sta::redirect_string_begin
-report_power
-set power_report [sta::redirect_string_end]
-set stream [open $out/power.rpt w]
-puts $stream $power_report
-close $stream
-set power {}
-foreach group {Macro Total} {
-  if {![regexp -line "^$group\\s+\\S+\\s+\\S+\\s+\\S+\\s+(\\S+)\\s" $power_report -> watts]
-      || ![string is double -strict $watts]} {
-    stop_flow "no $group line in the power report, see $out/power.rpt"
+  # PEAK WINDOW POWER
+  # Every instance takes the power that sign-off measured in the workload's peak window, except the
+  # macros, whose Liberty power is a placeholder and which take the specification's figures.
+  set power_file $::env(IR_POWER)
+  if {[catch {open $power_file} stream]} {
+    stop_flow "cannot read $power_file, the per-instance power of the sign-off run"
   }
-  dict set power $group $watts
-}
-set cell_watts [expr {[dict get $power Total] - [dict get $power Macro]}]
-
-if {$mode eq "shift"} {
-  set expected_data [expr {0.5 * $clock_hz}]
-  set expected_clock [expr {2.0 * $clock_hz}]
-  set short_data 0
-  set short_clock 0
-  foreach flop $scan_flops {
-    foreach pin [get_pins -of_objects $flop -filter "direction == output"] {
-      if {[lindex [get_property $pin activity] 0] < 0.99 * $expected_data} {
-        incr short_data
-      }
+  gets $stream header
+  if {[lrange [split $header \t] 0 end] ne {instance cell internal_w switching_w leakage_w total_w}} {
+    close $stream
+    stop_flow "$power_file does not start with the expected header"
+  }
+  set measured {}
+  set line_number 1
+  while {[gets $stream line] >= 0} {
+    incr line_number
+    lassign [split $line \t] name cell internal switching leakage total
+    if {[llength [split $line \t]] != 6 || ![string is double -strict $total] || $total < 0} {
+      close $stream
+      stop_flow "cannot read line $line_number of $power_file"
     }
-    foreach pin [get_pins -of_objects $flop -filter "is_clock == 1"] {
-      if {[lindex [get_property $pin activity] 0] < 0.99 * $expected_clock} {
-        incr short_clock
-      }
-    }
+    dict set measured $name $total
   }
-  puts [format "shift-ir: random fill on %d scan flops and %d lockup latches, %d clock gates opened;\
-    %d flop outputs and %d flop clocks below the intended activity" \
-    [llength $scan_flops] [llength $lockups] [llength $gate_outputs] $short_data $short_clock]
-  if {[llength $scan_flops] == 0 || $short_data > 0 || $short_clock > 0} {
-    puts "FAIL shift-ir activity: the random fill did not reach every scan flop"
-    exit 1
-  }
-}
+  close $stream
 
-# MACRO POWER
-# The macros' Liberty power is a placeholder, so each macro is given the specification's figure,
-# scaled from 1.1 GHz to the mode's clock. In shift the macros' own clock is parked, so that
-# figure is an allowance, not a measured load.
-set scale [expr {$clock_hz / $macro_hz}]
-set macro_watts 0.0
-set macro_powers {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![[$inst getMaster] isBlock]} {
-    continue
+  set cell_watts 0.0
+  set macro_watts 0.0
+  set liberty_macro_watts 0.0
+  set missing {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    set master [$inst getMaster]
+    if {![dict exists $measured $name]} {
+      if {![$master isFiller] && ![$master isEndCap]} {
+        lappend missing $name
+      }
+      continue
+    }
+    set watts [dict get $measured $name]
+    if {[$master isBlock]} {
+      if {![dict exists $macro_mw [$master getName]]} {
+        stop_flow "the specification gives no power for macro [$master getName]"
+      }
+      set liberty_macro_watts [expr {$liberty_macro_watts + $watts}]
+      set watts [expr {[dict get $macro_mw [$master getName]] * 1e-3}]
+      set macro_watts [expr {$macro_watts + $watts}]
+    } else {
+      set cell_watts [expr {$cell_watts + $watts}]
+    }
+    set_pdnsim_inst_power -inst [$inst getName] -power $watts
   }
-  if {![dict exists $macro_mw $master]} {
-    stop_flow "the specification gives no power for macro $master"
+  if {[llength $missing] > 0} {
+    stop_flow "[llength $missing] instances have no power in $power_file, first [lindex $missing 0]"
   }
-  set watts [expr {[dict get $macro_mw $master] * 1e-3 * $scale}]
-  lappend macro_powers [$inst getName] $watts
-  set macro_watts [expr {$macro_watts + $watts}]
+  set model_watts [expr {$cell_watts + $macro_watts}]
+  puts [format "func-ir: peak window of the sign-off run; cells %.2f mW, macros %.2f mW by the specification\
+    (%.2f mW by Liberty), %.2f mW in all" [expr {$cell_watts * 1e3}] [expr {$macro_watts * 1e3}] \
+    [expr {$liberty_macro_watts * 1e3}] [expr {$model_watts * 1e3}]]
 }
-set model_watts [expr {$cell_watts + $macro_watts}]
-puts [format "$mode-ir: %s %.1f MHz; cells %.2f mW, macros %.2f mW by the specification (%.2f mW by Liberty),\
-  %.2f mW in all" $clock [expr {$clock_hz * 1e-6}] [expr {$cell_watts * 1e3}] [expr {$macro_watts * 1e3}] \
-  [expr {[dict get $power Macro] * 1e3}] [expr {$model_watts * 1e3}]]
 
 # SOURCES
 # Each feed point stands for its share of the strap under the bump pad.
@@ -278,11 +334,15 @@ foreach net {VDD VSS} volts [list $supply 0.0] {
   set_pdnsim_net_voltage -net $net -voltage $volts
 
   # with Liberty's macro power, for comparison
-  dict set liberty_drops $net [lindex [solve $net $out/$net.vsrc ""] 0]
+  if {$mode eq "shift"} {
+    dict set liberty_drops $net [lindex [solve $net $out/$net.vsrc ""] 0]
+  }
 }
 
-foreach {inst watts} $macro_powers {
-  set_pdnsim_inst_power -inst $inst -power $watts
+if {$mode eq "shift"} {
+  foreach {inst watts} $macro_powers {
+    set_pdnsim_inst_power -inst $inst -power $watts
+  }
 }
 set failed 0
 foreach net {VDD VSS} {
@@ -300,18 +360,19 @@ foreach net {VDD VSS} {
   # 1.0 and scaled.
   set pct [expr {100.0 * $drop / $supply}]
   set factored_pct [expr {$load_factor * $pct}]
-  set liberty_pct [expr {100.0 * $load_factor * [dict get $liberty_drops $net] / $supply}]
-  puts [format "$mode-ir: %s fed at %d points; worst %.2f mV (%.3f%%) at 1.0 x load, at %s of %d pins;\
-    with the macros' Liberty power %.3f%% at %.2f x" $net [dict get $feed_points $net] [expr {$drop * 1e3}] \
-    $pct $worst_place $pins $liberty_pct $load_factor]
+  set place [format "$mode-ir: %s fed at %d points; worst %.2f mV (%.3f%%) at 1.0 x load, at %s of %d pins" \
+    $net [dict get $feed_points $net] [expr {$drop * 1e3}] $pct $worst_place $pins]
+  if {$mode eq "shift"} {
+    set liberty_pct [expr {100.0 * $load_factor * [dict get $liberty_drops $net] / $supply}]
+    append place [format "; with the macros' Liberty power %.3f%% at %.2f x" $liberty_pct $load_factor]
+  }
+  puts $place
   set figure [format "%.3f%% %s%% (%.2f mV at %.2f x %.2f mW)" $factored_pct $limit_pct \
     [expr {$load_factor * $drop * 1e3}] $load_factor [expr {$model_watts * 1e3}]]
-  if {$mode eq "func"} {
-    puts "ESTIMATE func-ir $net $figure, every net at $func_activity per cycle, every clock gate open"
-  } elseif {$factored_pct <= $limit_pct} {
-    puts "PASS shift-ir $net $figure"
+  if {$factored_pct <= $limit_pct} {
+    puts "PASS $mode-ir $net $figure"
   } else {
-    puts "FAIL shift-ir $net $figure"
+    puts "FAIL $mode-ir $net $figure"
     set failed 1
   }
 }

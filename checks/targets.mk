@@ -49,32 +49,50 @@ SHIFT_IR_SOURCES := signoff/layout.toml
 
 define shift_ir_run
 	mkdir -p $(2) && env IR_MODE=$(1) IR_OUT=$(2) IR_SOURCES=$(3) IR_LIMIT_PCT=$(4) IR_DB=$(FLOW)/final.odb \
-	  SIGNOFF_CORNER=SS $(PNR) checks/shift_ir.tcl > $(2)/run.log 2>&1; status=$$?; \
-	  grep -E '^(shift-ir|func-ir|PASS|FAIL|ESTIMATE|FLOW ERROR|Error)' $(2)/run.log; exit $$status
+	  IR_POWER=$(5) SIGNOFF_CORNER=SS $(PNR) checks/shift_ir.tcl > $(2)/run.log 2>&1; status=$$?; \
+	  grep -E '^(shift-ir|func-ir|PASS|FAIL|FLOW ERROR|Error)' $(2)/run.log; exit $$status
 endef
 
 shift-ir: $(FLOW)/final.odb
-	@( $(call shift_ir_run,shift,$(SHIFT_IR)/shift,$(SHIFT_IR_SOURCES),$(SHIFT_IR_LIMIT)) ); shift=$$?; \
-	  ( $(call shift_ir_run,func,$(SHIFT_IR)/func,$(SHIFT_IR_SOURCES),$(SHIFT_IR_LIMIT)) ) && exit $$shift
+	@$(call shift_ir_run,shift,$(SHIFT_IR)/shift,$(SHIFT_IR_SOURCES),$(SHIFT_IR_LIMIT))
+
+# The functional drop takes each instance's power in the workload's peak window from the last whole
+# sign-off run, which must be of this layout.
+FUNC_IR_POWER ?= build/signoff/full/power/instances.tsv
+
+func-ir: $(FLOW)/final.odb
+	@test -s $(FUNC_IR_POWER) || { echo "FAIL func-ir: no sign-off power of this layout in $(FUNC_IR_POWER)"; exit 1; }
+	@test $(FUNC_IR_POWER) -nt $(FLOW)/final.odb \
+	  || { echo "FAIL func-ir: $(FUNC_IR_POWER) is older than the layout"; exit 1; }
+	@$(call shift_ir_run,func,$(SHIFT_IR)/func,$(SHIFT_IR_SOURCES),$(SHIFT_IR_LIMIT),$(FUNC_IR_POWER))
 
 # Each case must fail, and on the item it was made for. The corner case feeds the grid only from
 # the south-west VDD bump and the VSS bump nearest to it.
 define expect_ir_failure
-	@if ( $(call shift_ir_run,shift,$(SHIFT_IR)/$(1),$(2),$(3)) ) > $(SHIFT_IR)/$(1).out 2>&1; then \
-	  cat $(SHIFT_IR)/$(1).out; echo "shift IR check passed the bad input $(1)"; exit 1; fi
+	@if ( $(call shift_ir_run,$(5),$(SHIFT_IR)/$(1),$(2),$(3),$(6)) ) > $(SHIFT_IR)/$(1).out 2>&1; then \
+	  cat $(SHIFT_IR)/$(1).out; echo "IR check passed the bad input $(1)"; exit 1; fi
 	@grep -q -E '$(strip $(4))' $(SHIFT_IR)/$(1).out \
-	  || { cat $(SHIFT_IR)/$(1).out; echo "shift IR check failed $(1), but not on $(strip $(4))"; exit 1; }
-	@echo "shift IR check fails on $(1): $$(grep -m 1 -E '^(FAIL|FLOW ERROR)' $(SHIFT_IR)/$(1).out)"
+	  || { cat $(SHIFT_IR)/$(1).out; echo "IR check failed $(1), but not on $(strip $(4))"; exit 1; }
+	@echo "IR check fails on $(1): $$(grep -m 1 -E '^(FAIL|FLOW ERROR)' $(SHIFT_IR)/$(1).out)"
 endef
 
 shift-ir-bad: $(FLOW)/final.odb
 	@mkdir -p $(SHIFT_IR)
-	$(call expect_ir_failure,tight_limit,$(SHIFT_IR_SOURCES),0.1,^FAIL shift-ir VDD [0-9.]+%)
+	$(call expect_ir_failure,tight_limit,$(SHIFT_IR_SOURCES),0.1,^FAIL shift-ir VDD [0-9.]+%,shift)
 	$(call expect_ir_failure,corner_feed,tests/cases/shift_ir_corner_sources.toml,$(SHIFT_IR_LIMIT), \
-	  ^FAIL shift-ir VDD [0-9.]+%)
+	  ^FAIL shift-ir VDD [0-9.]+%,shift)
 	$(call expect_ir_failure,off_grid_feed,tests/cases/shift_ir_off_grid_sources.toml,$(SHIFT_IR_LIMIT), \
-	  ^FAIL shift-ir sources)
+	  ^FAIL shift-ir sources,shift)
 	$(call expect_ir_failure,missing_sources,tests/cases/no_such_file.toml,$(SHIFT_IR_LIMIT), \
-	  ^FLOW ERROR: cannot read)
+	  ^FLOW ERROR: cannot read,shift)
 
-.PHONY: shift-ir shift-ir-bad
+# The functional cases: a limit below the drop, and a power file that lacks most instances.
+func-ir-bad: $(FLOW)/final.odb
+	@mkdir -p $(SHIFT_IR)
+	@test -s $(FUNC_IR_POWER) || { echo "FAIL func-ir-bad: no sign-off power in $(FUNC_IR_POWER)"; exit 1; }
+	head -n 1000 $(FUNC_IR_POWER) > $(SHIFT_IR)/short_power.tsv
+	$(call expect_ir_failure,func_tight_limit,$(SHIFT_IR_SOURCES),0.1,^FAIL func-ir VDD [0-9.]+%,func,$(FUNC_IR_POWER))
+	$(call expect_ir_failure,func_short_power,$(SHIFT_IR_SOURCES),$(SHIFT_IR_LIMIT), \
+	  ^FLOW ERROR: [0-9]+ instances have no power,func,$(SHIFT_IR)/short_power.tsv)
+
+.PHONY: shift-ir shift-ir-bad func-ir func-ir-bad
