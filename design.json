@@ -39,7 +39,7 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
-      "+test=short_batches",
+      "+test=short_batches +then=directed",
       "+test=bank_word",
       "+test=reset_rclk",
       "+test=reset_cfg",

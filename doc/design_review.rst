@@ -30,7 +30,9 @@ settled in the specification.
        cycle's close. A release that meets the waiting flush of its own batch
        takes both in one op. Full rate is stated for batches of 32 or more,
        and the plan derives the short-batch rate.
-     - bench run ``short_batches``, pipeline model (``make model``)
+     - bench run ``short_batches``, both models (``make model``) and their
+       counterexamples as directed runs ``cex_messages_flush_cut`` and
+       ``cex_pipeline_flush_cut``
    * - 2
      - Batches 16, 17 and 18 share bank word 2 and are released on
        consecutive cycles. With forwarding matched on the batch, op 18 reads
@@ -40,7 +42,8 @@ settled in the specification.
      - Whole result words are forwarded from every op ahead whose write has
        not landed, matched on the word address, newest first.
      - bench run ``bank_word`` (the macro model returns unknown data on a read
-       during a write), pipeline model (``make model``)
+       during a write), pipeline model (``make model``) and its counterexample
+       as directed run ``cex_pipeline_word_forward``
    * - 3
      - Batch B's last triangle goes to engines 0 and 1, which release it in the
        same cycle. With no forwarding in the pending-mask pipeline, the two
@@ -51,8 +54,9 @@ settled in the specification.
      - ``batch_free`` uses the count bank's stages and word forwarding, clears
        the zero events of one batch that wait together in one op, and takes a
        close before any zero event of its batch.
-     - pipeline model (``make model``), bench runs ``short_batches`` and
-       ``bank_word``
+     - both models (``make model``) and their counterexamples as directed runs
+       ``cex_pipeline_mask_forward`` and ``cex_messages_close_first``, bench
+       runs ``short_batches`` and ``bank_word``
    * - 4
      - Random masks averaging 1.5 engines. The queue's write and read ports
        each move one record a cycle, so the skid is the only burst store. A
@@ -96,8 +100,9 @@ settled in the specification.
      - Returns leave only from ``batch_free``'s modify stage, which takes one
        op a cycle, empty closes included.
      - the bench's check in every run that each batch is returned exactly
-       once, which a second return in one cycle would break, and
-       ``short_batches``
+       once, which a second return in one cycle would break, ``short_batches``,
+       and the pipeline model's counterexample as directed run
+       ``cex_pipeline_return_from_modify``
    * - 8
      - A stray or extra release leaves a count of 255 with no error, so the
        batch is never returned and blocks the next use of its number.
@@ -189,6 +194,12 @@ settled in the specification.
        ``shift_clk0`` parked high, which shows group 0 taking an extra edge at
        the mode change (``make scan-shift-parked-high``), and the integration
        notes, Clocks and test
+
+Each directed run ``cex_*`` replays, at the ports, the counterexample that
+``make model`` finds once the fix is taken out of a model, timed so that the
+requests meet in the block where they met in the model. The bench runs all of
+them after ``short_batches`` (``+then=directed``), and each also runs alone as
+``+test=`` with its name.
 
 The review also checked and found holding the macro area (3,323.9 um2), the pin
 counts per edge against the outline, the 2.4% IR limit derived from 3% at 1.25

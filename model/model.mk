@@ -19,7 +19,8 @@ MODEL_PIPELINE_VARIANTS = \
   FIX_MASK_FORWARD:mask.bank.used.read.data \
   FIX_RETURN_FROM_MODIFY:two.batch.returns.in.one.cycle
 
-.PHONY: model model-self-test model-messages model-pipeline model-variants
+.PHONY: model model-self-test model-messages model-pipeline model-variants model-replay model-replay-bad \
+  model-replay-all
 
 model: model-self-test model-messages model-pipeline model-variants
 
@@ -71,3 +72,66 @@ model-variants:
 	mkdir -p $(MODEL_BUILD)
 	$(foreach pair,$(MODEL_MESSAGES_VARIANTS),$(call model_variant,messages,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair)))))
 	$(foreach pair,$(MODEL_PIPELINE_VARIANTS),$(call model_variant,pipeline,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair)))))
+
+# REPLAY OF BENCH RUNS
+# The simulator runs a bench run with +log, which prints every port event on a LOG line, and the
+# model replays them. SIM_GATES from tools/tools.mk runs a file list with a given top, without
+# delays. The RTL instantiates kit cells, so their models come first.
+MODEL_SKID_DEPTH ?= 10
+MODEL_CELL_DIR ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+MODEL_CELLS = $(foreach group,SEQ AO INVBUF,$(wildcard $(MODEL_CELL_DIR)/asap7sc7p5t_$(group)_RVT_*.v))
+MODEL_REPLAY = $(MODEL_BUILD)/replay
+
+$(MODEL_REPLAY)/bench.f: design.json FORCE
+	@test -n '$(value SIM_GATES)' || { echo "tools/tools.mk defines no SIM_GATES"; exit 1; }
+	@test $(words $(MODEL_CELLS)) -eq 3 || { echo "cell models not found in $(MODEL_CELL_DIR)"; exit 1; }
+	@mkdir -p $(MODEL_REPLAY)
+	@{ printf '%s\n' $(MODEL_CELLS) $(wildcard sim/fakeregfile_*.sv); \
+	   python3 -c "import json; d = json.load(open('design.json')); print('\n'.join(d['files'] + d['bench']['files']))"; \
+	 } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# $(1) is the run's name and $(2) its plusargs. The run must pass in the bench and in the model.
+define model_replay_run
+	$(call SIM_GATES,$(MODEL_REPLAY)/bench.f,popayan_pd_tb) $(2) +log > $(MODEL_REPLAY)/$(1).sim.log 2>&1 \
+	  || { grep -v '^LOG' $(MODEL_REPLAY)/$(1).sim.log | tail -n 20; exit 1; }
+	grep -q '^BENCH PASS' $(MODEL_REPLAY)/$(1).sim.log || { echo "$(1): the bench run did not pass"; exit 1; }
+	grep '^LOG' $(MODEL_REPLAY)/$(1).sim.log > $(MODEL_REPLAY)/$(1).log
+	$(MODEL_PYTHON) $(MODEL_DIR)/popayan_pd_model.py --skid-depth $(MODEL_SKID_DEPTH) --replay $(MODEL_REPLAY)/$(1).log
+
+endef
+
+# The directed run of an empty close onto a pending batch. Its log ends without a reset, so that a
+# missing return is still owed at the end.
+model-replay: $(MODEL_REPLAY)/bench.f
+	$(call model_replay_run,empty_reuse,+test=empty_reuse)
+
+# A copy of that log with one return of batch 6 moved ahead of the first use's last release, changed
+# to batch 7 or dropped must fail the replay.
+define model_replay_bad
+	awk $(2) $(MODEL_REPLAY)/empty_reuse.log > $(MODEL_REPLAY)/bad_$(1).log
+	@if $(MODEL_PYTHON) $(MODEL_DIR)/popayan_pd_model.py --skid-depth $(MODEL_SKID_DEPTH) \
+	    --replay $(MODEL_REPLAY)/bad_$(1).log > $(MODEL_REPLAY)/bad_$(1).out 2>&1; then \
+	  cat $(MODEL_REPLAY)/bad_$(1).out; echo "the replay passed the bad log $(1)"; exit 1; fi
+	@grep -q '$(3)' $(MODEL_REPLAY)/bad_$(1).out \
+	  || { cat $(MODEL_REPLAY)/bad_$(1).out; echo "the replay failed $(1), but not on '$(3)'"; exit 1; }
+	@echo "replay fails on $(1): $$(cut -c1-160 $(MODEL_REPLAY)/bad_$(1).out)"
+
+endef
+
+MODEL_BAD_EARLY := '/ release 0 6$$/ && !moved { print $$1, $$2, "return", 6; moved = 1 } \
+  / return 6$$/ && !dropped { dropped = 1; next } { print }'
+MODEL_BAD_CHANGED := '/ return 6$$/ && !changed { $$4 = 7; changed = 1 } { print }'
+MODEL_BAD_DROPPED := '/ return 6$$/ { seen++; if (seen == 2) next } { print }'
+
+model-replay-bad: model-replay
+	$(call model_replay_bad,early,$(MODEL_BAD_EARLY),returned before release)
+	$(call model_replay_bad,changed,$(MODEL_BAD_CHANGED),batch 7 returned while not closed)
+	$(call model_replay_bad,dropped,$(MODEL_BAD_DROPPED),batch 6 was never returned)
+
+# Every run that design.json lists, under the name that its plusargs give
+MODEL_BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(a.replace(' ', '~') for a in json.load(open('design.json'))['bench']['plusargs']))" 2>/dev/null)
+
+model-replay-all: $(MODEL_REPLAY)/bench.f
+	@test -n "$(MODEL_BENCH_RUNS)" || { echo "design.json lists no bench runs"; exit 1; }
+	$(foreach run,$(MODEL_BENCH_RUNS),$(call model_replay_run,$(subst +,,$(subst ~,_,$(run))),$(subst ~, ,$(run))))

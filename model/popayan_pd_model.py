@@ -232,6 +232,8 @@ class Generation:
         self.poisoned = False
         self.pending = 0
         self.due = False
+        self.merged_into = None
+        self.optional = False
 
     def possible(self):
         result = 0
@@ -267,7 +269,7 @@ class PopayanModel:
         self.rclk_in_reset = False
         self.access = None
         self._reset_cfg_registers()
-        self.shadow = self.cfg_config()
+        self.shadows = {self.cfg_config()}
         self._reset_rclk_state()
         self.copy_taken = True
 
@@ -297,6 +299,7 @@ class PopayanModel:
         self.error_set = 0
         self.error_either = 0
         self.deferred_release_error = []
+        self.reuse_either = []
         self.poisoned = set()
 
     def assert_rclk_reset(self):
@@ -312,9 +315,9 @@ class PopayanModel:
 
     def assert_cfg_reset(self):
         self.cfg_in_reset = True
-        self._reset_cfg_registers()
         if self.access is not None:
-            raise StimulusError("cfg_rst_n asserted during a register access")
+            self._abandon_access()
+        self._reset_cfg_registers()
 
     def release_cfg_reset(self):
         self.cfg_in_reset = False
@@ -329,7 +332,7 @@ class PopayanModel:
     def _try_first_copy(self):
         # After rst_n the datapath takes a fresh copy before any lane accepts
         if not self.copy_taken and not self.rclk_in_reset and not self.cfg_in_reset:
-            self.shadow = self.cfg_config()
+            self.shadows = {self.cfg_config()}
             self.copy_taken = True
 
     @property
@@ -362,6 +365,18 @@ class PopayanModel:
         for recent in self.lane_recent:
             window.extend(recent)
         self.access = {"write": write, "address": address, "window": window}
+        if write:
+            # The copy may land in any cycle until the acknowledge.
+            self._widen(window, self.cfg_config())
+
+    def _abandon_access(self):
+        # cfg_rst_n ends the access unacknowledged, and the datapath keeps the old or the new value
+        # of the register that it wrote.
+        access = self.access
+        self.access = None
+        if access["write"]:
+            new = self.cfg_config()
+            self.shadows = {mixed for shadow in self.shadows for mixed in shadow.mix(new)}
 
     def access_end(self):
         if self.access is None:
@@ -370,8 +385,8 @@ class PopayanModel:
             raise StimulusError("a register access cannot complete while either domain is in reset")
         access = self.access
         self.access = None
-        self._copy(access["window"])
         if access["write"]:
+            self._copy(access["window"])
             return 0, 0
         return self._read_value(access["address"])
 
@@ -402,10 +417,13 @@ class PopayanModel:
 
     def _copy(self, window):
         new = self.cfg_config()
-        old = self.shadow
-        self.shadow = new
-        if new == old:
+        old = self.shadows
+        self.shadows = {new}
+        if old == {new}:
             return
+        self._widen(window, new)
+
+    def _widen(self, window, new):
         for triangle in window:
             if triangle.index is not None and triangle.index <= self.fixed_upto:
                 continue
@@ -420,7 +438,11 @@ class PopayanModel:
         if not self.ready:
             raise StimulusError(f"lane {lane} accepted a triangle while ready is low")
         box, handle = split_lane_data(data)
-        triangle = Triangle(lane, handle, box, {self.shadow})
+        configs = set(self.shadows)
+        if self.access is not None and self.access["write"]:
+            new = self.cfg_config()
+            configs = {mixed for config in configs for mixed in config.mix(new)}
+        triangle = Triangle(lane, handle, box, configs)
         if self.lane_last[lane] is not None and not seq_after(triangle.seq, self.lane_last[lane]):
             raise StimulusError(f"lane {lane}: seq {triangle.seq} does not follow {self.lane_last[lane]}")
         if triangle.seq in self.waiting or not seq_after(triangle.seq, (self.expected - 1) % SEQ_MODULUS):
@@ -446,6 +468,8 @@ class PopayanModel:
     def _join(self, triangle):
         generation = self.open
         if generation is None:
+            for lingering in [g for g in self.live.get(triangle.batch, []) if g.optional]:
+                self._retire(lingering)
             generation = Generation(triangle.batch)
             self.live.setdefault(triangle.batch, []).append(generation)
             self.latest[triangle.batch] = generation
@@ -465,6 +489,10 @@ class PopayanModel:
     def _close(self, generation):
         self.open = None
         earlier = [g for g in self.live[generation.batch] if g is not generation and g.closed]
+        if earlier and generation.possible() == 0 and not generation.poisoned \
+                and not any(g.poisoned for g in earlier):
+            self._close_empty_onto(generation, earlier)
+            return
         if earlier:
             # The batch came back before its return, so the pending masks merge
             if any(not g.due for g in earlier):
@@ -475,6 +503,22 @@ class PopayanModel:
         generation.closed = True
         generation.pending = generation.possible()
         self._update(generation)
+
+    def _close_empty_onto(self, generation, earlier):
+        # An empty close ORs nothing into the pending field of the earlier use. Its counts stay exact,
+        # and the one return comes from the op that clears that field.
+        generation.closed = True
+        if any(not g.due for g in earlier):
+            self.error_set |= ERROR_REUSE
+            generation.merged_into = earlier[0]
+            self.live[generation.batch].remove(generation)
+            self.latest[generation.batch] = earlier[-1]
+            return
+        # The earlier use may still be on its way out. If its field is clear when the close arrives,
+        # the close returns on its own and flags nothing; otherwise it flags reuse and merges.
+        generation.optional = True
+        generation.due = True
+        self.reuse_either.append(generation)
 
     def _poison(self, batch):
         self.poisoned.add(batch)
@@ -553,6 +597,9 @@ class PopayanModel:
         generation = triangle.generation
         if generation is None:
             return
+        if (generation.merged_into is not None or generation.optional) and triangle.possible():
+            raise ModelLimit(f"seq {triangle.seq}: the empty close of batch {generation.batch} onto a pending "
+                             f"use may have touched engines {engines_of(triangle.possible())}")
         for engine in range(ENGINES):
             stream = self.streams[engine]
             bit = 1 << engine
@@ -568,7 +615,7 @@ class PopayanModel:
         self._update(generation)
 
     def _update(self, generation):
-        if not generation.closed or generation.returned:
+        if not generation.closed or generation.returned or generation.merged_into is not None:
             return
         incomplete = generation.incomplete()
         for engine in engines_of(generation.pending & ~incomplete):
@@ -622,7 +669,7 @@ class PopayanModel:
         return [(t.handle, bool(t.certain() >> engine & 1)) for t in self.streams[engine]]
 
     def due_returns(self):
-        return [g.batch for live in self.live.values() for g in live if g.due and not g.poisoned]
+        return [g.batch for live in self.live.values() for g in live if g.due and not g.poisoned and not g.optional]
 
     def open_batch(self):
         if self.open is None:
@@ -660,6 +707,9 @@ class PopayanModel:
                 value |= ERROR_RELEASE
             else:
                 either |= ERROR_RELEASE
+        for generation in self.reuse_either:
+            if not generation.returned:
+                either |= ERROR_REUSE
         either &= ~value
         return value, 0x3 & ~either
 
@@ -780,8 +830,11 @@ def self_test():
     kept = _triangle(model, 0, 0, 3, True, (0, 1, 0, 0))
     check("cfg_rst_n keeps the datapath copy", kept.options == {0b000010})
     model.read(ID)
-    fresh = _triangle(model, 1, 1, 4, True, (0, 1, 0, 0))
-    check("next access copies reset values", fresh.options == {0b000011})
+    still = _triangle(model, 1, 1, 4, True, (0, 1, 0, 0))
+    check("a read copies nothing", still.options == {0b000010})
+    model.write(TILE_SIZE, 0)
+    fresh = _triangle(model, 0, 2, 5, True, (0, 1, 0, 0))
+    check("next write copies reset values", fresh.options == {0b000011})
 
     # CONFIGURATION CHANGE UNDER TRAFFIC
     model = PopayanModel()
@@ -794,6 +847,49 @@ def self_test():
     check("return waits for the unresolved triangle", model.due_returns() == [])
     model.ret(1)
     check("return settles the unresolved triangle", moving.options == {0})
+    model.access_begin(True, ENGINE_ENABLE, 0b111111)
+    during = _triangle(model, 0, 2, 2, True, (0, 0, 0, 0))
+    check("triangle during a write may use either value", during.options == {0b000001, 0})
+    model.access_end()
+    model.access_begin(True, ENGINE_ENABLE, 0b111110)
+    model.assert_cfg_reset()
+    model.release_cfg_reset()
+    after = _triangle(model, 1, 3, 3, True, (0, 1, 0, 0))
+    check("write cut by cfg_rst_n leaves the old or the new value", after.options == {0b000011, 0b000010})
+
+    # EMPTY CLOSE ONTO A PENDING BATCH
+    model = PopayanModel()
+    held = _triangle(model, 0, 0, 6, True, (0, 0, 0, 0))
+    _triangle(model, 1, 1, 6, True, (5, 4, 0, 0))
+    check("empty close onto a pending batch sets the reuse error",
+          model.expected_error() == (ERROR_REUSE, 0x3) and model.pending_mask(6) == 0b000001)
+    check("empty close onto a pending batch is not returned at once",
+          model.due_returns() == [] and _expect_failure(ModelError, lambda: model.ret(6)))
+    model.record(0, held.handle)
+    model.release(0, 6)
+    check("empty close returned with the earlier use", model.due_returns() == [6])
+    model.ret(6)
+    check("empty close onto a pending batch returned once",
+          _expect_failure(ModelError, lambda: model.ret(6)) and model.finish() == [])
+    model = PopayanModel()
+    held = _triangle(model, 0, 0, 6, True, (0, 0, 0, 0))
+    _triangle(model, 1, 1, 6, True, (5, 4, 0, 0))
+    model.record(0, held.handle)
+    model.release(0, 6)
+    check("missing return of the merged batch reported", model.finish() == ["batch 6 was never returned"])
+
+    # The earlier use is due but may not have been returned when the empty close arrives.
+    model = PopayanModel()
+    held = _triangle(model, 0, 0, 6, True, (0, 0, 0, 0))
+    model.record(0, held.handle)
+    model.release(0, 6)
+    _triangle(model, 1, 1, 6, True, (5, 4, 0, 0))
+    check("empty close onto a due batch may flag reuse", model.expected_error() == (0, 0x1))
+    model.ret(6)
+    check("empty close onto a due batch may merge", model.finish() == [] and model.expected_error() == (0, 0x1))
+    model.ret(6)
+    check("empty close onto a due batch may return on its own",
+          model.expected_error() == (0, 0x3) and _expect_failure(ModelError, lambda: model.ret(6)))
 
     failed = [name for name, passed in results if not passed]
     for name, passed in results:
@@ -802,12 +898,130 @@ def self_test():
     return not failed
 
 
+# REPLAY OF A BENCH TRANSACTION LOG
+# Each line is an rclk edge number, an event and its fields, as the bench prints them after LOG. Records
+# and returns were seen in the cycle that ends at the edge, so they go before the transfers, releases and
+# credits sampled at it.
+EVENT_FIELDS = {
+    "rst_n": 1, "cfg_rst_n": 1, "ready": 0, "record": 2, "return": 1, "lane": 2, "release": 2,
+    "credit": 1, "reg_begin": 3, "reg_end": 1, "end": 0,
+}
+EVENT_ORDER = ["rst_n", "cfg_rst_n", "record", "return", "ready", "lane", "release", "credit",
+               "reg_begin", "reg_end", "end"]
+
+
+class ReplayError(Exception):
+    pass
+
+
+def read_log(path):
+    events = []
+    with open(path) as log:
+        for number, line in enumerate(log, 1):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "LOG":
+                words = words[1:]
+            try:
+                edge = int(words[0])
+                kind = words[1]
+                fields = [int(word, 16) if kind in ("record", "lane", "reg_begin", "reg_end") else int(word)
+                          for word in words[2:]]
+            except (IndexError, ValueError):
+                raise ReplayError(f"line {number}: cannot read '{line.strip()}'")
+            if kind not in EVENT_FIELDS or len(fields) != EVENT_FIELDS[kind]:
+                raise ReplayError(f"line {number}: cannot read '{line.strip()}'")
+            events.append((edge, EVENT_ORDER.index(kind), number, kind, fields))
+    if not events or events[-1][3] != "end":
+        raise ReplayError("the log has no end line, so the run did not finish")
+    events.sort(key=lambda event: event[:3])
+    return events
+
+
+def replay(path, skid_depth):
+    events = read_log(path)
+    model = PopayanModel(skid_depth)
+    counts = {"lane": 0, "record": 0, "release": 0, "return": 0, "reg_end": 0, "ignored": 0}
+    clearing = False
+    access = None
+    for edge, _, number, kind, fields in events:
+        where = f"edge {edge} (line {number})"
+        try:
+            if kind == "rst_n":
+                if fields[0]:
+                    model.release_rclk_reset()
+                else:
+                    model.assert_rclk_reset()
+                clearing = True
+            elif kind == "cfg_rst_n":
+                if fields[0]:
+                    model.release_cfg_reset()
+                else:
+                    access = None
+                    model.assert_cfg_reset()
+            elif kind == "ready":
+                # Credits and releases during the macro clear are ignored, and no legal one comes
+                # before the lanes open.
+                clearing = False
+                model.mark_settled()
+            elif kind == "lane":
+                model.lane(fields[0], fields[1])
+            elif kind == "record":
+                model.record(fields[0], fields[1])
+            elif kind == "return":
+                model.ret(fields[0])
+            elif kind in ("release", "credit") and (clearing or model.rclk_in_reset):
+                counts["ignored"] += 1
+                continue
+            elif kind == "release":
+                model.release(fields[0], fields[1])
+            elif kind == "credit":
+                model.credit(fields[0])
+            elif kind == "reg_begin":
+                access = (bool(fields[0]), fields[1] & 0x3F, model.settled)
+                model.access_begin(bool(fields[0]), fields[1], fields[2])
+            elif kind == "reg_end":
+                if access is None:
+                    raise ReplayError(f"{where}: acknowledge without a request")
+                value, care = model.access_end()
+                write, address, settled = access
+                access = None
+                if address == STATUS and not settled:
+                    care &= ~0x1
+                if not write and (fields[0] ^ value) & care:
+                    raise ReplayError(f"{where}: register 0x{address:02x} read 0x{fields[0]:08x}, "
+                                      f"model 0x{value:08x} under mask 0x{care:08x}")
+            if kind in counts:
+                counts[kind] += 1
+        except ModelError as error:
+            raise ReplayError(f"{where}: {error}")
+        except (StimulusError, ModelLimit) as error:
+            raise ReplayError(f"{where}: the model cannot judge this log: {error}")
+    problems = model.finish()
+    if problems:
+        raise ReplayError("at the end: " + "; ".join(problems))
+    return counts
+
+
 def main():
     parser = argparse.ArgumentParser(description="Popayan-PD reference model")
     parser.add_argument("--self-test", action="store_true", help="run the built-in checks")
+    parser.add_argument("--replay", metavar="LOG", help="run a bench transaction log through the model")
+    parser.add_argument("--skid-depth", type=int, default=DEFAULT_SKID_DEPTH, help="SKID_DEPTH of the design")
     arguments = parser.parse_args()
     if arguments.self_test:
         return 0 if self_test() else 1
+    if arguments.replay:
+        try:
+            counts = replay(arguments.replay, arguments.skid_depth)
+        except (OSError, ReplayError) as error:
+            print(f"replay FAIL {arguments.replay}: {error}")
+            return 1
+        print(f"replay PASS {arguments.replay}: {counts['lane']} transfers, {counts['record']} records, "
+              f"{counts['release']} releases, {counts['return']} returns, {counts['reg_end']} register accesses "
+              f"agree with the model ({counts['ignored']} credits and releases inside a reset or clear ignored)")
+        return 0
     parser.print_help()
     return 2
 

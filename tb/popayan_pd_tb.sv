@@ -158,6 +158,7 @@ module popayan_pd_tb;
 
   // RUN STATE
   string test_name;
+  string follow_on;                      // directed sequence run after the named test, from +then
   bit trace;
   int seed;
   int cycle;
@@ -1236,6 +1237,7 @@ module popayan_pd_tb;
     if (gen_mode != GEN_OFF) drain(4000);
     reg_check(ADDR_ERROR, "error register at the end of the run");
     reg_check(ADDR_STATUS, "status register at the end of the run");
+    if (follow_on != "") return;         // the directed sequences come next, then this again
     $display("FIGURE cycles %0d", cycle);
     $display("run %s: %0d triangles sent, %0d records, %0d batches returned, %0d latency checks (worst %0d)",
              test_name, transfers, records, batches_returned, latency_checked, latency_worst);
@@ -1842,6 +1844,489 @@ module popayan_pd_tb;
     finish_run();
   endtask
 
+  // TRANSACTION LOG
+  // With +log each port event is printed as a LOG line for the reference model's replay: the rclk
+  // edge number, the event and its fields. Inputs are taken at the edge that samples them, records
+  // and returns in the cycle that ends at it.
+  bit log_on;
+  bit log_rst_n = 1'b1;
+  bit log_cfg_rst_n = 1'b1;
+  bit log_ready;
+  bit log_req;
+  bit log_ack;
+
+  // Port activity for the directed checks, by edge number
+  int sent_edge [256];                   // first 256 sequence numbers after rst_n
+  int record_edge [256][ENGINES];
+  int return_count [BATCHES];
+  int return_edge [BATCHES];
+  int release_edge [ENGINES];
+
+  always @(posedge rclk) begin : port_log
+    int seq;
+    if (rst_n !== log_rst_n) begin
+      log_rst_n = rst_n;
+      if (log_on) $display("LOG %0d rst_n %0d", cycle, rst_n);
+      if (!rst_n) log_ready = 1'b0;
+    end
+    if (cfg_rst_n !== log_cfg_rst_n) begin
+      log_cfg_rst_n = cfg_rst_n;
+      if (log_on) $display("LOG %0d cfg_rst_n %0d", cycle, cfg_rst_n);
+    end
+    if (rst_n) begin
+      for (int e = 0; e < ENGINES; e++)
+        if (rec_valid[e] === 1'b1) begin
+          seq = int'(rec_data[e][14:0]);
+          if (seq < 256) record_edge[seq][e] = cycle;
+          if (log_on) $display("LOG %0d record %0d %h", cycle, e, rec_data[e]);
+        end
+      if (ret_valid === 1'b1 && !$isunknown(ret_batch)) begin
+        return_count[ret_batch]++;
+        return_edge[ret_batch] = cycle;
+        if (log_on) $display("LOG %0d return %0d", cycle, ret_batch);
+      end
+      if (!log_ready && lane_ready[0] === 1'b1) begin
+        log_ready = 1'b1;
+        if (log_on) $display("LOG %0d ready", cycle);
+      end
+      for (int l = 0; l < LANES; l++)
+        if (lane_valid[l] && lane_ready[l] === 1'b1) begin
+          seq = int'(lane_data[l][54:40]);
+          if (seq < 256) sent_edge[seq] = cycle;
+          if (log_on) $display("LOG %0d lane %0d %h", cycle, l, lane_data[l]);
+        end
+      for (int e = 0; e < ENGINES; e++) begin
+        if (rel_valid[e]) begin
+          release_edge[e] = cycle;
+          if (log_on) $display("LOG %0d release %0d %0d", cycle, e, rel_batch[e]);
+        end
+        if (credit[e] && log_on) $display("LOG %0d credit %0d", cycle, e);
+      end
+    end
+    if (reg_req && !log_req && log_on) $display("LOG %0d reg_begin %0d %h %h", cycle, reg_we, reg_addr, reg_wdata);
+    if (reg_ack === 1'b1 && !log_ack && log_on) $display("LOG %0d reg_end %h", cycle, reg_rdata);
+    log_req = reg_req;
+    log_ack = reg_ack === 1'b1;
+  end
+
+  final if (log_on) $display("LOG %0d end", cycle);
+
+  // DIRECTED SEQUENCES
+  // A directed sequence plans its offers and releases by edge number, and the player makes each
+  // request at its edge. Engines take a record in the cycle it arrives, return its credit at once
+  // and release only when told. Each sequence starts from rst_n, so its sequence numbers start at 0.
+  int plan_edge [$];
+  int plan_lane [$];                     // -1 for a release
+  int plan_batch [$];                    // edges of the run for a release
+  bit plan_last [$];
+  logic [5:0] plan_engines [$];
+  int plan_offers;                       // offers planned and not yet made
+  int release_until [ENGINES] = '{default: -1};  // last edge of a planned release run, or -1
+
+  // Returns the triangle's sequence number.
+  function automatic int plan_offer(int number, int lane, int batch, bit last, logic [5:0] engines);
+    plan_request(number, lane, batch, last, engines);
+    plan_offers++;
+    return gen_seq + plan_offers - 1;
+  endfunction
+
+  // The engines release one record an edge, count times from edge number on.
+  function automatic void plan_release(int number, logic [5:0] engines, int count = 1);
+    plan_request(number, -1, count, 1'b0, engines);
+  endfunction
+
+  function automatic void plan_request(int number, int lane, int batch, bit last, logic [5:0] engines);
+    if (number <= cycle + 1 || (plan_edge.size() > 0 && number < plan_edge[plan_edge.size() - 1]))
+      fail($sformatf("directed request for edge %0d planned at edge %0d, too late or out of order", number, cycle));
+    plan_edge.push_back(number);
+    plan_lane.push_back(lane);
+    plan_batch.push_back(batch);
+    plan_last.push_back(last);
+    plan_engines.push_back(engines);
+  endfunction
+
+  // A box that covers exactly the given engines, which follow on from each other, in the reset
+  // configuration
+  function automatic logic [39:0] engine_box(logic [5:0] engines);
+    logic [39:0] box;
+    int first = 0;
+    if (engines == '0) return {10'd0, 10'd1, 10'd0, 10'd1};
+    for (int e = 0; e < ENGINES; e++)
+      if (engines[e] && !engines[(e + ENGINES - 1) % ENGINES]) first = e;
+    box = engine_run(first, ones(engines));
+    if (tile_mask(box, cfg_size, cfg_map, cfg_enable) != engines)
+      fail($sformatf("box %h does not cover exactly engines %b", box, engines));
+    return box;
+  endfunction
+
+  // The lane offers the triangle from the next edge on.
+  function automatic void directed_offer(int lane, int batch, bit last, logic [5:0] engines);
+    int seq = gen_seq;
+    int index = slot(seq);
+    tri_handle[index] = {13'(next_random()), 13'(next_random()), 13'(next_random()), 9'(batch), last, 15'(seq)};
+    tri_box[index] = engine_box(engines);
+    tri_batch[index] = batch;
+    tri_sent[index] = -1;
+    tri_version[index] = 0;
+    tri_mask[index] = '0;
+    tri_got[index] = '0;
+    tri_released[index] = '0;
+    tri_returned[index] = 1'b0;
+    tri_deadline[index] = 0;
+    tri_leader[index] = 0;
+    push(LANE_QUEUE + lane, seq);
+    if (batch_state[batch] != OPEN) begin
+      batch_state[batch] = OPEN;
+      batch_first[batch] = seq;
+    end
+    if (last) begin
+      batch_state[batch] = CLOSED;
+      batch_last[batch] = seq;
+    end
+    gen_seq++;
+  endfunction
+
+  // PLAYER
+  // Runs just after each edge and makes the requests of the next one.
+  always @(posedge rclk) begin : directed_player
+    for (int e = 0; e < ENGINES; e++)
+      if (release_until[e] >= 0 && cycle >= release_until[e]) begin
+        release_stall[e] = 1'b1;
+        release_until[e] = -1;
+      end
+    while (plan_edge.size() > 0 && plan_edge[0] <= cycle + 1) begin
+      if (plan_edge[0] <= cycle) fail($sformatf("directed request for edge %0d made late", plan_edge[0]));
+      if (plan_lane[0] >= 0) begin
+        directed_offer(plan_lane[0], plan_batch[0], plan_last[0], plan_engines[0]);
+        plan_offers--;
+      end
+      else
+        for (int e = 0; e < ENGINES; e++)
+          if (plan_engines[0][e]) begin
+            release_stall[e] = 1'b0;
+            release_until[e] = plan_edge[0] + plan_batch[0] - 1;
+          end
+      void'(plan_edge.pop_front());
+      void'(plan_lane.pop_front());
+      void'(plan_batch.pop_front());
+      void'(plan_last.pop_front());
+      void'(plan_engines.pop_front());
+    end
+  end
+
+  // Waits until edge number has passed.
+  task automatic until_edge(int number);
+    while (cycle < number) @(posedge rclk);
+  endtask
+
+  task automatic directed_start();
+    if (cycle == 0) start_up();
+    else begin
+      reset_rclk_pulse(12);
+      wait_ready();
+    end
+    for (int address = 0; address < 8; address++)
+      if (cfg_map[24 * address +: 24] != default_map()[24 * address +: 24])
+        reg_write(address, {8'h00, default_map()[24 * address +: 24]});
+    if (cfg_size != 2'd0) reg_write(ADDR_TILE_SIZE, 32'd0);
+    if (cfg_enable != 6'h3f) reg_write(ADDR_ENABLE, 32'h3f);
+    engines_prompt();
+    release_min = 0;
+    lane_gap_pct = 0;
+    clear_noise = 1'b0;
+    gen_mode = GEN_OFF;
+    gen_budget = 0;
+    plan_offers = 0;
+    for (int e = 0; e < ENGINES; e++) begin
+      release_stall[e] = 1'b1;
+      release_until[e] = -1;
+      release_edge[e] = -1;
+    end
+    for (int seq = 0; seq < 256; seq++) begin
+      sent_edge[seq] = -1;
+      for (int e = 0; e < ENGINES; e++) record_edge[seq][e] = -1;
+    end
+    for (int b = 0; b < BATCHES; b++) begin
+      return_count[b] = 0;
+      return_edge[b] = -1;
+    end
+    wait_cycles(1);
+  endtask
+
+  // Every engine releases what it holds, and every batch must come back.
+  task automatic directed_end(string name);
+    until_edge(plan_edge.size() > 0 ? plan_edge[plan_edge.size() - 1] : cycle);
+    for (int e = 0; e < ENGINES; e++) begin
+      release_stall[e] = 1'b0;
+      release_until[e] = -1;
+    end
+    drain(1000);
+    reg_check(ADDR_ERROR, $sformatf("error register at the end of %s", name));
+    $display("directed %s: ended at cycle %0d, %0d errors so far", name, cycle, errors);
+  endtask
+
+  // DIRECTED CHECKS
+  function automatic void expect_returns(int batch, int count, string when);
+    if (return_count[batch] != count)
+      fail($sformatf("batch %0d returned %0d times %s, expected %0d", batch, return_count[batch], when, count));
+  endfunction
+
+  // A counterexample needs its requests to meet inside the block in one given cycle. The bench
+  // cannot see that cycle, so it checks the port timing that puts them there, as measured on this
+  // RTL with nothing ahead and no cut. A failure here means that the run must be timed again.
+  localparam int SENT_TO_RECORD = 8;
+  localparam int SENT_TO_EMPTY_RETURN = 8;
+  localparam int RELEASE_TO_RETURN = 12;
+
+  function automatic void expect_edge(int seen, int planned, string what);
+    if (seen != planned)
+      fail($sformatf("the run no longer reaches its case: %s at edge %0d, planned for edge %0d", what, seen,
+                     planned));
+  endfunction
+
+  function automatic void expect_held(int seq, int engine, string what);
+    if (record_edge[seq][engine] <= sent_edge[seq] + SENT_TO_RECORD)
+      fail($sformatf("the run no longer reaches its case: %s was not held at admission (sent at edge %0d, at engine %0d at edge %0d)",
+                     what, sent_edge[seq], engine, record_edge[seq][engine]));
+  endfunction
+
+  // EMPTY CLOSE ONTO A PENDING BATCH
+  // Batch 6 closes with two records held at engine 0, then a second use of 6 with one empty
+  // triangle closes. That close flags reuse and adds no engine to the pending field, and 6 comes
+  // back once, after the first use's last release.
+  task automatic directed_empty_reuse();
+    int start = cycle + 2;
+    void'(plan_offer(start, 0, 6, 1'b0, 6'b000001));
+    void'(plan_offer(start, 1, 6, 1'b1, 6'b000001));
+    until_edge(start + 20);
+    batch_retired[6] = 1'b1;
+    retired_expected[6] = 1;
+    void'(plan_offer(start + 22, 2, 6, 1'b1, 6'b000000));
+    until_edge(start + 60);
+    expect_returns(6, 0, "after its empty second close, with both records held");
+    expected_error = 2;
+    reg_check(ADDR_ERROR, "reuse error after an empty close onto a pending batch");
+
+    start = cycle + 2;
+    plan_release(start, 6'b000001);
+    plan_release(start + 41, 6'b000001);
+    until_edge(start + 40);
+    expect_returns(6, 0, "with one record of its first use still held");
+    until_edge(start + 80);
+    expect_returns(6, 1, "after the last release of its first use");
+    expect_edge(release_edge[0], start + 41, "the last release of batch 6");
+    if (return_edge[6] <= release_edge[0])
+      fail($sformatf("batch 6 returned at edge %0d, before its last release at edge %0d", return_edge[6],
+                     release_edge[0]));
+
+    // the number is free again, and an empty close of it comes back on its own
+    batch_retired[6] = 1'b0;
+    void'(plan_offer(start + 82, 3, 6, 1'b1, 6'b000000));
+    until_edge(start + 120);
+    expect_returns(6, 2, "after an empty close of the free number");
+  endtask
+
+  // COUNTEREXAMPLES OF THE MESSAGES MODEL
+  // The model fires one message a rule, so a rule is a port event or the block acting on its own.
+  // It has one flush entry and one port credit per engine, the block four and eight.
+
+  // FIX_FLUSH_CUT: batch A (engine 0, then an empty last) closes, its flush does not run, and batch
+  // B (engine 1, last) closes onto the full queue. In the block a flush waits while its engine
+  // releases a new batch every cycle, because each release forces the held one out ahead of it.
+  // Engine 0 holds 24 one-record batches and releases one a cycle, and A is repeated as batches 1
+  // to 4 to fill the four entries. B (batch 0) must then wait at admission. Without the cut its
+  // close would overwrite an entry that still waits, and that batch would never be returned.
+  task automatic cex_messages_flush_cut();
+    int start = cycle + 2;
+    int seq_b;
+    for (int k = 0; k < 24; k++) void'(plan_offer(start, k % LANES, 100 + k, 1'b1, 6'b000001));
+    start += 60;
+    plan_release(start + 1, 6'b000001, 48);
+    for (int k = 0; k < 4; k++) begin
+      void'(plan_offer(start + 2, 0, 1 + k, 1'b0, 6'b000001));
+      void'(plan_offer(start + 2, 1, 1 + k, 1'b1, 6'b000000));
+    end
+    seq_b = plan_offer(start + 2, 0, 0, 1'b1, 6'b000010);
+    until_edge(start + 80);
+    expect_held(seq_b, 1, "the close of batch 0");
+  endtask
+
+  // FIX_CLOSE_FIRST: batch B (here 1 to 5) has a record for engine 0 and an empty last. The record
+  // leaves before the close, engine 0 takes and releases it, and the zero event must find B's bit
+  // set. The block takes a close in its own cycle, ahead of any zero event. B's earliest zero event
+  // comes from its release merged with its flush, 3 edges after the close's transfer, and batch b
+  // releases b edges after it: ahead of the close, in its cycle, merged with the flush and after it.
+  // A zero event applied before the close would leave B's bit set for good. A last case has a close
+  // and a zero event of another batch meet.
+  task automatic cex_messages_close_first();
+    int start;
+    int first;
+    int closing;
+    for (int b = 1; b <= 5; b++) begin
+      start = cycle + 2;
+      first = plan_offer(start, 0, b, 1'b0, 6'b000001);
+      closing = plan_offer(start + 9 - b, 0, b, 1'b1, 6'b000000);
+      plan_release(start + 9, 6'b000001);
+      until_edge(start + 40);
+      expect_edge(sent_edge[first], start, $sformatf("the transfer of seq %0d", first));
+      expect_edge(sent_edge[closing], start + 9 - b, $sformatf("the transfer of seq %0d", closing));
+      expect_edge(record_edge[first][0], start + SENT_TO_RECORD, $sformatf("the record of batch %0d", b));
+      expect_edge(release_edge[0], start + 9, $sformatf("the release of batch %0d", b));
+      expect_returns(b, 1, "after its one release");
+    end
+
+    // The close of batch 7 meets the zero event of batch 6 in the op select. The close goes first,
+    // and the zero event waits a cycle.
+    start = cycle + 2;
+    void'(plan_offer(start, 0, 6, 1'b1, 6'b000001));
+    plan_release(start + 10, 6'b000001);
+    void'(plan_offer(start + 14, 1, 7, 1'b1, 6'b000000));
+    until_edge(start + 40);
+    expect_returns(7, 1, "after its empty close");
+    expect_returns(6, 1, "after its release");
+    expect_edge(return_edge[7], start + 14 + SENT_TO_EMPTY_RETURN, "the return of batch 7");
+    expect_edge(return_edge[6], start + 10 + RELEASE_TO_RETURN + 1, "the return of batch 6");
+  endtask
+
+  // COUNTEREXAMPLES OF THE PIPELINE MODEL
+  // The model fires one rule a cycle, but gives a record to its engine in the next cycle and runs
+  // engine 1's bank in one step. The block takes 8 edges from transfer to record and 12 from a
+  // release to the return it ends, so the runs keep the model's requests in their order and time
+  // them so that the ops meet in the stage where the model's did.
+
+  // FIX_FLUSH_CUT: batch 1 (engine 0) closes and flushes, batch 0 (engine 0, then an empty last)
+  // closes, engine 0 releases 1 and then 0 on consecutive cycles, and the second release forces the
+  // first out in the cycle 0's flush would run. Batch 2 (engine 1) closes then. The block's queue is
+  // four deep, so batches 3 to 5 (engine 1) close behind 0 and cannot retire past it, and engine 0
+  // releases ten one-record batches before 1 and 0 to keep the forced releases going. Batch 2
+  // waits at admission until 0's flush leaves merged with its release. Without the cut 2's close
+  // would overwrite 0's entry.
+  task automatic cex_pipeline_flush_cut();
+    int start = cycle + 2;
+    int seq_2;
+    for (int k = 0; k < 10; k++) void'(plan_offer(start, k % LANES, 10 + k, 1'b1, 6'b000001));
+    start += 70;
+    void'(plan_offer(start - 10, 0, 1, 1'b1, 6'b000001));
+    void'(plan_offer(start - 9, 1, 0, 1'b0, 6'b000001));
+    void'(plan_offer(start, 2, 0, 1'b1, 6'b000000));
+    void'(plan_offer(start + 1, 3, 3, 1'b1, 6'b000010));
+    plan_release(start + 1, 6'b000001, 12);
+    void'(plan_offer(start + 2, 0, 4, 1'b1, 6'b000010));
+    void'(plan_offer(start + 3, 1, 5, 1'b1, 6'b000010));
+    seq_2 = plan_offer(start + 4, 2, 2, 1'b1, 6'b000010);
+    until_edge(start + 50);
+    expect_edge(sent_edge[seq_2], start + 4, $sformatf("the transfer of seq %0d", seq_2));
+    expect_held(seq_2, 1, "the close of batch 2");
+  endtask
+
+  // FIX_WORD_FORWARD: engine 0's bank runs a flush of batch 1, a release of 1 two cycles later and
+  // a flush of batch 0 one cycle after that, and 0 and 1 share bank word 0. The flush of 0 reads the
+  // word on the edge where the flush of 1 writes it, and forwarding matched on the batch finds
+  // nothing. Batch 1 has an early record for engine 0 and an empty last, because the block cannot
+  // release a record two cycles after its close. The exact case is an offset of 3 from 1's close to
+  // 0's, and offsets 1, 2 and 4, each on a word of its own, run the same ops a stage apart.
+  task automatic cex_pipeline_word_forward();
+    int start;
+    int word;
+    for (int offset = 1; offset <= 4; offset++) begin
+      word = offset == 3 ? 0 : 8 * offset;
+      start = cycle + 6;
+      void'(plan_offer(start - 4, 0, word + 1, 1'b0, 6'b000001));
+      void'(plan_offer(start, 1, word + 1, 1'b1, 6'b000000));
+      void'(plan_offer(start + offset, 2, word, 1'b1, 6'b000001));
+      plan_release(start + 5, 6'b000001);
+      plan_release(start + 35, 6'b000001);
+      until_edge(start + 34);
+      expect_edge(release_edge[0], start + 5, $sformatf("the release of batch %0d", word + 1));
+      expect_returns(word + 1, 1, "after its release");
+      if (offset == 3)
+        expect_edge(return_edge[word + 1], start + 5 + RELEASE_TO_RETURN, "the return of batch 1");
+      expect_returns(word, 0, "with its record still held");
+      until_edge(start + 55);
+      expect_returns(word, 1, "after its release");
+    end
+  endtask
+
+  // FIX_MASK_FORWARD: batch 1 (engine 1) closes, and batch 0 (empty) closes three cycles later, in
+  // the same word. The close of 0 reads the mask word on the edge where the close of 1 writes it.
+  // Without forwarding it would write back 1's field as it was before, and 1 would never be
+  // returned. Offsets 1 and 2 take the word from the two later stages.
+  task automatic cex_pipeline_mask_forward();
+    int start;
+    int word;
+    int seq_1;
+    int seq_0;
+    for (int offset = 1; offset <= 3; offset++) begin
+      word = offset == 3 ? 0 : 8 * offset;
+      start = cycle + 2;
+      seq_1 = plan_offer(start, 0, word + 1, 1'b1, 6'b000010);
+      seq_0 = plan_offer(start + offset, 1, word, 1'b1, 6'b000000);
+      plan_release(start + 25, 6'b000010);
+      until_edge(start + 24);
+      expect_edge(sent_edge[seq_1], start, $sformatf("the transfer of seq %0d", seq_1));
+      expect_edge(sent_edge[seq_0], start + offset, $sformatf("the transfer of seq %0d", seq_0));
+      expect_edge(record_edge[seq_1][1], start + SENT_TO_RECORD, $sformatf("the record of batch %0d", word + 1));
+      expect_returns(word, 1, "after its empty close");
+      expect_edge(return_edge[word], start + offset + SENT_TO_EMPTY_RETURN, $sformatf("the return of batch %0d", word));
+      expect_returns(word + 1, 0, "with its record still held");
+      until_edge(start + 45);
+      expect_returns(word + 1, 1, "after its release");
+    end
+  endtask
+
+  // FIX_RETURN_FROM_MODIFY: batch 1 (engine 1) closes, batch 2 opens with a record for engine 0,
+  // engine 1 releases 1, batch 2 closes empty while engine 0 releases its record, and batch 0 closes
+  // with nothing touched in the cycle that 1's last zero event is in the mask stage that returns
+  // it. Returned at once, 0 would leave in the same cycle as 1, and one of the two returns would be
+  // lost. The block returns 0 from that stage three cycles later. The exact case is an offset of 7
+  // edges from 1's release to 0's transfer, and 6 and 8 run on either side of it.
+  task automatic cex_pipeline_return_from_modify();
+    int start;
+    int word;
+    int seq_0;
+    for (int offset = 6; offset <= 8; offset++) begin
+      word = offset == 7 ? 0 : 8 * (offset - 5);
+      start = cycle + 2;
+      void'(plan_offer(start, 0, word + 1, 1'b1, 6'b000010));
+      void'(plan_offer(start + 2, 1, word + 2, 1'b0, 6'b000001));
+      void'(plan_offer(start + 8, 2, word + 2, 1'b1, 6'b000000));
+      plan_release(start + 9, 6'b000010);
+      plan_release(start + 11, 6'b000001);
+      seq_0 = plan_offer(start + 9 + offset, 3, word, 1'b1, 6'b000000);
+      until_edge(start + 50);
+      expect_edge(sent_edge[seq_0], start + 9 + offset, $sformatf("the transfer of seq %0d", seq_0));
+      expect_edge(release_edge[1], start + 9, $sformatf("the release of batch %0d", word + 1));
+      for (int b = word; b < word + 3; b++) expect_returns(b, 1, "in this sequence");
+      expect_edge(return_edge[word + 1], start + 9 + RELEASE_TO_RETURN, $sformatf("the return of batch %0d", word + 1));
+      expect_edge(return_edge[word], start + 9 + offset + SENT_TO_EMPTY_RETURN,
+                  $sformatf("the return of batch %0d", word));
+    end
+  endtask
+
+  // DIRECTED TEST DISPATCH
+  // Every task is called from one place only, because the simulator expands each call.
+  task automatic run_directed(string name);
+    string names [$];
+    if (name == "directed")
+      names = {"empty_reuse", "cex_messages_flush_cut", "cex_messages_close_first", "cex_pipeline_flush_cut",
+               "cex_pipeline_word_forward", "cex_pipeline_mask_forward", "cex_pipeline_return_from_modify"};
+    else names = {name};
+    foreach (names[k]) begin
+      directed_start();
+      case (names[k])
+        "empty_reuse": directed_empty_reuse();
+        "cex_messages_flush_cut": cex_messages_flush_cut();
+        "cex_messages_close_first": cex_messages_close_first();
+        "cex_pipeline_flush_cut": cex_pipeline_flush_cut();
+        "cex_pipeline_word_forward": cex_pipeline_word_forward();
+        "cex_pipeline_mask_forward": cex_pipeline_mask_forward();
+        "cex_pipeline_return_from_modify": cex_pipeline_return_from_modify();
+        default: fail($sformatf("no directed sequence named %s", names[k]));
+      endcase
+      directed_end(names[k]);
+    end
+  endtask
+
   // MAIN
   initial begin
     errors = 0;
@@ -1901,6 +2386,8 @@ module popayan_pd_tb;
     capture = test_name == "capture";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     trace = $test$plusargs("trace");
+    log_on = $test$plusargs("log");
+    if (!$value$plusargs("then=%s", follow_on)) follow_on = "";
     random_state = 64'h9e37_79b9_7f4a_7c15 ^ 64'(seed);
     void'(next_random());
 
@@ -1917,11 +2404,22 @@ module popayan_pd_tb;
       "cfg_reset_copy": test_cfg_reset_copy();
       "latency": test_latency();
       "capture": test_capture();
+      "directed", "empty_reuse", "cex_messages_flush_cut", "cex_messages_close_first", "cex_pipeline_flush_cut",
+      "cex_pipeline_word_forward", "cex_pipeline_mask_forward", "cex_pipeline_return_from_modify":
+        follow_on = test_name;
       default: begin
         $display("BENCH FAIL: no test named %s", test_name);
         $finish;
       end
     endcase
+
+    // DIRECTED SEQUENCES AFTER THE TEST
+    if (follow_on != "") begin
+      run_directed(follow_on);
+      if (follow_on != test_name) test_name = {test_name, " then ", follow_on};
+      follow_on = "";
+      finish_run();
+    end
   end
 
 endmodule
