@@ -7,8 +7,9 @@ plan alone. Concrete cases were worked through it step by step: ordinary
 traffic, limits, errors, resets and mode changes, and the budgets recomputed
 from the kit's LEF and Liberty files. Only faults shown by a failing case were
 kept, and the plan was then fixed. Rows 15 to 18 come from a second reading of
-the plan, of limits, resets and mode changes. They held for the plan and are
-settled in the specification.
+the plan, of limits, resets and mode changes, and row 19 from the directed
+counterexample runs. They held for the plan and are settled in the
+specification.
 
 .. list-table::
    :header-rows: 1
@@ -194,6 +195,16 @@ settled in the specification.
        ``shift_clk0`` parked high, which shows group 0 taking an extra edge at
        the mode change (``make scan-shift-parked-high``), and the integration
        notes, Clocks and test
+   * - 19
+     - A batch's last triangle while four earlier batches wait for their
+       flush, or while an engine it touched holds 32 batches it has not fully
+       released. Admission holds the close, so the triangle reaches its engines
+       after 19 and 53 cycles, beyond the ten-cycle bound.
+     - minor
+     - None in the design, since both holds are back-pressure from release
+       traffic, which the statement of work leaves outside the bound. The
+       specification's Latency section names both.
+     - no bench run; both cases were run once on the RTL outside the bench
 
 Each directed run ``cex_*`` replays, at the ports, the counterexample that
 ``make model`` finds once the fix is taken out of a model, timed so that the

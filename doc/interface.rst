@@ -335,6 +335,12 @@ sequence number has already been transferred and has reached every engine of
 its mask, the block holds no undelivered record for those engines, and each of
 them has a free credit.
 
+A triangle that ends its batch (``last`` set) is also held while the count unit
+cannot take the close: when four earlier batches still wait for their flush, or
+when an engine the batch touched holds 32 earlier batches whose records it has
+not all released. Both states come only from release traffic and short batches,
+and the bound does not apply to such a triangle until they clear.
+
 
 Register port
 =============
