@@ -96,3 +96,32 @@ func-ir-bad: $(FLOW)/final.odb
 	  ^FLOW ERROR: [0-9]+ instances have no power,func,$(SHIFT_IR)/short_power.tsv)
 
 .PHONY: shift-ir shift-ir-bad func-ir func-ir-bad
+
+# DROP BY LAYER
+# A diagnosis, not a check: the router's supply network of one net at sign-off's peak-window power,
+# solved by the circuit simulator, and the drop along the path of largest current from the worst
+# node back to a feed point.
+IR_LAYERS := build/checks/ir_layers
+IR_LAYERS_NET ?= VDD
+CIRCUIT_SIM ?= ngspice
+
+ir-layers: $(FLOW)/final.odb
+	@test -s $(FUNC_IR_POWER) || { echo "ir-layers: no sign-off power in $(FUNC_IR_POWER)"; exit 1; }
+	mkdir -p $(IR_LAYERS)
+	python3 -B -c "import re, sys; text = open('signoff/layout.toml').read(); \
+	  points = re.findall(r'\[\"M9\", ([0-9.]+), ([0-9.]+)\]', re.search(r'^sources\.$(IR_LAYERS_NET) = (.*)$$', text, re.M).group(1)); \
+	  print('\n'.join(f'{x}, {y}, 2.0, {0.63 if \"$(IR_LAYERS_NET)\" == \"VDD\" else 0.0}' for x, y in points))" \
+	  > $(IR_LAYERS)/$(IR_LAYERS_NET).vsrc
+	env IR_NET=$(IR_LAYERS_NET) IR_OUT=$(IR_LAYERS) IR_DB=$(FLOW)/final.odb IR_POWER=$(FUNC_IR_POWER) \
+	  IR_VSRC=$(IR_LAYERS)/$(IR_LAYERS_NET).vsrc SIGNOFF_CORNER=SS \
+	  $(PNR) checks/ir_layers/network.tcl > $(IR_LAYERS)/$(IR_LAYERS_NET).log 2>&1 \
+	  || { tail -n 20 $(IR_LAYERS)/$(IR_LAYERS_NET).log; exit 1; }
+	grep '^ir-layers' $(IR_LAYERS)/$(IR_LAYERS_NET).log
+	sed -e '/^\.SAVE/d' -e '/^\.OPTION/d' -e 's/^\.OP/.options klu\n.OP/' $(IR_LAYERS)/$(IR_LAYERS_NET).sp \
+	  > $(IR_LAYERS)/$(IR_LAYERS_NET).cir
+	$(CIRCUIT_SIM) -b -r $(IR_LAYERS)/$(IR_LAYERS_NET).raw $(IR_LAYERS)/$(IR_LAYERS_NET).cir \
+	  > $(IR_LAYERS)/$(IR_LAYERS_NET).sim.log 2>&1 || { tail -n 20 $(IR_LAYERS)/$(IR_LAYERS_NET).sim.log; exit 1; }
+	python3 -B checks/ir_layers/layers.py --network $(IR_LAYERS)/$(IR_LAYERS_NET).sp \
+	  --raw $(IR_LAYERS)/$(IR_LAYERS_NET).raw --net $(IR_LAYERS_NET)
+
+.PHONY: ir-layers
