@@ -28,8 +28,8 @@ set bump_pad 16.0
 set bump_feeds_per_strap 5
 set tap_distance 24.0
 set rail_width 0.018
-set strap_m5 {0.12 5.4 0.6}                ;# width, pitch, offset from the core edge
-set strap_m6 {0.288 5.4 0.8}
+set strap_m5 {0.12 2.7 0.6}                ;# width, pitch, offset from the core edge; halves the rail runs
+set strap_m6 {0.544 5.4 0.8}               ;# widest M6 strap, for lateral current under M8
 set strap_m7 {0.544 5.4 2.7}               ;# pitch halved for the macros' current
 set strap_m8 {2.0 6.25}                    ;# width, pitch; placed on the bump grid
 set strap_m9 {2.0 6.25}
@@ -55,7 +55,7 @@ set clock_tree_skew 50                     ;# ps, the rest of the 80 ps limit is
 
 # TIMING REPAIR
 set setup_margin 10                        ;# ps
-set hold_margin 5                          ;# ps
+set hold_margin 10                         ;# ps, leaves room for flat timing at the top
 set hold_buffer_percent 10
 set hold_cells {HB*_ASAP7_75t_R HB*_ASAP7_75t_L}
 set route_start_slack -45                  ;# ps, 5% of the rclk period
