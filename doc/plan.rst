@@ -534,18 +534,22 @@ flops that become scan flops. The growth per flop is that of ``SDFHx1`` over
 ``DFFHQNx1`` (1.35 against 1.08 um wide on a 0.27 um row), and slightly more for
 larger drives. The first synthesis fixes the numbers:
 
-.. list-table:: Outline, to be filled from the trial synthesis record in ``runs/``
+The synthesis at ``SKID_DEPTH`` 10 fixed the numbers, and the core was then
+frozen with the RTL. The floorplan takes it from the settings, so later netlists
+change only the utilization it reports.
+
+.. list-table:: Outline, frozen with the RTL
    :header-rows: 1
    :widths: 40 60
 
    * - Quantity
      - Value
    * - ``A_cell``, ``N_ff``
-     - from the trial synthesis
+     - 7,131.4 um2, 14,851 flops (1,082.6 um2 of scan growth)
    * - ``A_core``
-     - from the formula above
+     - 25,098 um2
    * - core W x H
-     - from the formula above
+     - 200.340 x 125.280 um (die 204.660 x 127.980 um)
 
 The macro columns also set a floor. Three queue macros stacked in the outer
 column need 3 x 33.6 = 100.8 um of height, so the core is at least 161 by 101 um
@@ -630,9 +634,41 @@ Each macro's whole current enters the grid through the M5 straps over it and
 their vias to M6 and M7, so those straps are wider than the core's and the M7
 straps are twice as dense. The kit's Liberty view of each register file also
 carries internal energy on its two clock pins, about 6 mW a macro at 1.1 GHz.
-We take the macros' power for IR as the figures above alone. The sign-off
-command adds those figures to the view's own power, so its drop reads higher
-than the project's own IR check (runs 016 and 023).
+Sign-off takes the macros' power from that view alone, which is well above the
+figures above, so its drop is harder than the specification asks. The project's
+own functional IR check takes the figures above and every other instance at the
+power sign-off measured in the workload's peak window.
+
+M8 and M9 are at the kit's widest strap (2.0 um) and their pitch divides the
+bump pitch, so the top grid cannot be made stronger. Along the path of largest
+current from the worst macro pin to its feed point, 78 to 85% of the drop lies
+on M8 (``make ir-layers``, run 025), between the corner macros and bumps 50 to
+70 um away. The M6 straps are therefore at their widest (0.544 um), which
+carries lateral current under M8, and the core's M5 straps are at half the
+M6 pitch, which halves the run of the thin M2 rails to a via stack. Doubling
+the M6 or M7 straps as well left router violations over the macros (runs 028
+and 029).
+
+
+Changes on the routed layout
+============================
+
+Repairs after routing are a stage of their own (``make eco``) between routing
+and fill. It reads the routed database, extracts its wires with the kit's rules,
+and lists the hold endpoints below the hold margin, the setup endpoints below
+zero and the pins over their slew, load or fanout limits. A script computes a
+change list from these reports: delay cells before a hold pin, a larger driver
+or a buffer for a limit, and a faster cell on a setup path. The stage applies
+the list, legalizes only the new and resized cells, and routes only the changed
+nets again. It may take a second round, and it stops if anything still misses
+or the router leaves a violation.
+
+A later functional or metal-only change starts from the same routed database.
+Its OpenROAD commands are written to a file and given as
+``make gds ECO_CHANGES=FILE``. The stage applies that file first, so the timing
+rounds and the router check cover the change as well. A metal-only change uses
+only spare cells already placed, so its summary must show no cell added or
+resized, including by the rounds that follow.
 
 
 Budgets

@@ -20,7 +20,9 @@ content to ``build/synth/popayan_pd.v`` of the same RTL, and run 005 was repeate
 the same figures. Runs 007 to 010 use the synthesis of the RTL before ``SKID_DEPTH`` was set
 (45,309 cells at depth 8), and their records say where a figure comes from the trial netlist. Runs 011
 to 014 use the synthesis at depth 10, and runs 015 on its successor with the reset synchronizers'
-bypass built from kit cells (47,836 cells).
+bypass built from kit cells (47,836 cells). Runs from 024 on use the synthesis without the RVT
+XOR2 and XNOR2 cells (47,791 cells), and runs 026 to 030 were made in scratch copies of the
+repository to try power grids.
 
 .. list-table::
    :header-rows: 1
@@ -241,3 +243,75 @@ bypass built from kit cells (47,836 cells).
      - 0 judged (55 of 273 windows)
      - 12,712
      - 023_make_signoff.rst
+   * - 024
+     - routed, filled, GDS; no RVT XOR cells, core frozen
+     - +55.3
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 12,589
+     - 024_fast_corner_arcs.rst
+   * - 025
+     - sign-off power and ir of run 022 with the new limits
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 12,712
+     - 025_ir_by_layer.rst
+   * - 026
+     - routed, GDS; M6 straps 0.544 um (IR 2.19% / 2.46%)
+     - +44.3
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - not kept
+     - 025_ir_by_layer.rst
+   * - 027
+     - routed, GDS; M6 straps 0.544 um at 2.7 um (IR 1.99% / 2.48%)
+     - +66.0
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - not kept
+     - 025_ir_by_layer.rst
+   * - 028
+     - detailed route stopped; M6 and M7 straps at 2.7 um
+     - 
+     - 
+     - 
+     - 
+     - 183
+     - 
+     - 025_ir_by_layer.rst
+   * - 029
+     - detailed route stopped; M5 and M6 straps at 2.7 um
+     - 
+     - 
+     - 
+     - 
+     - 231
+     - 
+     - 025_ir_by_layer.rst
+   * - 030
+     - routed, GDS; M5 at 2.7 um, M6 0.544 um, hold margin 10 ps (IR 2.20% / 2.23%)
+     - +52.6
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 12,719
+     - 025_ir_by_layer.rst
+   * - 031
+     - routed, ECO stage, filled, GDS; grid of run 030
+     - +53.0
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 12,643
+     - 031_eco_stage.rst
