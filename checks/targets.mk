@@ -67,7 +67,7 @@ func-ir: $(FLOW)/final.odb
 	@$(call shift_ir_run,func,$(SHIFT_IR)/func,$(SHIFT_IR_SOURCES),$(SHIFT_IR_LIMIT),$(FUNC_IR_POWER))
 
 # Each case must fail, and on the item it was made for. The corner case feeds the grid only from
-# the south-west VDD bump and the VSS bump nearest to it.
+# one point under the south-west VDD bump and one under the VSS bump nearest to it.
 define expect_ir_failure
 	@if ( $(call shift_ir_run,$(5),$(SHIFT_IR)/$(1),$(2),$(3),$(6)) ) > $(SHIFT_IR)/$(1).out 2>&1; then \
 	  cat $(SHIFT_IR)/$(1).out; echo "IR check passed the bad input $(1)"; exit 1; fi
