@@ -67,8 +67,8 @@ Layout figures.
      - north
      - M5
      - 1-8, 9-16
-     - ``scan_in[c]`` then ``scan_out[c]`` for each chain c of the group,
-       above the group's slice
+     - the group's ``scan_in`` and ``scan_out`` pins, above the group's
+       slice, in the order of the chain ends (see the pin-order file)
    * - register port
      - north
      - M5
@@ -445,9 +445,9 @@ block's grid alone. In the chip the drop of the package, the bumps and the
 chip's own routing to them adds to it at every cell of the block, so a limit
 that the chip sets for the whole supply path is shared between the levels. The
 chip's share at the block's bumps is its limit less the block's drop. The
-current layout does not meet the block's share in sign-off (Layout figures),
-so until it does, the chip must budget its own share against the measured
-drop, not against 2.4%.
+block's measured drop (Layout figures) is within its share, with the macros at
+their Liberty power, which is above the specification's figures. The chip can
+budget its own share against that measured drop or against the full 2.4%.
 
 
 Hand-off views
@@ -555,9 +555,10 @@ the README says so.
 Layout figures
 ==============
 
-These figures come from the routed layout of run 022, whose hand-off views and
-read-back were made by ``make handoff``, and from its sign-off in run 023. A
-new layout run replaces this table.
+These figures come from the routed layout of run 031, which the whole sign-off
+run 033 and the release run 034 rebuilt byte for byte, and from the hand-off
+views that ``make handoff`` wrote in run 033. A new layout run replaces this
+table.
 
 .. list-table::
    :header-rows: 1
@@ -568,57 +569,56 @@ new layout run replaces this table.
      - Source
    * - die
      - 204.660 by 127.980 um
-     - run 022
+     - run 033
    * - pin spans, south edge (x, um)
      - lane 0 43.45 to 71.96, lane 1 72.25 to 100.81, returns 101.10 to
        103.55, lane 2 103.84 to 132.54, lane 3 132.68 to 161.24
-     - pin orders, run 022
+     - pin orders, run 033
    * - pin spans, west and east edges (y, um)
-     - engines 0 and 3 2.45 to 35.54, engines 1 and 4 45.65 to 78.74,
-       engines 2 and 5 93.07 to 126.03
-     - pin orders, run 022
+     - engines 0 and 3 2.58 to 35.54, engines 1 and 4 45.78 to 78.74,
+       engines 2 and 5 93.07 to 125.90
+     - pin orders, run 033
    * - pin spans, north edge (x, um)
-     - scan group 0 57.04 to 59.05, scan group 1 76.52 to 78.54, register
+     - scan group 0 30.49 to 58.76, scan group 1 76.52 to 78.54, register
        port 82.81 to 100.14, ``cfg_rst_n`` 100.33, ``cfg_clk`` 100.57,
        ``rclk`` 102.35, ``rst_n`` 105.95, ``test_mode`` 106.91, ``scan_en``
        107.87, ``shift_clk0`` to ``shift_clk3`` 108.83 to 111.71, scan group 2
        115.98 to 118.09, scan group 3 145.60 to 147.61
-     - pin orders, run 022
+     - pin orders, run 033
    * - ``rclk`` insertion and skew at SS
-     - 283.8 ps and 50.4 ps
-     - clock tree check, run 023
+     - 275.5 ps and 40.3 ps
+     - clock tree check, run 033
    * - ``rclk`` reference latency, early and late (ps)
-     - SS 212.9 and 251.9, FF 137.3 and 160.4, TT 163.8 and 192.5
-     - ports-only constraints, run 022
+     - SS 211.8 and 250.7, FF 137.3 and 160.3, TT 162.9 and 191.7
+     - ports-only constraints, run 033
    * - ``cfg_clk`` reference latency, early and late (ps)
-     - SS 132.8 and 159.8, FF 81.7 and 96.9, TT 99.6 and 119.0
-     - ports-only constraints, run 022
+     - SS 131.5 and 158.3, FF 80.7 and 95.6, TT 98.4 and 117.5
+     - ports-only constraints, run 033
    * - ``shift_clk0`` reference latency, early and late (ps)
-     - SS 206.7 and 247.1, FF 135.4 and 159.2, TT 160.4 and 190.1
-     - ports-only constraints, run 022
+     - SS 203.5 and 243.1, FF 133.7 and 157.2, TT 158.2 and 187.5
+     - ports-only constraints, run 033
    * - ``shift_clk1`` reference latency, early and late (ps)
-     - SS 213.4 and 252.6, FF 136.0 and 158.8, TT 163.0 and 191.6
-     - ports-only constraints, run 022
+     - SS 207.4 and 246.0, FF 132.9 and 155.5, TT 158.8 and 187.2
+     - ports-only constraints, run 033
    * - ``shift_clk2`` reference latency, early and late (ps)
-     - SS 191.6 and 226.9, FF 122.1 and 142.6, TT 146.4 and 172.2
-     - ports-only constraints, run 022
+     - SS 188.8 and 225.4, FF 121.1 and 142.4, TT 144.5 and 171.4
+     - ports-only constraints, run 033
    * - ``shift_clk3`` reference latency, early and late (ps)
-     - SS 203.3 and 240.1, FF 131.3 and 153.1, TT 156.3 and 183.6
-     - ports-only constraints, run 022
+     - SS 205.8 and 243.5, FF 134.6 and 157.1, TT 159.5 and 187.5
+     - ports-only constraints, run 033
    * - clock reconvergence credit that the ports-only files lack, at most
-     - ``func`` and ``capture`` SS 23.8, FF 14.3, TT 17.8 ps, ``shift`` SS
-       29.4, FF 17.4, TT 21.8 ps
-     - ports-only constraints, run 022
+     - ``func`` and ``capture`` SS 24.2, FF 14.5, TT 18.0 ps, ``shift`` SS
+       30.3, FF 18.1, TT 22.5 ps
+     - ports-only constraints, run 033
    * - ports through the timing model with the derate, largest difference
        from the flat timing
-     - SS 2.6, FF 1.9, TT 2.1 ps (``func`` and ``capture``, 991 ports)
-     - read-back, run 022
+     - SS 2.4, FF 1.7, TT 2.0 ps (``func`` and ``capture``, 992 ports)
+     - read-back, run 033
    * - static drop at the peak workload, sign-off
-     - 2.82% on VDD and 2.86% on VSS (17.8 and 18.0 mV), open against 2.4%,
-       at 108.6 mW at SS, of which 78.5 mW is the macros' Liberty view that
-       the specification does not count
-     - sign-off, run 023
-   * - static drop, project's own IR check
-     - ``func`` estimate with the specification's macro power 1.17% on VDD
-       and 1.56% on VSS, ``shift`` at 1.25 times its load 0.33% and 0.43%
-     - own IR check, run 023
+     - 2.20% on VDD and 2.23% on VSS (13.9 and 14.0 mV) against 2.4%, at
+       97.2 mW at SS, of which 78.5 mW is the macros' Liberty view
+     - sign-off, run 033
+   * - static drop, project's own IR check, at 1.25 times the load
+     - ``func`` peak with the specification's macro power 0.80% on VDD and
+       0.78% on VSS, ``shift`` 0.23% and 0.24%, against 3%
+     - own IR check, run 033

@@ -315,3 +315,12 @@ repository to try power grids.
      - 0
      - 12,643
      - 031_eco_stage.rst
+   * - 032
+     - whole sign-off of run 031 (make signoff), SIGNOFF PASS, one own bad-input case failed
+     - +71.6
+     - 0
+     - +9.3
+     - 
+     - 0 judged (55 of 273 windows)
+     - 12,643
+     - 032_make_signoff.rst
