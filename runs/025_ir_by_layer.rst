@@ -27,48 +27,75 @@ walks from the worst node back to a feed point, always along the branch that bri
 current, and sums the drop on each layer and via. This solve reads 7 to 12% above sign-off's
 figure, so the shares are what count.
 
-.. list-table:: Run 022, worst macro pin to its feed point
+.. list-table:: Worst macro pin to its feed point, drop in mV, before (run 022) and after (run 031)
    :header-rows: 1
 
    * - layer
-     - VDD (mV)
-     - VSS (mV)
+     - VDD, run 022
+     - VDD, run 031
+     - VSS, run 022
+     - VSS, run 031
    * - macro pins, M4
      - 0.151
+     - 0.150
+     - 0.199
      - 0.199
    * - V4 (M4 to M5)
      - 0.103
+     - 0.119
      - 0.087
+     - 0.105
    * - M5
      - 0.322
+     - 0.218
      - 0.493
+     - 0.336
    * - V5
      - 0.093
+     - 0.031
      - 0.056
+     - 0.083
    * - M6
      - 0.569
+     - 0.152
      - 1.450
+     - 1.020
    * - V6
      - 0.249
+     - 0.030
      - 0.301
+     - 0.229
    * - M7
      - 0.946
+     - 1.274
      - 1.189
+     - 0.388
    * - V7
      - 0.031
+     - 0.038
      - 0.033
+     - 0.023
    * - M8
      - 13.998 (84.8%)
+     - 13.626 (86.7%)
      - 13.170 (77.4%)
+     - 13.304 (84.5%)
    * - V8 and M9
      - 0.041
+     - 0.084
      - 0.032
+     - 0.059
    * - total
      - 16.50
+     - 15.72
      - 17.01
+     - 15.74
 
 The rails and the vias below M4 carry none of this path, since it starts at a macro pin. Run 020 had
-left this unmeasured. The path runs along the M8 strap of the bottom bump row for about 67 um, from
+left this unmeasured. The run-031 columns were made with ``make ir-layers`` on that layout and the
+power of its sign-off. The walk follows one branch, and the wider M6 straps carry current beside
+that branch, so the M8 share along it stays high while the node voltages fall: by this solve 5% on
+VDD and 7% on VSS, and by sign-off's 10% on each rail. The path runs along the M8 strap of the bottom bump row for about 67 um, from
 the corner queue macro to the bump of its rail in the same row. In a checkerboard of four columns
 the two ends of a row carry different rails, so each corner has one rail's bump about 25 um away
 and the other's 50 to 70 um away. M8 and M9 are already at the kit's widest strap (2.0 um, the
