@@ -324,3 +324,12 @@ repository to try power grids.
      - 0 judged (55 of 273 windows)
      - 12,643
      - 032_make_signoff.rst
+   * - 033
+     - whole sign-off of run 031 (make signoff), SIGNOFF PASS, every own check passed
+     - +71.6
+     - 0
+     - +9.3
+     - 
+     - 0 judged (55 of 273 windows, and seeds 1 to 4)
+     - 12,643
+     - 033_make_signoff.rst

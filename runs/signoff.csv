@@ -8,16 +8,16 @@ popayan_pd,bench_random_engines_per_100_triangles,150
 popayan_pd,bench_random_stalled_triangles_per_kcycle,1110
 popayan_pd,bench_random_triangles_per_kcycle,3250
 popayan_pd,bench_triangles_per_kcycle,4000
-popayan_pd,cell_area_um2,9277.22
+popayan_pd,cell_area_um2,9208.26
 popayan_pd,core_area_um2,25098.6
 popayan_pd,die_area_um2,26192.4
-popayan_pd,excepted_endpoints,7064
+popayan_pd,excepted_endpoints,7056
 popayan_pd,exceptions,13
-popayan_pd,hold_slack_ns,0.009449
+popayan_pd,hold_slack_ns,0.009258
 popayan_pd,max_delays_ns,0.9091
 popayan_pd,period_ns,0.9091
-popayan_pd,power_mw,108.631
-popayan_pd,setup_slack_ns,0.071651
-popayan_pd,synth_cells,47823
-popayan_pd,timed_endpoints,95886
-popayan_pd,wire_length_um,485034
+popayan_pd,power_mw,97.2123
+popayan_pd,setup_slack_ns,0.071631
+popayan_pd,synth_cells,47778
+popayan_pd,timed_endpoints,95883
+popayan_pd,wire_length_um,474564
