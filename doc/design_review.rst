@@ -142,10 +142,10 @@ specification.
      - One 50 um grid with the rails alternating in a checkerboard, six bumps
        of each rail over the die with the origin of run 014. IR is treated as
        the hardest power target.
-     - sign-off ir with the feed points from the power-grid settings (runs 013
-       to 021, still above the limit for the macro power that sign-off
-       adds), shift-mode IR by the project's own check (``make shift-ir``,
-       runs 018 and 020)
+     - sign-off ir with the feed points from the power-grid settings, within
+       2.4% since the M5 and M6 straps of run 030 (runs 031 and 033), and the
+       project's own checks at 1.25 times the functional and shift loads
+       (``make func-ir``, ``make shift-ir``, run 033)
    * - 13
      - The ``cfg_clk`` flops have no path to a shift clock.
      - minor

@@ -767,7 +767,9 @@ follows the same rules at transaction level. The bench's runs:
      - random masks, lane gaps, credit and release delays, the random-mask rate
    * - ``short_batches``
      - batches of one to four triangles with every engine releasing each cycle,
-       and one-triangle batches that pile up zero events
+       and one-triangle batches that pile up zero events, then the directed
+       sequences: an empty close onto a pending batch, and each Murphi
+       counterexample replayed at the ports
    * - ``bank_word``
      - release bursts on consecutive batches that share a bank word
    * - ``reset_rclk``
