@@ -333,3 +333,12 @@ repository to try power grids.
      - 0 judged (55 of 273 windows, and seeds 1 to 4)
      - 12,643
      - 033_make_signoff.rst
+   * - 034
+     - release run of commit 9ea97c5 (signoff run --release), SIGNOFF PASS
+     - +71.6
+     - 0
+     - +9.3
+     - 
+     - 0 judged (55 of 273 windows)
+     - 12,643
+     - 034_release.rst
