@@ -28,10 +28,33 @@ set macro_hz 1.1e9                         ;# the rate of the macro figures
 read_db $::env(IR_DB)
 set block [ord::get_db_block]
 
+# GRID RESISTANCE
+# The kit gives M8 and M9 no resistance. The flow takes the extraction rules' 8.4e-3 and 8.9e-3
+# kohm/um at the LEF's 0.040 um width (resistance_m8 and resistance_m9 in flow/settings.tcl), 0.336
+# and 0.356 ohm a square, and the routed database keeps them. Sign-off's own grid model takes 0.40
+# ohm a square on both, M7's sheet resistance (the sign-off command's notes on ASAP7 and on power,
+# 'signoff help closing': "M9 is thin (0.4 ohm a square in signoff)", "signoff takes -resistance
+# 0.01"). Both modes take that larger value here, so that the top-metal drop is not read lower than
+# sign-off reads it; the flow's values stay, since they build the frozen 1.0 database. M8 and M9
+# carry no signal wires, so shift's extracted parasitics and power do not depend on it.
+set grid_resistance 0.01                   ;# kohm/um at 0.040 um: 0.40 ohm a square, M8 and M9
+source $platform_dir/setRC.tcl
+set_layer_rc -layer M8 -resistance $grid_resistance
+set_layer_rc -layer M9 -resistance $grid_resistance
+set grid_sheet {}
+set dbu [$block getDbUnitsPerMicron]
+foreach layer {M8 M9} {
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set ohms [$tech_layer getResistance]
+  set expected [expr {$grid_resistance * 1e3 * [$tech_layer getWidth] / double($dbu)}]
+  if {abs($ohms - $expected) > 1e-3 * $expected} {
+    stop_flow [format "%s takes %g ohm a square in the grid, not the %.3f set" $layer $ohms $expected]
+  }
+  lappend grid_sheet [format "%s %.3f" $layer $ohms]
+}
+puts "$mode-ir: grid sheet resistance [join $grid_sheet {, }] ohm a square"
+
 if {$mode eq "shift"} {
-  source $platform_dir/setRC.tcl
-  set_layer_rc -layer M8 -resistance $resistance_m8
-  set_layer_rc -layer M9 -resistance $resistance_m9
   read_extracted_parasitics $platform_dir/rcx_patterns.rules $out/final.spef
   set ::clock_tree_built 1
   read_constraints constraints/$mode.sdc

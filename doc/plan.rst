@@ -663,12 +663,20 @@ the list, legalizes only the new and resized cells, and routes only the changed
 nets again. It may take a second round, and it stops if anything still misses
 or the router leaves a violation.
 
-A later functional or metal-only change starts from the same routed database.
-Its OpenROAD commands are written to a file and given as
-``make gds ECO_CHANGES=FILE``. The stage applies that file first, so the timing
-rounds and the router check cover the change as well. A metal-only change uses
-only spare cells already placed, so its summary must show no cell added or
-resized, including by the rounds that follow.
+A later functional change starts from the same routed database. Its OpenROAD
+commands are written to a file and given as ``make gds ECO_CHANGES=FILE``. The
+stage applies that file first, so the timing rounds and the router check cover
+the change as well. The 1.0 layout places no spare cells. Its ``final.def``
+holds only the design's cells (59,146 standard cells and 13 macros), 3,797
+``TAPCELL_ASAP7_75t_R`` tap and end cells placed with the grid, and 405,453
+fill cells (``FILLER`` and ``FILLERxp5`` in the R, L and SL flavours) added
+after routing; it has no decap cell and no spare cell. The 721
+instances whose names contain ``spare`` are the spare-slot registers and gates
+of the lane input and coverage units, which are part of the design. A
+functional change on 1.0 therefore adds cells and places them in the rows of
+the routed database before fill, and its summary shows them as added. A
+metal-only change is not possible on this layout: spare cells are open work for
+a later release.
 
 
 Budgets

@@ -2,10 +2,30 @@
 Popayan-PD release 1.0
 =======================
 
-Release 1.0 hands the flat ASAP7 block ``popayan_pd`` to chip integration. It
-is built from commit 9ea97c5. The tag ``v1.0`` sits on the commit that adds
-these notes, and the commits between the two change only documents and run
-records.
+Release 1.0 hands the flat ASAP7 block ``popayan_pd`` to chip integration.
+
+A release is named by the commit of its design, not by a tag. The table
+below gives every release in one row: the commit its layout and views are
+built from, the commit that landed its record (run records and release notes),
+and the sign-off runs it rests on. A later release appends its row below the
+last.
+
+.. list-table:: Releases
+   :header-rows: 1
+   :widths: 10 16 16 58
+
+   * - Release
+     - Design commit
+     - Commit of the record
+     - Sign-off runs
+   * - 1.0
+     - 9ea97c5
+     - e819648
+     - 033 (``make signoff``, ``SIGNOFF PASS popayan_pd: 28 passed``) and 034
+       (``signoff run --release``, ``SIGNOFF PASS popayan_pd: 29 passed``)
+
+Release 1.0 is built from commit 9ea97c5. The commits from there to e819648
+change only documents and run records.
 
 The release rests on these runs, each from a clean checkout of 9ea97c5 with
 ``build/`` linked to an empty folder:
@@ -68,7 +88,7 @@ notes describe each view and how to use it.
 
 The source of the design, the testbench, the constraints by mode, the flow and
 its ECO stage, the sign-off configuration and the documents are in the
-repository at the tag.
+repository at commit 9ea97c5, and the release's records at e819648.
 
 Figures
 =======
@@ -117,5 +137,7 @@ What was not checked
 - Current density is not judged, since the kit's LEF gives no limit.
 - The project's own IR checks take M8 and M9 at the flow's extraction values,
   where sign-off gives them M7's sheet resistance, so their top-metal drop is
-  somewhat lower than sign-off's network would give.
+  somewhat lower than sign-off's network would give. Run 035 ran them again on
+  the same layout at sign-off's 0.40 ohm a square: 0.85% and 0.83% in ``func``,
+  0.24% and 0.25% in ``shift``, against 3%.
 - Glitch power is left out, since the workload runs without cell delays.

@@ -22,4 +22,4 @@ those that run 033 wrote to ``runs/signoff.csv`` and found them equal. The DRC d
 windows as run 033, with 124,786 markers in 15 stock-block rules and none in any other.
 
 The five checks that had nothing to judge are those of run 033 less the record. Nothing was open.
-The release is tagged ``v1.0`` and described in the release notes.
+The release is named by its design commit, 9ea97c5, and described in the release notes.

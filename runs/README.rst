@@ -342,3 +342,12 @@ repository to try power grids.
      - 0 judged (55 of 273 windows)
      - 12,643
      - 034_release.rst
+   * - 035
+     - own IR checks on the layout of run 031 with M8 and M9 at sign-off's 0.40 ohm a square (IR 0.85% / 0.83% func, 0.24% / 0.25% shift)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 035_ir_sheet_resistance.rst
