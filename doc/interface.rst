@@ -339,7 +339,10 @@ A triangle that ends its batch (``last`` set) is also held while the count unit
 cannot take the close: when four earlier batches still wait for their flush, or
 when an engine the batch touched holds 32 earlier batches whose records it has
 not all released. Both states come only from release traffic and short batches,
-and the bound does not apply to such a triangle until they clear.
+and the bound does not apply to such a triangle, or to the triangles after it,
+until they clear. From revision
+1.1 such a hold sets ``ERROR[2]`` (see Close held), so the geometry side can
+see that the bound was suspended.
 
 
 Register port
@@ -399,7 +402,8 @@ Word addresses, all 32 bits wide. Bits not listed read 0 and ignore writes.
      - RO
      - 0x0
      - ``[0]`` release error, ``[1]`` reuse error, each cleared only by
-       ``rst_n``
+       ``rst_n``; ``[2]`` close held since the previous read of ``ERROR``
+       (revision 1.1 on, see Close held)
    * - 0x0B
      - ``STATUS``
      - RO
@@ -409,8 +413,9 @@ Word addresses, all 32 bits wide. Bits not listed read 0 and ignore writes.
    * - 0x0F
      - ``ID``
      - RO
-     - 0x50440100
-     -
+     - 0x50440101
+     - ``[31:16]`` 0x5044, ``[15:8]`` major revision, ``[7:0]`` minor
+       revision. Revision 1.0 reads 0x50440100.
    * - others
      -
      -
@@ -534,6 +539,8 @@ Errors
        returned once, when that field clears, and its counts are not trusted,
        because both uses share one count per engine.
 
+``ERROR[2]`` is not an error of the traffic. It is described in Close held.
+
 Detection is not complete. An extra release that arrives before its batch's
 flush only lowers the final count, and a reuse whose close comes after the
 earlier use has been returned is not seen. A stray release of the open batch
@@ -543,6 +550,61 @@ touches that engine, and that later use is returned one release early. Both bits
 and the block keeps running. Recovery is ``rst_n`` with the resets of the lanes
 and engines. Traffic that breaks the other rules above (a number offered twice,
 extra credits, more than 100 records held) is outside this specification.
+
+
+Close held
+==========
+
+Revision 1.1 adds ``ERROR[2]``, which reports that a closing triangle was held
+at admission since the previous read of ``ERROR``. On revision 1.0 the bit
+reads 0, so software reads ``ID`` to tell the two apart.
+
+The bit is set from one ``rclk`` cycle in which all of these hold:
+
+- the lane head with the expected sequence number (slot 0 of admission) is
+  valid and has ``last`` set,
+- four batches wait for their flush, counting a close accepted in the cycle
+  before (a close that touches no engine counts too), or an engine of the
+  batch's touched set has no zero-event credit. An engine's credit is taken
+  when a batch that touched it closes and given back when the zero event of
+  that batch at that engine has been passed on, 32 credits an engine. The
+  touched set is that of the open batch, counting the group accepted in the
+  cycle before, and this triangle's mask.
+
+Only slot 0 is tested. A close that waits behind a later slot reaches slot 0
+in the next cycle if the slots ahead of it were accepted, and otherwise the
+group waits for another reason. A close that is also short of room in a skid
+sets the bit too. A close refused only for room, a second close in one group
+and a triangle without ``last`` refused while the flush queue is full do not
+set it.
+
+The cycle's result is registered and then kept as pending on the ``rclk``
+side. Every register access takes a copy on the ``rclk`` side (see
+Handshake), and that copy hands the pending bit over to the ``cfg_clk`` side
+and clears it there. A hold in the cycle of the copy stays pending for the
+next access. The ``cfg_clk`` side keeps every bit handed over until a read of
+``ERROR`` returns it, and that read clears it. A read of ``ERROR`` therefore
+returns 1 when a hold was seen between the copy of the previous ``ERROR`` read
+and its own copy, and the read after it returns 0 if no hold came between.
+Because the set term is registered, a hold seen two ``rclk`` cycles or less
+before a copy may go to that access or to the next one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event
+     - ``ERROR[2]``
+   * - ``rst_n``
+     - Cleared on both sides.
+   * - ``cfg_rst_n`` alone
+     - The ``cfg_clk`` side is cleared. A hold still pending on the ``rclk``
+       side arrives with the next access.
+   * - A read of ``ERROR``
+     - Returns what the ``cfg_clk`` side kept, together with what this
+       access's copy handed over, and clears it.
+   * - Any other access
+     - Hands the pending bit over. Nothing is returned or cleared.
 
 
 Resets
@@ -564,7 +626,8 @@ numbers restart at 0. In the block ``rst_n``:
 
 - empties every buffer, skid and queue, and returns each engine's credits to 8,
 - clears the count and pending-mask macros in the 64 cycles after the reset
-  ends, and clears the error bits, so every batch number is free,
+  ends, and clears the error bits (``ERROR[2]`` on both sides of the port), so
+  every batch number is free,
 - sets the expected sequence number to 0,
 - resets the ``rclk`` shadows, then takes a fresh copy of the configuration
   registers, which ``rst_n`` does not change.
@@ -585,7 +648,10 @@ the first cycle after it, completes after the copy.
 - The next write after the reset ends copies the configuration as it then
   stands, the reset values plus whatever that write changed. A read copies
   nothing, so the datapath keeps its configuration until that write.
-- ``ERROR`` and ``STATUS`` are not changed.
+- ``ERROR[1:0]`` and ``STATUS`` are not changed. The holds that ``ERROR[2]``
+  has collected on the ``cfg_clk`` side are cleared, and so is one handed
+  over by an access that the reset cuts short. A hold that the ``rclk`` side
+  has not yet handed over stays there and arrives with the next access.
 - An access under way when ``cfg_rst_n`` asserts is not acknowledged. The
   datapath then holds the old or the newly written value of the register it
   wrote, never a reset value. The master drops ``reg_req`` and may start the
