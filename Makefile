@@ -227,3 +227,5 @@ include checks/checks.mk
 include flow/handoff.mk
 include checks/targets.mk
 include checks/probe.mk
+include eco/close_held.mk
+include eco/close_held/bench.mk

@@ -1,0 +1,138 @@
+# RELEASE 1.1: CLOSE-HELD ERROR BIT
+# The released RTL, bench and model stay as they are. make copies them under build/ and applies the
+# patches in eco/close_held/ to the copy, so that the 1.0 database still rebuilds from rtl/.
+ECO_NAME := close_held
+ECO_BUILD := build/eco/$(ECO_NAME)
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES := $(wildcard eco/$(ECO_NAME)/*.patch)
+ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+
+# PATCHED COPY
+$(ECO_BUILD)/sources.sha256: FORCE
+	$(call content_stamp,$(RTL_FILES) tb/*.sv model/*.py design.json $(ECO_PATCHES) $(wildcard eco/$(ECO_NAME)/bench_runs.json) \
+	  eco/design_json.py)
+
+$(ECO_SRC)/design.json: $(ECO_BUILD)/sources.sha256
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  patch --quiet --no-backup-if-mismatch -d $(ECO_SRC) -p1 < $$patch || exit 1; done
+	python3 -B eco/design_json.py --design design.json --prefix $(ECO_SRC) --output $@
+
+eco-sources: $(ECO_SRC)/design.json
+
+# SYNTHESIS OF THE PATCHED RTL
+# This netlist is only the reference of the equivalence proof. The layout change is written by
+# hand from the RTL change and applied to the 1.0 database.
+ECO_SYNTH_DIR := $(ECO_BUILD)/synth
+
+eco-synth: $(ECO_SRC)/design.json
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+
+eco-equivalence: eco-synth
+	$(MAKE) --no-print-directory equivalence SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)" \
+	  EQ_NAME=eco_$(ECO_NAME)_synth
+
+.PHONY: eco-sources eco-synth eco-equivalence
+
+# LAYOUT CHANGE
+# The change list is computed from the 1.0 database before fill and its scan chains, and applied to
+# that database by a stage of its own. Fill, extraction and the GDS merge then run as in 1.0, in
+# the 1.1 folder.
+ECO_FLOW := build/flow_1_1
+ECO_LEFS = $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef fakeregfile_64x64.lef)
+ECO_CHANGE_INPUTS = $(FLOW)/eco.def $(FLOW)/scan_chains.txt eco/$(ECO_NAME)/changes.py
+
+define eco_change_list
+	python3 -B eco/$(ECO_NAME)/changes.py --def $(FLOW)/eco.def $(addprefix --lef ,$(ECO_LEFS)) \
+	  --chains $(FLOW)/scan_chains.txt --changes $(1)/changes.tcl --chains-out $(1)/scan_chains.txt \
+	  --report $(1)/changes.txt $(2)
+endef
+
+$(ECO_FLOW)/changes.sha256: $(FLOW)/eco.odb FORCE
+	$(call content_stamp,$(ECO_CHANGE_INPUTS))
+
+$(ECO_FLOW)/changes.tcl $(ECO_FLOW)/scan_chains.txt: $(ECO_FLOW)/changes.sha256
+	$(call eco_change_list,$(ECO_FLOW))
+
+$(ECO_FLOW)/eco.sha256: $(ECO_FLOW)/changes.tcl FORCE
+	$(call content_stamp,$(FLOW)/eco.odb $(ECO_FLOW)/changes.tcl eco/$(ECO_NAME)/layout.tcl flow/reports.tcl \
+	  $(FLOW_SCRIPTS) $(CONSTRAINT_SOURCES))
+
+$(ECO_FLOW)/eco.odb: $(ECO_FLOW)/eco.sha256
+	@mkdir -p $(ECO_FLOW)/logs
+	$(BOTH_CORNERS) FLOW_OUT=$(ECO_FLOW) ECO_IN=$(FLOW)/eco.odb ECO_CHANGES=$(ECO_FLOW)/changes.tcl \
+	  $(PNR) eco/$(ECO_NAME)/layout.tcl > $(ECO_FLOW)/logs/eco.log 2>&1 || { tail -n 30 $(ECO_FLOW)/logs/eco.log; exit 1; }
+	@cat $(ECO_FLOW)/reports/eco_1_1_summary.txt
+	cp $(FLOW)/swapped.def $(FLOW)/feed_straps.txt $(ECO_FLOW)/
+
+# Fill, outputs and the GDS as in 1.0, on the changed database, which is not made again here.
+ECO_AS_FLOW = $(MAKE) --no-print-directory -o $(ECO_FLOW)/eco.odb FLOW=$(ECO_FLOW)
+
+eco-1.1: $(ECO_FLOW)/eco.odb
+gds-1.1: $(ECO_FLOW)/eco.odb
+	$(ECO_AS_FLOW) gds
+
+# A tap that names a net the 1.0 database does not have must stop the change list.
+eco-changes-bad: $(FLOW)/eco.odb
+	@mkdir -p $(ECO_BUILD)/bad
+	@if $(call eco_change_list,$(ECO_BUILD)/bad,--taps tests/cases/eco_close_held_missing_tap.txt) \
+	    > $(ECO_BUILD)/bad/run.log 2>&1; then \
+	  echo "the change list took a tap on a net that does not exist"; exit 1; fi
+	@grep -q '^FAIL tap present0: net no_such_net does not exist in the 1.0 database' $(ECO_BUILD)/bad/run.log \
+	  || { cat $(ECO_BUILD)/bad/run.log; echo "the change list failed, but not on the missing net"; exit 1; }
+	@echo "the change list stops on a tap that is not a net of the 1.0 database"
+
+.PHONY: eco-1.1 gds-1.1 eco-changes-bad
+
+# SIGN-OFF CONFIGURATION OF THE CHANGE
+
+signoff/layout_1_1.toml: $(FLOW)/pdn.odb flow/layout_config.py flow/settings.tcl
+	python3 -B flow/layout_config.py --settings flow/settings.tcl --straps $(FLOW)/feed_straps.txt \
+	  --synth $(ECO_SYNTH_DIR)/$(SYNTH_TOP).v --def $(ECO_FLOW)/final.def --gds $(ECO_FLOW)/final.gds --output $@
+
+layout-config-1.1: signoff/layout_1_1.toml
+
+.PHONY: layout-config-1.1
+
+# WHOLE SIGN-OFF OF THE CHANGE
+# The project's own checks run on the 1.1 layout by the 1.0 rules, with the 1.1 folders, the patched
+# RTL and bench, and the 1.1 sign-off power. None of them rebuilds the 1.1 layout.
+ECO_CHECKS := build/checks_1_1
+ECO_SIGNOFF := build/signoff/full_1_1
+ECO_CHECK = $(ECO_AS_FLOW) -o $(ECO_FLOW)/final.odb -o $(ECO_FLOW)/final.def -o $(ECO_FLOW)/final.v \
+  -o $(ECO_FLOW)/final.gds -o $(ECO_FLOW)/final.spef -o $(ECO_FLOW)/place.odb -o $(ECO_FLOW)/scan_chains.txt \
+  RTL_FILES="$(ECO_RTL_FILES)" SYNTH_DIR=$(ECO_SYNTH_DIR) XCHECK_NETLIST=$(ECO_FLOW)/final.v \
+  LAYOUT_TARGETS=$(ECO_CHECKS)/layout_targets SHIFT_IR=$(ECO_CHECKS)/shift_ir SHIFT_IR_SOURCES=signoff/layout_1_1.toml \
+  FUNC_IR_POWER=$(ECO_SIGNOFF)/power/instances.tsv SCAN_SHIFT=$(ECO_CHECKS)/scan_shift \
+  SCAN_PARKED=$(ECO_CHECKS)/parked_high XCHECK=$(ECO_CHECKS)/xcheck PROBE=$(ECO_CHECKS)/probe \
+  PROBE_BENCH="$(abspath $(ECO_SRC)/tb/popayan_pd_tb.sv tb/clock_gate_probe.sv)" HANDOFF=build/handoff_1_1
+
+SIGNOFF_STEPS_1_1 := layout-config-1.1-unchanged signoff-run-1.1 eco-changes-bad floorplan-check \
+  clock-tree-check-routed scan-shift scan-shift-bad scan-shift-parked-high reset-xcheck clock-gate-probe \
+  layout-targets shift-ir func-ir eco-bench eco-model-replay eco-model-replay-bad handoff
+
+signoff-1.1: $(ECO_SRC)/design.json
+	$(MAKE) --no-print-directory eco-synth
+	$(MAKE) --no-print-directory gds-1.1
+	@mkdir -p build/signoff/steps_1_1
+	@status=0; for step in $(SIGNOFF_STEPS_1_1); do \
+	  case $$step in \
+	    *-1.1|eco-*) command="$(MAKE) --no-print-directory $$step" ;; \
+	    *) command="$(ECO_CHECK) $$step" ;; \
+	  esac; \
+	  if $$command > build/signoff/steps_1_1/$$step.log 2>&1; then \
+	    echo "PASS 1.1 $$step"; else echo "FAIL 1.1 $$step (build/signoff/steps_1_1/$$step.log)"; status=1; fi; \
+	done; exit $$status
+
+signoff-run-1.1: $(ECO_SRC)/design.json
+	$(SIGNOFF) run signoff/popayan_pd_1_1.toml -j $(SIGNOFF_JOBS) --record --out $(ECO_SIGNOFF)
+
+layout-config-1.1-unchanged:
+	$(MAKE) --no-print-directory -W flow/layout_config.py layout-config-1.1
+	@git diff --exit-code --stat signoff/layout_1_1.toml \
+	  || { echo "signoff/layout_1_1.toml no longer matches the layout: commit the new one"; exit 1; }
+
+.PHONY: signoff-1.1 signoff-run-1.1 layout-config-1.1-unchanged
