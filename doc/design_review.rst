@@ -9,7 +9,8 @@ from the kit's LEF and Liberty files. Only faults shown by a failing case were
 kept, and the plan was then fixed. Rows 15 to 18 come from a second reading of
 the plan, of limits, resets and mode changes, and row 19 from the directed
 counterexample runs. They held for the plan and are settled in the
-specification.
+specification. Rows 20 to 26 come from the review of the 1.1 change, the
+close-held bit, before its work began.
 
 .. list-table::
    :header-rows: 1
@@ -203,8 +204,75 @@ specification.
      - minor
      - None in the design, since both holds are back-pressure from release
        traffic, which the statement of work leaves outside the bound. The
-       specification's Latency section names both.
-     - no bench run; both cases were run once on the RTL outside the bench
+       specification's Latency section names both. From 1.1, ``ERROR[2]``
+       reports such a hold (rows 20 to 26).
+     - 1.1 bench runs ``close_held_flush`` (the record 19 cycles after its
+       transfer) and ``close_held_zero_credit`` (54 cycles), each with every
+       batch returned once and the bit read 0, 1 and 0; no bench run on 1.0
+   * - 20
+     - Bit 2 cleared only by ``rst_n`` says nothing after the first hold.
+       Short batches with every engine releasing fill the flush queue once,
+       the bit sets, and later traffic with no hold still reads 1.
+     - serious
+     - Bit 2 reports holds since the previous read of ``ERROR``. The
+       ``rclk`` side hands its pending bit over at each access's copy and
+       clears it, and the ``cfg_clk`` side keeps it until a read of ``ERROR``
+       returns and clears it. A set in the clearing cycle wins.
+     - directed runs ``close_held_flush``, ``close_held_zero_credit`` and
+       ``close_held_open_batch`` (reads 0, 1, 0), ``close_held_cfg_pending``
+       and ``close_held_cfg_handed`` (``cfg_rst_n`` alone between the hold and
+       the read)
+   * - 21
+     - The ECO's cells cannot come from a second synthesis. A term such as
+       "slot 3 fits its engines' room" exists in 1.0 only merged into the
+       admission cut, so a resynthesized netlist connects to nets that the
+       1.0 database lacks.
+     - serious
+     - The set term tests slot 0 only and drops the room clause. The cells are
+       written by hand and tap only nets checked to exist in the 1.0 database.
+       The resynthesized netlist is only the equivalence reference.
+     - sign-off equiv and rtl of the 1.1 configuration; ``make
+       eco-changes-bad`` (a tap on a net that does not exist stops the change
+       list)
+   * - 22
+     - Running the 1.0 repair rounds after the change would size or buffer
+       1.0 cells if a tapped admission net lost slack, which moves cells and
+       breaks the frozen placement.
+     - moderate
+     - The set term is registered once before use. Repair marks every 1.0 cell
+       and net dont_touch, and the stage stops if a 1.0 cell changed.
+     - sign-off frozen (placement) and goals on cells moved, resized and
+       removed (0 each)
+   * - 23
+     - Both new ``rclk`` flops on one chain make its length L+1 and the lengths
+       differ by three.
+     - moderate
+     - Each new flop goes to the scan-in end of a shortest chain, in that
+       chain's group and slice, so lengths still differ by one at most.
+     - floorplan check of the 1.1 chains (928 to 929 flops) and the shift
+       simulation through every chain
+   * - 24
+     - Mutants of the set term's exclusions survive, since the bit is sticky
+       and already set in the runs that could show them.
+     - moderate
+     - The reference model predicts bit 2 and the bench compares it at each
+       read of ``ERROR``. Negative runs start from a fresh reset.
+     - ``close_held_second_close``, ``close_held_room`` and
+       ``close_held_flush_room`` (bit clear), sign-off mutants of the 1.1
+       configuration
+   * - 25
+     - ``ID`` reads the same on 1.0 and 1.1, so a 1.1 driver on a 1.0 part
+       takes bit 2's 0 as "bound held".
+     - moderate
+     - ``ID`` reads 0x50440101. The specification says bit 2 reads 0 before
+       1.1.
+     - every 1.1 bench read of ``ID``; sign-off rtl of the 1.1 configuration
+   * - 26
+     - The order between the set term and the one-close-per-group rule was not
+       defined, for a last triangle behind an earlier last in its group.
+     - minor
+     - Moot with slot 0 only.
+     - ``close_held_second_close``
 
 Each directed run ``cex_*`` replays, at the ports, the counterexample that
 ``make model`` finds once the fix is taken out of a model, timed so that the

@@ -865,3 +865,103 @@ traced it there. The outline is frozen with the RTL at a die of 204.660 by
 From the freeze on, an RTL change needs a reason from a sign-off or flow
 report, a review finding or a failing test, and its commit names that reason.
 A change after sign-off is made as an ECO on the routed database.
+
+
+Release 1.1: close held
+=======================
+
+Release 1.1 adds ``ERROR[2]`` (close held) and moves ``ID`` to revision 1.1, as
+the specification's Close held section gives them. The released RTL, bench,
+model and layout scripts stay as they are, so ``make`` still rebuilds and signs
+off 1.0. The change is a set of patches in ``eco/close_held`` (RTL, bench and
+model) that ``make eco-sources`` applies to a copy under
+``build/eco/close_held/src``, and a stage of its own on the 1.0 database before
+fill (``build/flow/eco.odb``). The patched RTL is synthesized only as the
+reference of the equivalence proof (``make eco-synth``).
+
+Change list
+-----------
+
+``eco/close_held/changes.py`` holds the new cells, written by hand from the RTL
+change, and the 1.0 nets that they tap. It stops if a tap is not a net of the
+1.0 database with a driver (``make eco-changes-bad`` shows it on a made-up
+net). The new logic is four flops, 36 gates, a lockup latch and four scan-in
+buffers:
+
+- the set term, eleven gates between the admission cut and slot 0's registers.
+  It taps the complements of the open batch's touched set, of slot 0's mask and
+  of the zero-event credits at the admission cut's own gates, the flush queue's
+  full term, slot 0's clock-gate enable (``present[0]``) and the input of its
+  ``last`` register. Each adds one small load to a net of the admission loop,
+  and nothing else of the loop changes. The term is registered in
+  ``close_held`` before it sets anything.
+- the pending bit, its handover at the copy and ``status_hold[3]`` on the
+  ``rclk`` side, computed from the copy's own registers.
+- on the ``cfg_clk`` side the kept bit, the clear by a read of ``ERROR``, and
+  the read data of ``ERROR[2]`` and of ``ID[0]``. The two ``reg_rdata`` registers
+  take an OR of their old input and the new term, so their old logic is
+  untouched.
+
+The combinational nets of the 1.0 netlist carry no RTL names. We found them by
+simulation, running seven bench runs on the RTL and on the routed netlist and
+matching every net's value, cycle by cycle, against the RTL signal or its
+complement (50,321 ``rclk`` and 9,135 ``cfg_clk`` cycles). The equivalence
+checks then prove the result. The first version tapped the touched registers'
+inputs, which have ``rst`` merged in, so the set term started from the reset
+tree (550 ps at SS) and missed setup by 100 ps. The complements at the cut's own
+gates arrive earlier and carry no reset.
+
+Placement and scan
+------------------
+
+Each new cell goes to the free site nearest the mean of its nets' centres. No
+1.0 cell moves: the stage locks every 1.0 instance while it legalizes the new
+ones, and checks afterwards that each keeps its master, place and orientation.
+
+The new flops are scan flops at the scan-in end of one of the shortest chains,
+so chain lengths still differ by one at most. In 1.0 chains 11 (group 2) and 15
+(group 3) are the two with 927 flops. ``close_held`` therefore goes to chain 15
+and sits at the west edge of group 3's slice, 41 um from its logic, and the
+pending bit goes to chain 11, next to the register port. ``status_hold[3]`` and
+the ``cfg_clk`` flop go to chains 5 and 6 of group 1, which holds the register
+port, and the ``cfg_clk`` flop gets a lockup latch ahead of the chain's first
+``rclk`` flop, as in 1.0. Every chain then has 928 or 929 flops. A buffer at
+each chain's old head takes the scan-in wire to the new flop, so that the long
+wire is a new net that repair may change. Each new flop takes the clock of the
+nearest flop of its group's branch (``cfg_clk`` for the ``cfg_clk`` flop), and
+the chain and group definition is written again from the new chains.
+
+Routing and repair
+------------------
+
+Nets whose pins changed lose their wires and are routed again. For timing
+repair every 1.0 instance and net is marked dont_touch, so repair can only size
+new cells and buffer new nets. Fill, extraction and the GDS merge then run by
+the 1.0 rules in ``build/flow_1_1``.
+
+Change bounds
+-------------
+
+The 1.1 sign-off configuration keeps the locked limits and adds a ``[frozen]``
+table whose start is the 1.0 database before fill. It keeps ports, pins, pin
+order, outline and placement, and sets these bounds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Figure
+     - Bound
+     - Reason
+   * - cells moved, resized, removed
+     - 0
+     - No 1.0 cell may change. Repair touches new cells only.
+   * - cells added
+     - 60
+     - 45 written cells, and up to 15 from repair on the new nets.
+   * - nets rerouted
+     - 150
+     - About 50 new nets, 44 tapped nets, the four clock nets, scan enable
+       nets and the scan-in nets that gain a pin, about 120 in all, and 30
+       for repair.
+

@@ -51,6 +51,8 @@ define eco_change_list
 	  --report $(1)/changes.txt $(2)
 endef
 
+# The 1.1 checks run the 1.0 rules with FLOW set to the 1.1 folder, where these rules stand aside.
+ifneq ($(FLOW),$(ECO_FLOW))
 $(ECO_FLOW)/changes.sha256: $(FLOW)/eco.odb FORCE
 	$(call content_stamp,$(ECO_CHANGE_INPUTS))
 
@@ -67,6 +69,7 @@ $(ECO_FLOW)/eco.odb: $(ECO_FLOW)/eco.sha256
 	  $(PNR) eco/$(ECO_NAME)/layout.tcl > $(ECO_FLOW)/logs/eco.log 2>&1 || { tail -n 30 $(ECO_FLOW)/logs/eco.log; exit 1; }
 	@cat $(ECO_FLOW)/reports/eco_1_1_summary.txt
 	cp $(FLOW)/swapped.def $(FLOW)/feed_straps.txt $(ECO_FLOW)/
+endif
 
 # Fill, outputs and the GDS as in 1.0, on the changed database, which is not made again here.
 ECO_AS_FLOW = $(MAKE) --no-print-directory -o $(ECO_FLOW)/eco.odb FLOW=$(ECO_FLOW)
@@ -110,7 +113,7 @@ ECO_CHECK = $(ECO_AS_FLOW) -o $(ECO_FLOW)/final.odb -o $(ECO_FLOW)/final.def -o 
   SCAN_PARKED=$(ECO_CHECKS)/parked_high XCHECK=$(ECO_CHECKS)/xcheck PROBE=$(ECO_CHECKS)/probe \
   PROBE_BENCH="$(abspath $(ECO_SRC)/tb/popayan_pd_tb.sv tb/clock_gate_probe.sv)" HANDOFF=build/handoff_1_1
 
-SIGNOFF_STEPS_1_1 := layout-config-1.1-unchanged signoff-run-1.1 eco-changes-bad floorplan-check \
+SIGNOFF_STEPS_1_1 := layout-config-1.1-unchanged signoff-run-1.1 eco-changes-bad floorplan-check-1.1 \
   clock-tree-check-routed scan-shift scan-shift-bad scan-shift-parked-high reset-xcheck clock-gate-probe \
   layout-targets shift-ir func-ir eco-bench eco-model-replay eco-model-replay-bad handoff
 
@@ -121,11 +124,21 @@ signoff-1.1: $(ECO_SRC)/design.json
 	@status=0; for step in $(SIGNOFF_STEPS_1_1); do \
 	  case $$step in \
 	    *-1.1|eco-*) command="$(MAKE) --no-print-directory $$step" ;; \
-	    *) command="$(ECO_CHECK) $$step" ;; \
+	    *) command="$(MAKE) --no-print-directory ECO_STEP=$$step eco-check-step" ;; \
 	  esac; \
 	  if $$command > build/signoff/steps_1_1/$$step.log 2>&1; then \
 	    echo "PASS 1.1 $$step"; else echo "FAIL 1.1 $$step (build/signoff/steps_1_1/$$step.log)"; status=1; fi; \
 	done; exit $$status
+
+# The floorplan and scan targets on the changed database before fill, with the 1.1 chains.
+floorplan-check-1.1: $(ECO_FLOW)/eco.odb
+	python3 checks/floorplan_check.py --def $(ECO_FLOW)/eco.def --floorplan-def $(FLOW)/swapped.def \
+	  --settings flow/settings.tcl --chains $(ECO_FLOW)/scan_chains.txt
+
+# One project check of SIGNOFF_STEPS_1_1, by its 1.0 rule, on the 1.1 layout.
+eco-check-step: $(ECO_SRC)/design.json
+	@test -n "$(ECO_STEP)" || { echo "eco-check-step needs ECO_STEP"; exit 1; }
+	$(ECO_CHECK) $(ECO_STEP)
 
 signoff-run-1.1: $(ECO_SRC)/design.json
 	$(SIGNOFF) run signoff/popayan_pd_1_1.toml -j $(SIGNOFF_JOBS) --record --out $(ECO_SIGNOFF)
@@ -135,4 +148,4 @@ layout-config-1.1-unchanged:
 	@git diff --exit-code --stat signoff/layout_1_1.toml \
 	  || { echo "signoff/layout_1_1.toml no longer matches the layout: commit the new one"; exit 1; }
 
-.PHONY: signoff-1.1 signoff-run-1.1 layout-config-1.1-unchanged
+.PHONY: signoff-1.1 signoff-run-1.1 layout-config-1.1-unchanged eco-check-step floorplan-check-1.1

@@ -142,14 +142,15 @@ CELLS = [
 
 # NEW FLOPS
 # The instance names are those that synthesis gives the patched RTL's registers. Each flop drives
-# the complement of its register on QN. The group decides the slice and the scan chain.
+# the complement of its register on QN. The group decides the slice and the scan chain: one flop
+# a group keeps the groups' sizes within one, and the cfg_clk flop goes to the register port's.
 FLOPS = [
     {"name": "close_held", "instance": "u_order_merge.close_held$_DFF_P_", "short": "set",
      "d": "held_term", "group": 3},
     {"name": "pending", "instance": "u_reg_port.u_shadow.close_held_pending$_SDFF_PP0_", "short": "pending",
      "d": "pending_next", "group": 2},
     {"name": "status_held", "instance": "u_reg_port.u_shadow.status_hold[3]$_DFFE_PP_", "short": "status",
-     "d": "status_next", "group": 1},
+     "d": "status_next", "group": 0},
     {"name": "seen", "instance": "u_reg_port.close_held_seen$_SDFFE_PP0P_", "short": "seen",
      "d": "seen_next", "group": "cfg"},
 ]
