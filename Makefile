@@ -172,6 +172,9 @@ ci:
 	$(MAKE) floorplan-check-cases
 	$(MAKE) clock-gate-probe
 	$(MAKE) clock-gate-probe-bad
+	$(MAKE) eco-sources
+	$(SIGNOFF) run signoff/popayan_pd_1_1.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_1_1
+	$(MAKE) eco-model-replay-bad
 
 floorplan: $(FLOW)/floorplan.odb
 pdn: $(FLOW)/pdn.odb

@@ -52,7 +52,15 @@ define eco_change_list
 endef
 
 # The 1.1 checks run the 1.0 rules with FLOW set to the 1.1 folder, where these rules stand aside.
-ifneq ($(FLOW),$(ECO_FLOW))
+# There only the fill stage may run, so that no check rebuilds the 1.1 layout from its synthesis.
+ifeq ($(FLOW),$(ECO_FLOW))
+define run_stage
+	@test "$(1)" = final || { echo "the stage $(1) does not run in $(ECO_FLOW); make gds-1.1 makes that layout"; exit 1; }
+	@mkdir -p $(FLOW)/logs
+	/usr/bin/time -f '$(1) %e s' -a -o $(FLOW)/logs/times.txt $(2) > $(FLOW)/logs/$(1).log 2>&1 \
+	  || { tail -n 30 $(FLOW)/logs/$(1).log; exit 1; }
+endef
+else
 $(ECO_FLOW)/changes.sha256: $(FLOW)/eco.odb FORCE
 	$(call content_stamp,$(ECO_CHANGE_INPUTS))
 
@@ -75,7 +83,10 @@ endif
 ECO_AS_FLOW = $(MAKE) --no-print-directory -o $(ECO_FLOW)/eco.odb FLOW=$(ECO_FLOW)
 
 eco-1.1: $(ECO_FLOW)/eco.odb
+# The DEF is written by the fill stage's recipe, so the GDS is judged in a second call, which sees
+# its new date.
 gds-1.1: $(ECO_FLOW)/eco.odb
+	$(ECO_AS_FLOW) final
 	$(ECO_AS_FLOW) gds
 
 # A tap that names a net the 1.0 database does not have must stop the change list.

@@ -145,7 +145,7 @@ CELLS = [
 # the complement of its register on QN. The group decides the slice and the scan chain: one flop
 # a group keeps the groups' sizes within one, and the cfg_clk flop goes to the register port's.
 FLOPS = [
-    {"name": "close_held", "instance": "u_order_merge.close_held$_DFF_P_", "short": "set",
+    {"name": "close_held", "instance": "u_order_merge.close_held$_SDFF_PP0_", "short": "set",
      "d": "held_term", "group": 3},
     {"name": "pending", "instance": "u_reg_port.u_shadow.close_held_pending$_SDFF_PP0_", "short": "pending",
      "d": "pending_next", "group": 2},

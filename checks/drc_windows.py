@@ -1,0 +1,77 @@
+"""Windows that a DRC output folder holds, from the shapes of each window's GDS.
+
+The die is cut into columns and lines of about 10 um. Each window file holds every shape that
+touches its window enlarged by a margin, so the window is the one that the most shapes touch.
+"""
+
+import argparse
+import math
+import sys
+from pathlib import Path
+
+import klayout.db as db
+
+MARGIN_UM = 0.6
+
+
+def window_of(path, width, height):
+    layout = db.Layout()
+    layout.read(str(path))
+    top = layout.top_cell()
+    boxes = []
+    for layer in layout.layer_indexes():
+        for shape in top.shapes(layer).each():
+            box = shape.dbbox()
+            boxes.append((box.left, box.bottom, box.right, box.top))
+    if not boxes:
+        raise ValueError(f"{path} holds no shapes")
+    centres_x = sorted((left + right) / 2 for left, _, right, _ in boxes)
+    centres_y = sorted((bottom + top) / 2 for _, bottom, _, top in boxes)
+    middle_x = int(centres_x[len(centres_x) // 2] // width)
+    middle_y = int(centres_y[len(centres_y) // 2] // height)
+    best = None
+    for column in range(middle_x - 1, middle_x + 2):
+        for line in range(middle_y - 1, middle_y + 2):
+            x0, y0 = column * width - MARGIN_UM, line * height - MARGIN_UM
+            x1, y1 = x0 + width + 2 * MARGIN_UM, y0 + height + 2 * MARGIN_UM
+            touching = sum(1 for left, bottom, right, top in boxes
+                           if left <= x1 and right >= x0 and bottom <= y1 and top >= y0)
+            if best is None or touching > best[0]:
+                best = (touching, column, line)
+    touching, column, line = best
+    return column, line, touching / len(boxes)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("folders", nargs="+", help="DRC output folders (drc/ of a sign-off run)")
+    parser.add_argument("--die", type=float, nargs=2, required=True, metavar=("WIDTH", "HEIGHT"), help="um")
+    parser.add_argument("--columns", type=int, required=True)
+    parser.add_argument("--lines", type=int, required=True)
+    args = parser.parse_args()
+    width, height = args.die[0] / args.columns, args.die[1] / args.lines
+
+    seen = set()
+    for folder in args.folders:
+        files = sorted(Path(folder).glob("window*.gds"), key=lambda path: int(path.stem[6:]))
+        if not files:
+            sys.exit(f"FAIL {folder} holds no window files")
+        windows = []
+        for path in files:
+            column, line, share = window_of(path, width, height)
+            if share < 0.95:
+                sys.exit(f"FAIL {path}: the best square holds only {100 * share:.1f}% of the shapes")
+            windows.append((column, line))
+        new = set(windows) - seen
+        seen |= set(windows)
+        print(f"{folder}: {len(windows)} windows, {len(new)} not drawn before, {len(seen)} in all")
+        print("  " + " ".join(f"{column},{line}" for column, line in sorted(windows)))
+    total = args.columns * args.lines
+    missing = sorted(set((c, l) for c in range(args.columns) for l in range(args.lines)) - seen)
+    print(f"windows drawn {len(seen)} of {total}")
+    if missing:
+        print("not drawn: " + " ".join(f"{column},{line}" for column, line in missing))
+
+
+if __name__ == "__main__":
+    main()
