@@ -190,7 +190,7 @@ layout-config: signoff/layout.toml
 
 # WHOLE SIGN-OFF
 # Rebuilds the layout and the hand-off views, runs the sign-off command and every own check, and
-# fails if any of them fails. Each step runs even when an earlier one failed, and its log stays in
+# fails if any of them fails. Release 1.1 follows on the same 1.0 database (eco/close_held.mk). Each step runs even when an earlier one failed, and its log stays in
 # build/signoff/steps. The committed sign-off configuration must match the layout it describes.
 SIGNOFF_STEPS := layout-config-unchanged signoff-run floorplan-check floorplan-check-cases \
   clock-tree-check-routed clock-tree-check-cases scan-shift scan-shift-bad scan-shift-parked-high \
@@ -204,7 +204,8 @@ signoff:
 	@status=0; for step in $(SIGNOFF_STEPS); do \
 	  if $(MAKE) --no-print-directory $$step > build/signoff/steps/$$step.log 2>&1; then \
 	    echo "PASS $$step"; else echo "FAIL $$step (build/signoff/steps/$$step.log)"; status=1; fi; \
-	done; exit $$status
+	done; \
+	$(MAKE) --no-print-directory signoff-1.1 || status=1; exit $$status
 
 # The run's figures go to runs/signoff.csv, which is committed with the run record.
 SIGNOFF_JOBS ?= 6

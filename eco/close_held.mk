@@ -125,7 +125,7 @@ ECO_CHECK = $(ECO_AS_FLOW) -o $(ECO_FLOW)/final.odb -o $(ECO_FLOW)/final.def -o 
   PROBE_BENCH="$(abspath $(ECO_SRC)/tb/popayan_pd_tb.sv tb/clock_gate_probe.sv)" HANDOFF=build/handoff_1_1
 
 SIGNOFF_STEPS_1_1 := layout-config-1.1-unchanged signoff-run-1.1 eco-changes-bad floorplan-check-1.1 \
-  clock-tree-check-routed scan-shift scan-shift-bad scan-shift-parked-high reset-xcheck clock-gate-probe \
+  clock-tree-check-1.1 scan-shift scan-shift-bad scan-shift-parked-high reset-xcheck clock-gate-probe-1.1 \
   layout-targets shift-ir func-ir eco-bench eco-model-replay eco-model-replay-bad handoff
 
 signoff-1.1: $(ECO_SRC)/design.json
@@ -146,6 +146,26 @@ floorplan-check-1.1: $(ECO_FLOW)/eco.odb
 	python3 checks/floorplan_check.py --def $(ECO_FLOW)/eco.def --floorplan-def $(FLOW)/swapped.def \
 	  --settings flow/settings.tcl --chains $(ECO_FLOW)/scan_chains.txt
 
+# The clock tree check on the filled 1.1 layout, without the 1.0 rule's second make call, which
+# would take the 1.1 layout for one to rebuild.
+clock-tree-check-1.1:
+	$(ECO_CHECK) clock-tree-check-final
+
+clock-tree-check-final:
+	@mkdir -p $(CLOCK_RUNS)
+	@$(call clock_check,$(FLOW)/final.def,$(CLOCK_MAX_INSERTION),$(CLOCK_MAX_SKEW),final)
+
+# The clock gate probe on the patched RTL. Its mutant patches name rtl/, so they are written again
+# for the patched copy's place.
+ECO_PROBE_CASES := $(ECO_BUILD)/probe_cases
+
+clock-gate-probe-1.1: $(ECO_SRC)/design.json
+	rm -rf $(ECO_PROBE_CASES)
+	mkdir -p $(ECO_PROBE_CASES)
+	for patch in $(PROBE_CASES)/*.patch; do \
+	  sed -E 's#^(---|\+\+\+) ([ab])/rtl/#\1 \2/$(ECO_SRC)/rtl/#' $$patch > $(ECO_PROBE_CASES)/$$(basename $$patch); done
+	$(ECO_CHECK) PROBE_CASES=$(ECO_PROBE_CASES) clock-gate-probe
+
 # One project check of SIGNOFF_STEPS_1_1, by its 1.0 rule, on the 1.1 layout.
 eco-check-step: $(ECO_SRC)/design.json
 	@test -n "$(ECO_STEP)" || { echo "eco-check-step needs ECO_STEP"; exit 1; }
@@ -159,4 +179,5 @@ layout-config-1.1-unchanged:
 	@git diff --exit-code --stat signoff/layout_1_1.toml \
 	  || { echo "signoff/layout_1_1.toml no longer matches the layout: commit the new one"; exit 1; }
 
-.PHONY: signoff-1.1 signoff-run-1.1 layout-config-1.1-unchanged eco-check-step floorplan-check-1.1
+.PHONY: signoff-1.1 signoff-run-1.1 layout-config-1.1-unchanged eco-check-step floorplan-check-1.1 \
+  clock-tree-check-1.1 clock-tree-check-final clock-gate-probe-1.1
