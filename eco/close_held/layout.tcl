@@ -275,7 +275,7 @@ foreach scene [sta::scenes] {
 write_db $out/eco.odb
 write_def $out/eco.def
 report_stage_timing $reports eco_1_1
-set summary [open $reports/eco_1_1_summary.txt w]
+set summary [open $reports/eco_1_1_summary.txt a]
 puts $summary "cells_added $added"
 puts $summary "cells_moved $moved"
 puts $summary "cells_resized $resized"
