@@ -259,7 +259,9 @@ following:
 - The datapath keeps its copy of the configuration and goes on with it until
   the next register write, which copies the configuration as it then stands.
   A read copies nothing.
-- ``ERROR`` and ``STATUS`` do not change.
+- ``ERROR[1:0]`` and ``STATUS`` do not change. From revision 1.1 the holds
+  that ``ERROR[2]`` has collected on the ``cfg_clk`` side are cleared, and a
+  hold still pending on the ``rclk`` side arrives with the next access.
 - An access under way is not acknowledged. The master drops ``reg_req`` and
   may start it again from the first cycle after the reset ends.
 

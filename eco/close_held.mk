@@ -125,8 +125,9 @@ ECO_CHECK = $(ECO_AS_FLOW) -o $(ECO_FLOW)/final.odb -o $(ECO_FLOW)/final.def -o 
   PROBE_BENCH="$(abspath $(ECO_SRC)/tb/popayan_pd_tb.sv tb/clock_gate_probe.sv)" HANDOFF=build/handoff_1_1
 
 SIGNOFF_STEPS_1_1 := layout-config-1.1-unchanged signoff-run-1.1 eco-changes-bad floorplan-check-1.1 \
-  clock-tree-check-1.1 scan-shift scan-shift-bad scan-shift-parked-high reset-xcheck clock-gate-probe-1.1 \
-  layout-targets shift-ir func-ir eco-bench eco-model-replay eco-model-replay-bad handoff
+  clock-tree-check-1.1 scan-shift scan-shift-bad scan-shift-parked-high reset-xcheck reset-xcheck-bad \
+  clock-gate-probe-1.1 layout-targets shift-ir shift-ir-bad func-ir func-ir-bad eco-bench eco-model-replay \
+  eco-model-replay-bad handoff
 
 signoff-1.1: $(ECO_SRC)/design.json
 	$(MAKE) --no-print-directory eco-synth
