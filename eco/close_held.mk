@@ -124,7 +124,7 @@ ECO_CHECK = $(ECO_AS_FLOW) -o $(ECO_FLOW)/final.odb -o $(ECO_FLOW)/final.def -o 
   SCAN_PARKED=$(ECO_CHECKS)/parked_high XCHECK=$(ECO_CHECKS)/xcheck PROBE=$(ECO_CHECKS)/probe \
   PROBE_BENCH="$(abspath $(ECO_SRC)/tb/popayan_pd_tb.sv tb/clock_gate_probe.sv)" HANDOFF=build/handoff_1_1
 
-SIGNOFF_STEPS_1_1 := layout-config-1.1-unchanged signoff-run-1.1 eco-changes-bad floorplan-check-1.1 \
+SIGNOFF_STEPS_1_1 := layout-config-unchanged-1.1 signoff-run-1.1 eco-changes-bad floorplan-check-1.1 \
   clock-tree-check-1.1 scan-shift scan-shift-bad scan-shift-parked-high reset-xcheck reset-xcheck-bad \
   clock-gate-probe-1.1 layout-targets shift-ir shift-ir-bad func-ir func-ir-bad eco-bench eco-model-replay \
   eco-model-replay-bad handoff
@@ -175,10 +175,10 @@ eco-check-step: $(ECO_SRC)/design.json
 signoff-run-1.1: $(ECO_SRC)/design.json
 	$(SIGNOFF) run signoff/popayan_pd_1_1.toml -j $(SIGNOFF_JOBS) --record --out $(ECO_SIGNOFF)
 
-layout-config-1.1-unchanged:
+layout-config-unchanged-1.1:
 	$(MAKE) --no-print-directory -W flow/layout_config.py layout-config-1.1
 	@git diff --exit-code --stat signoff/layout_1_1.toml \
 	  || { echo "signoff/layout_1_1.toml no longer matches the layout: commit the new one"; exit 1; }
 
-.PHONY: signoff-1.1 signoff-run-1.1 layout-config-1.1-unchanged eco-check-step floorplan-check-1.1 \
+.PHONY: signoff-1.1 signoff-run-1.1 layout-config-unchanged-1.1 eco-check-step floorplan-check-1.1 \
   clock-tree-check-1.1 clock-tree-check-final clock-gate-probe-1.1
