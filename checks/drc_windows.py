@@ -66,6 +66,18 @@ def main():
         seen |= set(windows)
         print(f"{folder}: {len(windows)} windows, {len(new)} not drawn before, {len(seen)} in all")
         print("  " + " ".join(f"{column},{line}" for column, line in sorted(windows)))
+
+        # MARKERS BY RULE
+        markers = Path(folder) / "violations.txt"
+        if not markers.exists():
+            sys.exit(f"FAIL {markers} is missing")
+        rules = {}
+        for number, line in enumerate(markers.read_text().splitlines(), 1):
+            words = line.split()
+            if len(words) != 5:
+                sys.exit(f"FAIL {markers}:{number} is not a rule and a box: {line}")
+            rules[words[0]] = rules.get(words[0], 0) + 1
+        print("  markers " + " ".join(f"{rule} {count}" for rule, count in sorted(rules.items())))
     total = args.columns * args.lines
     missing = sorted(set((c, l) for c in range(args.columns) for l in range(args.lines)) - seen)
     print(f"windows drawn {len(seen)} of {total}")

@@ -351,3 +351,21 @@ repository to try power grids.
      - 
      - 
      - 035_ir_sheet_resistance.rst
+   * - 036
+     - release 1.1: the close-held change on the 1.0 routed database before fill, routed changes, filled, GDS
+     - +33.0
+     - 0
+     - +10.1
+     - 
+     - 0
+     - 12,648
+     - 036_close_held_eco.rst
+   * - 037
+     - whole sign-off of 1.0 and 1.1 from a clean checkout (make signoff), SIGNOFF PASS both, every own check passed
+     - +71.6 (1.0), +36.6 (1.1)
+     - 0
+     - +9.3
+     - 
+     - 0 judged (55 of 273 windows)
+     - 12,643 (1.0), 12,648 (1.1)
+     - 037_make_signoff.rst

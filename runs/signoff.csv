@@ -21,3 +21,25 @@ popayan_pd,setup_slack_ns,0.071631
 popayan_pd,synth_cells,47778
 popayan_pd,timed_endpoints,95883
 popayan_pd,wire_length_um,474564
+popayan_pd_1_1,bench_cycles,9972
+popayan_pd_1_1,bench_held_triangles_per_kcycle,4000
+popayan_pd_1_1,bench_max_latency_cycles,7
+popayan_pd_1_1,bench_peak_end_ns,8824
+popayan_pd_1_1,bench_peak_start_ns,8369
+popayan_pd_1_1,bench_random_engines_per_100_triangles,150
+popayan_pd_1_1,bench_random_stalled_triangles_per_kcycle,1110
+popayan_pd_1_1,bench_random_triangles_per_kcycle,3250
+popayan_pd_1_1,bench_triangles_per_kcycle,4000
+popayan_pd_1_1,cell_area_um2,9213.47
+popayan_pd_1_1,core_area_um2,25098.6
+popayan_pd_1_1,die_area_um2,26192.4
+popayan_pd_1_1,excepted_endpoints,7084
+popayan_pd_1_1,exceptions,13
+popayan_pd_1_1,hold_slack_ns,0.009258
+popayan_pd_1_1,max_delays_ns,0.9091
+popayan_pd_1_1,period_ns,0.9091
+popayan_pd_1_1,power_mw,97.2188
+popayan_pd_1_1,setup_slack_ns,0.03664
+popayan_pd_1_1,synth_cells,47693
+popayan_pd_1_1,timed_endpoints,95910
+popayan_pd_1_1,wire_length_um,475393
