@@ -554,6 +554,14 @@ Until the block is signed off the views come from the best routed database, and
 the README says so.
 
 
+Release 1.1 adds cells to the same layout and keeps its pins, pin order,
+outline and supply pins. ``make signoff-1.1`` writes the same views from the
+1.1 database into ``build/handoff_1_1`` and reads each back in the same way.
+Its chain and group definition lists 14,850 flops and 4 lockup latches, chains
+of 928 and 929 flops, and the ports-only constraints take ``rclk`` latencies
+within 0.01 ps of those below (run 037).
+
+
 Layout figures
 ==============
 
