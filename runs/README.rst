@@ -369,3 +369,12 @@ repository to try power grids.
      - 0 judged (55 of 273 windows)
      - 12,643 (1.0), 12,648 (1.1)
      - 037_make_signoff.rst
+   * - 038
+     - release runs of 1.0 and 1.1 (signoff run --release), SIGNOFF PASS both, record equal to run 037
+     - +71.6 (1.0), +36.6 (1.1)
+     - 0
+     - +9.3
+     - 
+     - 0 judged (55 of 273 windows)
+     - 12,643 (1.0), 12,648 (1.1)
+     - 038_release.rst
