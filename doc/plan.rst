@@ -922,10 +922,12 @@ The new flops are scan flops at the scan-in end of one of the shortest chains,
 so chain lengths still differ by one at most. In 1.0 chains 11 (group 2) and 15
 (group 3) are the two with 927 flops. ``close_held`` therefore goes to chain 15
 and sits at the west edge of group 3's slice, 41 um from its logic, and the
-pending bit goes to chain 11, next to the register port. ``status_hold[3]`` and
-the ``cfg_clk`` flop go to chains 5 and 6 of group 1, which holds the register
-port, and the ``cfg_clk`` flop gets a lockup latch ahead of the chain's first
-``rclk`` flop, as in 1.0. Every chain then has 928 or 929 flops. A buffer at
+pending bit goes to chain 11, next to the register port. The ``cfg_clk`` flop
+goes to chain 6 of group 1, which holds the register port, with a lockup latch
+ahead of the chain's first ``rclk`` flop, as in 1.0. ``status_hold[3]`` goes to
+chain 2 at the east edge of group 0's slice, 28 um from its logic, so that each
+group gains one flop and the groups' sizes still differ by one at most. Every
+chain then has 928 or 929 flops. A buffer at
 each chain's old head takes the scan-in wire to the new flop, so that the long
 wire is a new net that repair may change. Each new flop takes the clock of the
 nearest flop of its group's branch (``cfg_clk`` for the ``cfg_clk`` flop), and
