@@ -378,3 +378,12 @@ repository to try power grids.
      - 0 judged (55 of 273 windows)
      - 12,643 (1.0), 12,648 (1.1)
      - 038_release.rst
+   * - 039
+     - DRC of the 1.1 layout with seeds 1 to 34 and 47 to 52 (signoff --only drc), every draw passed
+     - 
+     - 
+     - 
+     - 
+     - 0 judged (231 of 273 windows over 41 draws)
+     - 12,648
+     - 039_drc_draws.rst
