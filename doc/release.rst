@@ -1,8 +1,10 @@
-=======================
-Popayan-PD release 1.0
-=======================
+===================
+Popayan-PD releases
+===================
 
-Release 1.0 hands the flat ASAP7 block ``popayan_pd`` to chip integration.
+Each release hands the flat ASAP7 block ``popayan_pd`` to chip integration.
+Release 1.1 adds the close-held bit, ``ERROR[2]``, as a functional change on
+the routed layout of release 1.0, which stays buildable and signed off.
 
 A release is named by the commit of its design, not by a tag. The table
 below gives every release in one row: the commit its layout and views are
@@ -23,6 +25,111 @@ last.
      - e819648
      - 033 (``make signoff``, ``SIGNOFF PASS popayan_pd: 28 passed``) and 034
        (``signoff run --release``, ``SIGNOFF PASS popayan_pd: 29 passed``)
+   * - 1.1
+     - fb1a69b
+     - c07dc58
+     - 037 (``make signoff`` of 1.0 and 1.1, ``SIGNOFF PASS popayan_pd: 28
+       passed`` and ``SIGNOFF PASS popayan_pd_1_1: 29 passed``)
+       and 038 (``signoff run --release`` of both, ``SIGNOFF PASS popayan_pd:
+       29 passed`` and ``SIGNOFF PASS popayan_pd_1_1: 30 passed``)
+
+
+Release 1.1
+===========
+
+What changed and why
+--------------------
+
+A batch's last triangle waits at admission while the count unit cannot take
+its close, and can then reach its engines 19 to 53 cycles after its transfer,
+outside the ten-cycle bound on which the geometry side retires its order
+tracking. In 1.0 nothing showed that the bound had been suspended. Release 1.1
+adds ``ERROR[2]`` (close held), which reports such a hold since the previous
+read of ``ERROR``, and moves ``ID`` to 0x50440101 so that software can tell the
+two releases apart. The interface specification, section Close held, gives
+the bit, and the design review rows 20 to 26 the faults found in the plan of
+the change.
+
+The change is made the way a change on a frozen design is made:
+
+- ``rtl/``, ``tb/``, ``model/`` and the 1.0 layout scripts are unchanged, so
+  ``make signoff`` still rebuilds and signs off 1.0.
+- The RTL, bench and model changes are patches in ``eco/close_held``, applied
+  by ``make eco-sources`` to a copy under ``build/eco/close_held/src``.
+- The layout change is a stage of its own on the 1.0 database before fill
+  (``make eco-1.1``): 45 cells written by hand from the RTL change, tapping
+  only nets of the 1.0 database, placed in free sites, their nets routed
+  again, and repair on new cells and nets only. Fill and the GDS merge then
+  run by the 1.0 rules (``make gds-1.1``). The plan, section Release 1.1, and
+  run 036 describe it.
+- ``signoff/popayan_pd_1_1.toml`` signs it off with the same locked limits, a
+  ``[frozen]`` table from the 1.0 database before fill, and bounds on the
+  cells added (46 against 60), moved, resized and removed (0 each) and the
+  nets rerouted (121 against 150).
+
+Runs
+----
+
+Both runs were made in one clean checkout with ``build/`` linked to an empty
+folder and the locked limits beside the checkout. The 1.0 part of run 037 ran
+at bafac1c and the 1.1 part, and run 038, at fb1a69b, which differs from
+bafac1c only in the name of one make step. The design content of 1.1 is that of
+fb1a69b, and its 1.0 part is that of 9ea97c5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Run
+     - What was run
+     - Result
+   * - 037
+     - ``make signoff``: 1.0 from synthesis to GDS with its hand-off views,
+       whole sign-off and own checks, then 1.1 from the 1.0 database with its
+       own sign-off, own checks and hand-off views, each sign-off with
+       ``--record``
+     - ``SIGNOFF PASS popayan_pd: 28 passed`` and
+       ``SIGNOFF PASS popayan_pd_1_1: 29 passed``, and every project check and
+       its bad inputs passed for both (``runs/037_make_signoff.rst``)
+   * - 038
+     - ``signoff run --release`` of ``signoff/popayan_pd.toml`` and of
+       ``signoff/popayan_pd_1_1.toml``, each with its own ``--out``
+     - ``SIGNOFF PASS popayan_pd: 29 passed`` and
+       ``SIGNOFF PASS popayan_pd_1_1: 30 passed``, the record check equal to
+       run 037's figures and nothing open (``runs/038_release.rst``)
+   * - 039
+     - sign-off's DRC with ``--seed`` 1 to 34 and 47 to 52 on the 1.1 layout
+     - every draw passed; 231 of the 273 windows drawn over 41 draws, 42 never
+       (``runs/039_drc_draws.rst``)
+
+Hand-off views of 1.1
+---------------------
+
+``make handoff`` in the 1.1 steps writes the same views as 1.0 from the 1.1
+database into ``build/handoff_1_1`` and reads each back as the table below for
+1.0 gives. The pins, pin order, outline and supply pins are those of 1.0. The
+chain and group definition has 14,850 flops and 4 lockup latches, chains of
+928 and 929 flops.
+
+What was not checked in 1.1
+---------------------------
+
+- The taps of the change were found by simulating the 1.0 netlist against the
+  RTL, and are proved only through the equivalence of the whole 1.1 netlist
+  with the patched RTL and its synthesis (sign-off ``equiv`` and ``rtl``). The
+  project's own proof of the 1.1 netlist against the patched RTL did not
+  finish in its 496 s budget and is not a check of the release.
+- The bench predicts ``ERROR[2]`` exactly in the close-held runs and the
+  workload, and leaves 14 of 34 reads in the other runs undecided, because the
+  ports do not show the flush queue or the zero-event credits.
+- DRC of the whole die. 41 draws of sign-off's DRC reached 231 of the 273
+  windows, and the 42 over the macro columns and along the top edge were
+  never drawn (run 039).
+- The items that 1.0 lists below as not checked hold for 1.1 as well.
+
+
+Release 1.0
+===========
 
 Release 1.0 is built from commit 9ea97c5. The commits from there to e819648
 change only documents and run records.
@@ -50,7 +157,7 @@ Run 033 rebuilt the layout of run 031 byte for byte (``final.gds`` sha256
 1df62924...), and run 034 judged those same files.
 
 What is handed over
-===================
+-------------------
 
 ``make handoff`` writes every view from the routed database into
 ``build/handoff``, reads each back with the tool an integrator would use, and
@@ -91,7 +198,7 @@ its ECO stage, the sign-off configuration and the documents are in the
 repository at commit 9ea97c5, and the release's records at e819648.
 
 Figures
-=======
+-------
 
 The README's table of targets gives the figures of run 033. In short: setup
 +71.6 ps at SS and hold +9.3 ps at FF in every mode, TNS 0, ``rclk`` insertion
@@ -99,7 +206,7 @@ The README's table of targets gives the figures of run 033. In short: setup
 triangles per 1,000 cycles, and a worst latency of 7 cycles.
 
 Known limitations
-=================
+-----------------
 
 - The register-file macros are the kit's abstract stubs. Their GDS cells are
   empty and their timing view is typical only, so every macro path is an
@@ -121,7 +228,7 @@ Known limitations
   not detected, as the interface specification states.
 
 What was not checked
-====================
+--------------------
 
 - Sign-off's DRC draws 55 of the die's 273 windows a run. Run 033 and seeds 1
   to 4 together checked about 147 windows, counted from the cells in each
