@@ -65,7 +65,7 @@ The change is made the way a change on a frozen design is made:
 - ``signoff/popayan_pd_1_1.toml`` signs it off with the same locked limits, a
   ``[frozen]`` table from the 1.0 database before fill, and bounds on the
   cells added (46 against 60), moved, resized and removed (0 each) and the
-  nets rerouted (121 against 150).
+  nets rerouted (122 against 150).
 
 Runs
 ----
@@ -74,7 +74,8 @@ Both runs were made in one clean checkout with ``build/`` linked to an empty
 folder and the locked limits beside the checkout. The 1.0 part of run 037 ran
 at bafac1c and the 1.1 part, and run 038, at fb1a69b, which differs from
 bafac1c only in the name of one make step. The design content of 1.1 is that of
-fb1a69b, and its 1.0 part is that of 9ea97c5.
+fb1a69b, and its 1.0 part is that of 9ea97c5. Run 039 ran in the working copy
+on the same 1.1 layout (``final.gds`` sha256 579649f6... in both).
 
 .. list-table::
    :header-rows: 1
@@ -117,8 +118,8 @@ What was not checked in 1.1
 - The taps of the change were found by simulating the 1.0 netlist against the
   RTL, and are proved only through the equivalence of the whole 1.1 netlist
   with the patched RTL and its synthesis (sign-off ``equiv`` and ``rtl``). The
-  project's own proof of the 1.1 netlist against the patched RTL did not
-  finish in its 496 s budget and is not a check of the release.
+  project's own proof of the 1.1 netlist against the patched RTL ended
+  undecided within its 600 s budget and is not a check of the release.
 - The bench predicts ``ERROR[2]`` exactly in the close-held runs and the
   workload, and leaves 14 of 34 reads in the other runs undecided, because the
   ports do not show the flush queue or the zero-event credits.
