@@ -5,8 +5,8 @@ touches its window enlarged by a margin, so the window is the one that the most 
 """
 
 import argparse
-import math
 import sys
+from multiprocessing import Pool
 from pathlib import Path
 
 import klayout.db as db
@@ -48,17 +48,20 @@ def main():
     parser.add_argument("--die", type=float, nargs=2, required=True, metavar=("WIDTH", "HEIGHT"), help="um")
     parser.add_argument("--columns", type=int, required=True)
     parser.add_argument("--lines", type=int, required=True)
+    parser.add_argument("--jobs", type=int, default=1)
+    parser.add_argument("--every", action="store_true", help="fail unless every window was drawn")
     args = parser.parse_args()
     width, height = args.die[0] / args.columns, args.die[1] / args.lines
 
     seen = set()
+    pool = Pool(args.jobs)
     for folder in args.folders:
         files = sorted(Path(folder).glob("window*.gds"), key=lambda path: int(path.stem[6:]))
         if not files:
             sys.exit(f"FAIL {folder} holds no window files")
         windows = []
-        for path in files:
-            column, line, share = window_of(path, width, height)
+        found = pool.starmap(window_of, [(path, width, height) for path in files])
+        for path, (column, line, share) in zip(files, found):
             if share < 0.95:
                 sys.exit(f"FAIL {path}: the best square holds only {100 * share:.1f}% of the shapes")
             windows.append((column, line))
@@ -83,6 +86,8 @@ def main():
     print(f"windows drawn {len(seen)} of {total}")
     if missing:
         print("not drawn: " + " ".join(f"{column},{line}" for column, line in missing))
+        if args.every:
+            sys.exit(f"FAIL {len(missing)} windows were never drawn")
 
 
 if __name__ == "__main__":

@@ -182,3 +182,37 @@ layout-config-unchanged-1.1:
 
 .PHONY: signoff-1.1 signoff-run-1.1 layout-config-unchanged-1.1 eco-check-step floorplan-check-1.1 \
   clock-tree-check-1.1 clock-tree-check-final clock-gate-probe-1.1
+
+# DRC OVER THE WHOLE DIE
+# Sign-off's DRC checks 55 of the die's 273 windows a run, and a seed draws others. With the default
+# draw, these seeds draw every window of the 1.1 layout at least once. The draw favours windows with
+# many wires, so the seeds for the sparse windows were picked from draws that were stopped once
+# their windows were cut. A changed layout needs a new pick.
+ECO_DRC := build/signoff/drc_1_1
+DRC_SEEDS_1_1 := default $(shell seq 1 34) 47 48 49 50 51 52 55 62 69 79 107 110 117 125 137 140 197 206 221 \
+  231 242 246 250 252 261 263 274 313 316 332 436
+DRC_DRAWS_1_1 := $(foreach seed,$(DRC_SEEDS_1_1),$(ECO_DRC)/$(seed)/report.json)
+DRC_WINDOWS = python3 -B checks/drc_windows.py --die 204.66 127.98 --columns 21 --lines 13 --jobs 8
+
+$(ECO_DRC)/gds.sha256: FORCE
+	$(call content_stamp,$(ECO_FLOW)/final.gds signoff/popayan_pd_1_1.toml signoff/block.toml signoff/layout_1_1.toml)
+
+$(DRC_DRAWS_1_1): $(ECO_DRC)/%/report.json: $(ECO_DRC)/gds.sha256 $(ECO_SRC)/design.json
+	$(SIGNOFF) run signoff/popayan_pd_1_1.toml --only drc $(if $(filter default,$*),,--seed $*) -j 2 --out $(@D) \
+	  > $(@D).log 2>&1 || { tail -n 20 $(@D).log; exit 1; }
+
+# Every draw must pass, and every window must be drawn.
+drc-draws-1.1: $(DRC_DRAWS_1_1)
+	$(DRC_WINDOWS) --every $(addsuffix drc,$(dir $(DRC_DRAWS_1_1))) > $(ECO_DRC)/windows.txt \
+	  || { tail -n 3 $(ECO_DRC)/windows.txt; exit 1; }
+	tail -n 1 $(ECO_DRC)/windows.txt
+
+# The default draw alone leaves windows out, which the tally must fail on.
+drc-windows-bad: $(ECO_DRC)/default/report.json
+	@if $(DRC_WINDOWS) --every $(ECO_DRC)/default/drc > $(ECO_DRC)/windows_bad.txt; then \
+	  echo "the window tally passed one draw as the whole die"; exit 1; fi
+	@grep -q '^not drawn: ' $(ECO_DRC)/windows_bad.txt \
+	  || { echo "the window tally failed, but not on the windows left out"; exit 1; }
+	@echo "the window tally fails when windows are left out"
+
+.PHONY: drc-draws-1.1 drc-windows-bad
