@@ -74,8 +74,8 @@ Both runs were made in one clean checkout with ``build/`` linked to an empty
 folder and the locked limits beside the checkout. The 1.0 part of run 037 ran
 at bafac1c and the 1.1 part, and run 038, at fb1a69b, which differs from
 bafac1c only in the name of one make step. The design content of 1.1 is that of
-fb1a69b, and its 1.0 part is that of 9ea97c5. Run 039 ran in the working copy
-on the same 1.1 layout (``final.gds`` sha256 579649f6... in both).
+fb1a69b, and its 1.0 part is that of 9ea97c5. Runs 039 and 040 ran in the
+working copy on the same 1.1 layout (``final.gds`` sha256 579649f6... in both).
 
 .. list-table::
    :header-rows: 1
@@ -102,6 +102,11 @@ on the same 1.1 layout (``final.gds`` sha256 579649f6... in both).
      - sign-off's DRC with ``--seed`` 1 to 34 and 47 to 52 on the 1.1 layout
      - every draw passed; 231 of the 273 windows drawn over 41 draws, 42 never
        (``runs/039_drc_draws.rst``)
+   * - 040
+     - sign-off's DRC with 25 more seeds picked to draw those 42 windows
+       (``make -j 5 drc-draws-1.1``)
+     - every draw passed; all 273 windows drawn over 66 draws, no marker
+       outside the stock-block rules (``runs/040_whole_die_drc.rst``)
 
 Hand-off views of 1.1
 ---------------------
@@ -123,9 +128,6 @@ What was not checked in 1.1
 - The bench predicts ``ERROR[2]`` exactly in the close-held runs and the
   workload, and leaves 14 of 34 reads in the other runs undecided, because the
   ports do not show the flush queue or the zero-event credits.
-- DRC of the whole die. 41 draws of sign-off's DRC reached 231 of the 273
-  windows, and the 42 over the macro columns and along the top edge were
-  never drawn (run 039).
 - The items that 1.0 lists below as not checked hold for 1.1 as well.
 
 

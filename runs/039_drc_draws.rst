@@ -42,3 +42,5 @@ Not checked: 42 windows were never drawn in 41 draws. Ten lie over the west queu
 (line 12), where few wires run. The sign-off command's notes say its draw favours the windows that
 hold more wires. The last 24 draws added 19 windows between them. The list is at the end of
 ``runs/039_drc_windows.txt``. Whole-die DRC is therefore not reached.
+
+Run 040 drew the other 42 windows with seeds picked for them.

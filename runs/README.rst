@@ -387,3 +387,13 @@ repository to try power grids.
      - 0 judged (231 of 273 windows over 41 draws)
      - 12,648
      - 039_drc_draws.rst
+   * - 040
+     - DRC of the 1.1 layout with 25 seeds picked for the windows that run 039 left out, and the
+       default draw again (make drc-draws-1.1), every draw passed
+     - 
+     - 
+     - 
+     - 
+     - 0 judged (273 of 273 windows over 66 draws)
+     - 12,648
+     - 040_whole_die_drc.rst
