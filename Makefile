@@ -28,6 +28,11 @@ export PLATFORM_DIR
 export FLOW_OUT := $(FLOW)
 export FLOW_SDC
 export SIGNOFF_CORNER := SS
+
+# GRADE
+# The layout closes at the faster part's clock, and is signed off at both grades.
+RCLK_GRADE_MHZ ?= 1200
+export RCLK_GRADE_MHZ
 export SIGNOFF_ROLE := slow
 
 # Stages from the clock tree on repair setup at SS and hold at FF in one session.
@@ -37,7 +42,7 @@ BOTH_CORNERS := env -u SIGNOFF_CORNER -u SIGNOFF_ROLE FLOW_CORNERS="SS FF"
 # A stage reruns when the content of its inputs changes, not their dates.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo "$(2)"; } > $@.new
+	@{ sha256sum $(1); echo "$(2) RCLK_GRADE_MHZ=$(RCLK_GRADE_MHZ)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -172,9 +177,7 @@ ci:
 	$(MAKE) floorplan-check-cases
 	$(MAKE) clock-gate-probe
 	$(MAKE) clock-gate-probe-bad
-	$(MAKE) eco-sources
-	$(SIGNOFF) run signoff/popayan_pd_1_1.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_1_1
-	$(MAKE) eco-model-replay-bad
+	$(MAKE) model-replay-bad
 
 floorplan: $(FLOW)/floorplan.odb
 pdn: $(FLOW)/pdn.odb
@@ -190,7 +193,7 @@ layout-config: signoff/layout.toml
 
 # WHOLE SIGN-OFF
 # Rebuilds the layout and the hand-off views, runs the sign-off command and every own check, and
-# fails if any of them fails. Release 1.1 follows on the same 1.0 database (eco/close_held.mk). Each step runs even when an earlier one failed, and its log stays in
+# fails if any of them fails. Each step runs even when an earlier one failed, and its log stays in
 # build/signoff/steps. The committed sign-off configuration must match the layout it describes.
 SIGNOFF_STEPS := layout-config-unchanged signoff-run floorplan-check floorplan-check-cases \
   clock-tree-check-routed clock-tree-check-cases scan-shift scan-shift-bad scan-shift-parked-high \
@@ -204,8 +207,7 @@ signoff:
 	@status=0; for step in $(SIGNOFF_STEPS); do \
 	  if $(MAKE) --no-print-directory $$step > build/signoff/steps/$$step.log 2>&1; then \
 	    echo "PASS $$step"; else echo "FAIL $$step (build/signoff/steps/$$step.log)"; status=1; fi; \
-	done; \
-	$(MAKE) --no-print-directory signoff-1.1 || status=1; exit $$status
+	done; exit $$status
 
 # The run's figures go to runs/signoff.csv, which is committed with the run record.
 SIGNOFF_JOBS ?= 6
@@ -231,5 +233,3 @@ include checks/checks.mk
 include flow/handoff.mk
 include checks/targets.mk
 include checks/probe.mk
-include eco/close_held.mk
-include eco/close_held/bench.mk

@@ -47,7 +47,7 @@
       "+test=errors",
       "+test=fill_engine",
       "+test=cfg_reset_copy",
-      "+test=latency",
+      "+test=latency +then=close_held",
       "+test=capture"
     ]
   },

@@ -97,7 +97,8 @@ define model_replay_run
 	  || { grep -v '^LOG' $(MODEL_REPLAY)/$(1).sim.log | tail -n 20; exit 1; }
 	grep -q '^BENCH PASS' $(MODEL_REPLAY)/$(1).sim.log || { echo "$(1): the bench run did not pass"; exit 1; }
 	grep '^LOG' $(MODEL_REPLAY)/$(1).sim.log > $(MODEL_REPLAY)/$(1).log
-	$(MODEL_PYTHON) $(MODEL_DIR)/popayan_pd_model.py --skid-depth $(MODEL_SKID_DEPTH) --replay $(MODEL_REPLAY)/$(1).log
+	$(MODEL_PYTHON) $(MODEL_DIR)/popayan_pd_model.py --skid-depth $(MODEL_SKID_DEPTH) --replay $(MODEL_REPLAY)/$(1).log \
+	  | tee $(MODEL_REPLAY)/$(1).out
 
 endef
 
@@ -105,6 +106,9 @@ endef
 # missing return is still owed at the end.
 model-replay: $(MODEL_REPLAY)/bench.f
 	$(call model_replay_run,empty_reuse,+test=empty_reuse)
+	$(call model_replay_run,close_held,+test=close_held)
+	@grep -q 'ERROR\[2\] undecided at 0 of [1-9]' $(MODEL_REPLAY)/close_held.out \
+	  || { echo "the model left a read of ERROR in the close-held runs undecided"; exit 1; }
 
 # A copy of that log with one return of batch 6 moved ahead of the first use's last release, changed
 # to batch 7 or dropped must fail the replay.
@@ -124,10 +128,31 @@ MODEL_BAD_EARLY := '/ release 0 6$$/ && !moved { print $$1, $$2, "return", 6; mo
 MODEL_BAD_CHANGED := '/ return 6$$/ && !changed { $$4 = 7; changed = 1 } { print }'
 MODEL_BAD_DROPPED := '/ return 6$$/ { seen++; if (seen == 2) next } { print }'
 
+# A copy of the close-held log with one read of ERROR[2] turned from 1 to 0, and another from 0 to 1,
+# must fail the replay on that bit.
+define model_replay_bad_error
+	awk $(2) $(MODEL_REPLAY)/close_held.log > $(MODEL_REPLAY)/bad_$(1).log
+	@cmp -s $(MODEL_REPLAY)/close_held.log $(MODEL_REPLAY)/bad_$(1).log && { echo "no read of ERROR to change for $(1)"; exit 1; } || true
+	@if $(MODEL_PYTHON) $(MODEL_DIR)/popayan_pd_model.py --skid-depth $(MODEL_SKID_DEPTH) \
+	    --replay $(MODEL_REPLAY)/bad_$(1).log > $(MODEL_REPLAY)/bad_$(1).out 2>&1; then \
+	  cat $(MODEL_REPLAY)/bad_$(1).out; echo "the replay passed the bad log $(1)"; exit 1; fi
+	@grep -q 'ERROR\[2\] read $(3)' $(MODEL_REPLAY)/bad_$(1).out \
+	  || { cat $(MODEL_REPLAY)/bad_$(1).out; echo "the replay failed $(1), but not on ERROR[2]"; exit 1; }
+	@echo "replay fails on $(1): $$(cut -c1-200 $(MODEL_REPLAY)/bad_$(1).out)"
+
+endef
+
+MODEL_BAD_CLEARED := '$$3 == "reg_begin" { error = $$4 == 0 && $$5 == "0a" } \
+  $$3 == "reg_end" && error && $$4 == "00000004" && !done { $$4 = "00000000"; done = 1 } { print }'
+MODEL_BAD_SET := '$$3 == "reg_begin" { error = $$4 == 0 && $$5 == "0a" } \
+  $$3 == "reg_end" && error && $$4 == "00000000" && !done { $$4 = "00000004"; done = 1 } { print }'
+
 model-replay-bad: model-replay
 	$(call model_replay_bad,early,$(MODEL_BAD_EARLY),returned before release)
 	$(call model_replay_bad,changed,$(MODEL_BAD_CHANGED),batch 7 returned while not closed)
 	$(call model_replay_bad,dropped,$(MODEL_BAD_DROPPED),batch 6 was never returned)
+	$(call model_replay_bad_error,cleared,$(MODEL_BAD_CLEARED),0)
+	$(call model_replay_bad_error,set,$(MODEL_BAD_SET),1)
 
 # Every run that design.json lists, under the name that its plusargs give
 MODEL_BENCH_RUNS := $(shell python3 -c "import json; print(' '.join(a.replace(' ', '~') for a in json.load(open('design.json'))['bench']['plusargs']))" 2>/dev/null)

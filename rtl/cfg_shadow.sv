@@ -12,14 +12,15 @@ module cfg_shadow (
   output logic             ack_level,
   output logic             need_copy,
   output logic             running,
-  output logic [2:0]       status_hold,    // ready, reuse error, release error
+  output logic [3:0]       status_hold,    // close held, ready, reuse error, release error
   output logic [1:0]       tile_size,
   output logic [5:0][63:0] map_plane,
   output logic [5:0]       eng_enable,
   output logic             cfg_valid,
   input  logic             err_release,
   input  logic             err_reuse,
-  input  logic             clear_done
+  input  logic             clear_done,
+  input  logic             close_held
 );
 
   // SYNCHRONIZERS
@@ -71,7 +72,26 @@ module cfg_shadow (
   // clear_done alone because this copy makes cfg_valid true.
   always_ff @(posedge clk) begin
     if (copy) begin
-      status_hold <= {clear_done, error_reuse, error_release};
+      status_hold[2:0] <= {clear_done, error_reuse, error_release};
+    end
+  end
+
+  // CLOSE HELD
+  // Each copy hands the pending bit to the cfg_clk side. A hold in the copy
+  // cycle stays pending for the next access.
+  logic close_held_pending;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      close_held_pending <= 1'b0;
+    end else begin
+      close_held_pending <= close_held || (close_held_pending && !copy);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (copy) begin
+      status_hold[3] <= close_held_pending;
     end
   end
 

@@ -17,7 +17,8 @@ module order_merge #(
   output logic [3:0][5:0]  acc_mask,
   output logic [3:0][8:0]  acc_batch,
   output logic [3:0]       acc_last,
-  output logic [3:0][63:0] acc_handle
+  output logic [3:0][63:0] acc_handle,
+  output logic             close_held    // slot 0 close held in the cycle before
 );
 
   logic [3:0][14:0]              expected;        // expected + slot
@@ -170,6 +171,22 @@ module order_merge #(
           default: room[e] <= room_after[e][0];
         endcase
       end
+    end
+  end
+
+  // CLOSE HELD
+  // Slot 0 only, and without the room clause, so that the term taps signals
+  // the admission cut already has. It is registered before any use.
+  logic held_term;
+
+  assign held_term = present[0] && slot_last[0]
+                     && (flush_full || (|((open_touched | slot_mask[0]) & ~zc_avail)));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      close_held <= 1'b0;
+    end else begin
+      close_held <= held_term;
     end
   end
 

@@ -112,6 +112,7 @@ module popayan_pd #(
   logic [5:0]             bank_clear_done;
   logic                   free_clear_done;
   logic                   clear_done;
+  logic                   close_held;
   logic                   lanes_open;
   logic [3:0]             buffer_valid;
   logic [3:0][103:0]      buffer_data;
@@ -208,7 +209,8 @@ module popayan_pd #(
     .cfg_valid    (cfg_valid),
     .err_release  (|count_error),
     .err_reuse    (reuse_error),
-    .clear_done   (clear_done)
+    .clear_done   (clear_done),
+    .close_held   (close_held)
   );
 
   // Lanes stay closed until every macro is cleared and the first
@@ -267,7 +269,8 @@ module popayan_pd #(
     .acc_mask     (acc_mask),
     .acc_batch    (acc_batch),
     .acc_last     (acc_last),
-    .acc_handle   (acc_handle)
+    .acc_handle   (acc_handle),
+    .close_held   (close_held)
   );
 
   // ENGINES

@@ -18,10 +18,11 @@ module reg_port (
   output logic             cfg_valid,
   input  logic             err_release,
   input  logic             err_reuse,
-  input  logic             clear_done
+  input  logic             clear_done,
+  input  logic             close_held
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5044_0100;
+  localparam logic [31:0] ID_VALUE = 32'h5044_0101;
 
   // No register is wider than 24 bits.
   logic unused_wdata;
@@ -97,7 +98,9 @@ module reg_port (
   logic        start;
   logic        write;
   logic [31:0] file_rdata;
-  logic [2:0]  status_hold;
+  logic [3:0]  status_hold;
+  logic        close_held_seen;
+  logic        close_held_read;
   logic [31:0] read_value;
 
   assign start = state == IDLE && running_sync && (reg_req || need_copy_sync);
@@ -106,11 +109,29 @@ module reg_port (
   always_comb begin
     read_value = file_rdata;
     if (reg_addr == 6'h0a) begin
-      read_value = {30'd0, status_hold[1:0]};
+      read_value = {29'd0, close_held_read, status_hold[1:0]};
     end else if (reg_addr == 6'h0b) begin
       read_value = {31'd0, status_hold[2]};
     end else if (reg_addr == 6'h0f) begin
       read_value = ID_VALUE;
+    end
+  end
+
+  // CLOSE HELD
+  // Holds handed over at each copy are kept here until a read of ERROR
+  // returns them. The rclk side in reset clears them too.
+  logic copy_done;
+  logic error_read;
+
+  assign close_held_read = close_held_seen || status_hold[3];
+  assign copy_done       = state == COPY && ack_sync;
+  assign error_read      = copy_done && access && !reg_we && reg_addr == 6'h0a;
+
+  always_ff @(posedge cfg_clk) begin
+    if (port_rst || !running_sync || error_read) begin
+      close_held_seen <= 1'b0;
+    end else if (copy_done) begin
+      close_held_seen <= close_held_read;
     end
   end
 
@@ -197,7 +218,8 @@ module reg_port (
     .cfg_valid      (cfg_valid),
     .err_release    (err_release),
     .err_reuse      (err_reuse),
-    .clear_done     (clear_done)
+    .clear_done     (clear_done),
+    .close_held     (close_held)
   );
 
 endmodule
