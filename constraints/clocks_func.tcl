@@ -1,6 +1,6 @@
 # FUNCTIONAL CLOCKS
 
-create_clock -name rclk -period 909.1 [get_ports rclk]
+create_clock -name rclk -period $rclk_period [get_ports rclk]
 create_clock -name cfg_clk -period 5000 [get_ports cfg_clk]
 
 set_clock_uncertainty -setup 30 [get_clocks {rclk cfg_clk}]

@@ -1,5 +1,6 @@
 set constraints_dir [file dirname [info script]]
 
+source $constraints_dir/grade.tcl
 source $constraints_dir/clocks_func.tcl
 
 # MODE

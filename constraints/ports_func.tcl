@@ -1,24 +1,31 @@
+# RCLK BUDGETS
+# The neighbours run at the part's grade too, so each rclk budget is a share of the period.
+set lane_budget [expr {0.550 * $rclk_period}]
+set release_budget [expr {0.440 * $rclk_period}]
+set return_budget [expr {0.495 * $rclk_period}]
+set record_budget [expr {0.352 * $rclk_period}]
+
 # LANES
 
 set rclk_outside [at_mean_arrival rclk]
 
 set lane_inputs [get_ports {lane*_valid lane*_data[*]}]
-set_input_delay {*}$rclk_outside -max 500 $lane_inputs
+set_input_delay {*}$rclk_outside -max $lane_budget $lane_inputs
 set_input_delay {*}$rclk_outside -min 0 $lane_inputs
-set_output_delay {*}$rclk_outside -max 500 [get_ports lane*_ready]
+set_output_delay {*}$rclk_outside -max $lane_budget [get_ports lane*_ready]
 set_output_delay {*}$rclk_outside -min 0 [get_ports lane*_ready]
 
 # ENGINES
 
 set engine_inputs [get_ports {eng*_credit eng*_rel_valid eng*_rel_batch[*]}]
-set_input_delay {*}$rclk_outside -max 400 $engine_inputs
+set_input_delay {*}$rclk_outside -max $release_budget $engine_inputs
 set_input_delay {*}$rclk_outside -min 0 $engine_inputs
-set_output_delay {*}$rclk_outside -max 320 [get_ports {eng*_rec_valid eng*_rec_data[*]}]
+set_output_delay {*}$rclk_outside -max $record_budget [get_ports {eng*_rec_valid eng*_rec_data[*]}]
 set_output_delay {*}$rclk_outside -min 0 [get_ports {eng*_rec_valid eng*_rec_data[*]}]
 
 # BATCH RETURNS
 
-set_output_delay {*}$rclk_outside -max 450 [get_ports {ret_valid ret_batch[*]}]
+set_output_delay {*}$rclk_outside -max $return_budget [get_ports {ret_valid ret_batch[*]}]
 set_output_delay {*}$rclk_outside -min 0 [get_ports {ret_valid ret_batch[*]}]
 
 # SCAN PORTS OUTSIDE SHIFT

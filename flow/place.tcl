@@ -126,8 +126,12 @@ proc free_row {x y width} {
   return $y
 }
 
-set clearance [expr {round(1.0 * $dbu)}]
-for {set round 1} {$round <= 3} {incr round} {
+# Where the rows at the edge are full, a flop put back 1 um inside is pushed out again, so each
+# round puts the remaining flops further inside.
+set round 0
+foreach clearance_um {1.0 3.0 6.0 10.0 15.0} {
+  incr round
+  set clearance [expr {round($clearance_um * $dbu)}]
   set outside [flops_outside $scan_flops]
   puts "scan slices: legalization $round, [llength $outside] of [llength $scan_flops] flops outside their slice"
   if {[llength $outside] == 0} {

@@ -58,7 +58,7 @@ set setup_margin 10                        ;# ps
 set hold_margin 10                         ;# ps, leaves room for flat timing at the top
 set hold_buffer_percent 10
 set hold_cells {HB*_ASAP7_75t_R HB*_ASAP7_75t_L}
-set route_start_slack -45                  ;# ps, 5% of the rclk period
+set route_start_slack -42                  ;# ps, 5% of the 833.3 ps rclk period
 
 # CHANGES ON THE ROUTED LAYOUT
 set eco_rounds 2
