@@ -28,7 +28,7 @@ $(SYNTH_DIR)/inputs.sha256: FORCE
 	@mkdir -p $(@D)
 	@test -n "$(RTL_FILES)" || { echo "synthesis: design.json lists no RTL files"; exit 1; }
 	@{ sha256sum $(RTL_FILES) $(CONSTRAINT_FILES) tools/synth.tcl; \
-	   echo "SKID_DEPTH=$(SKID_DEPTH) SYNTH_VT=$(SYNTH_VT) SYNTH_SEED=$(SYNTH_SEED)"; } > $@.new
+	   echo "SKID_DEPTH=$(SKID_DEPTH) SYNTH_VT=$(SYNTH_VT) SYNTH_SEED=$(SYNTH_SEED) RCLK_GRADE_MHZ=$(RCLK_GRADE_MHZ)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
