@@ -79,13 +79,13 @@ $(FLOW)/placed.def $(FLOW)/placed.v: $(FLOW)/place.odb
 
 # CLOCK TREE AND TIMING REPAIR
 $(FLOW)/cts.sha256: $(FLOW)/place.odb FORCE
-	$(call content_stamp,$(FLOW)/place.odb flow/cts.tcl flow/reports.tcl $(FLOW_SCRIPTS) $(CONSTRAINT_SOURCES))
+	$(call content_stamp,$(FLOW)/place.odb flow/cts.tcl flow/spares.tcl flow/reports.tcl $(FLOW_SCRIPTS) $(CONSTRAINT_SOURCES))
 
 $(FLOW)/cts.odb: $(FLOW)/cts.sha256
 	$(call run_stage,cts,$(BOTH_CORNERS) CTS_IN=$(FLOW)/place.odb $(PNR) flow/cts.tcl)
 	@cat $(FLOW)/reports/cts_summary.txt
 
-$(FLOW)/cts.def: $(FLOW)/cts.odb
+$(FLOW)/cts.def $(FLOW)/spare_cells.txt: $(FLOW)/cts.odb
 
 # ROUTING
 $(FLOW)/route.sha256: $(FLOW)/cts.odb FORCE
@@ -148,7 +148,9 @@ signoff/layout.toml: $(FLOW)/pdn.odb flow/layout_config.py flow/settings.tcl
 
 # EARLY SIGN-OFF AND CHECKS
 early: $(FLOW)/placed.def
-	$(SIGNOFF) run signoff/popayan_pd.toml --early $(FLOW)/placed.def --out build/signoff/early
+	env RCLK_GRADE_MHZ=1100 $(SIGNOFF) run signoff/popayan_pd.toml --early $(FLOW)/placed.def --out build/signoff/early
+	env RCLK_GRADE_MHZ=1200 $(SIGNOFF) run signoff/popayan_pd_1200.toml --early $(FLOW)/placed.def \
+	  --out build/signoff/early_1200
 
 floorplan-check: $(FLOW)/place.odb
 	python3 checks/floorplan_check.py --def $(FLOW)/placed.def --floorplan-def $(FLOW)/swapped.def \
@@ -169,6 +171,8 @@ listed = if $(2); then \
 # not close fails instead of holding the landing for the full budget.
 ci:
 	$(SIGNOFF) run signoff/popayan_pd.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
+	$(SIGNOFF) run signoff/popayan_pd_1200.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_1200
+	$(MAKE) design-grade-unchanged
 	$(MAKE) place
 	$(MAKE) equivalence
 	$(call listed,equivalence-placed,$(MAKE) equivalence EQ_NETLIST=$(FLOW)/placed.v EQ_BUDGET=900)
@@ -195,10 +199,13 @@ layout-config: signoff/layout.toml
 # Rebuilds the layout and the hand-off views, runs the sign-off command and every own check, and
 # fails if any of them fails. Each step runs even when an earlier one failed, and its log stays in
 # build/signoff/steps. The committed sign-off configuration must match the layout it describes.
-SIGNOFF_STEPS := layout-config-unchanged signoff-run floorplan-check floorplan-check-cases \
-  clock-tree-check-routed clock-tree-check-cases scan-shift scan-shift-bad scan-shift-parked-high \
+# The steps of GRADE_STEPS run once for each grade, on the same layout.
+SIGNOFF_STEPS := layout-config-unchanged design-grade-unchanged floorplan-check floorplan-check-cases \
+  clock-tree-check-cases scan-shift scan-shift-bad scan-shift-parked-high \
   reset-xcheck reset-xcheck-bad clock-gate-probe clock-gate-probe-bad \
-  layout-targets layout-targets-bad shift-ir shift-ir-bad func-ir func-ir-bad handoff-check-cases
+  layout-targets layout-targets-bad shift-ir shift-ir-bad handoff-check-cases
+GRADE_STEPS := signoff-run clock-tree-check-routed func-ir func-ir-bad
+GRADES := 1100 1200
 
 signoff:
 	$(MAKE) gds
@@ -207,13 +214,34 @@ signoff:
 	@status=0; for step in $(SIGNOFF_STEPS); do \
 	  if $(MAKE) --no-print-directory $$step > build/signoff/steps/$$step.log 2>&1; then \
 	    echo "PASS $$step"; else echo "FAIL $$step (build/signoff/steps/$$step.log)"; status=1; fi; \
-	done; exit $$status
+	done; \
+	for grade in $(GRADES); do for step in $(GRADE_STEPS); do \
+	  if $(MAKE) --no-print-directory SIGNOFF_GRADE_MHZ=$$grade $$step > build/signoff/steps/$${step}_$$grade.log 2>&1; then \
+	    echo "PASS $$step $$grade"; else echo "FAIL $$step $$grade (build/signoff/steps/$${step}_$$grade.log)"; status=1; fi; \
+	done; done; exit $$status
+
+# SIGN-OFF OF ONE GRADE
+# SIGNOFF_GRADE_MHZ picks the configuration, the sign-off folder and the constraints of the own
+# checks. It leaves the layout's own grade alone, so no check rebuilds the layout.
+SIGNOFF_GRADE_MHZ ?= 1100
+SIGNOFF_CONFIG := signoff/popayan_pd$(if $(filter 1200,$(SIGNOFF_GRADE_MHZ)),_1200).toml
+SIGNOFF_FULL := build/signoff/full$(if $(filter 1200,$(SIGNOFF_GRADE_MHZ)),_1200)
+GRADE_ENV = env RCLK_GRADE_MHZ=$(SIGNOFF_GRADE_MHZ)
 
 # The run's figures go to runs/signoff.csv, which is committed with the run record.
 SIGNOFF_JOBS ?= 6
 
 signoff-run: $(FLOW)/final.gds
-	$(SIGNOFF) run signoff/popayan_pd.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/full
+	$(GRADE_ENV) $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_FULL)
+
+# The 1.2 GHz design description is design.json with the grade's rclk period.
+design_1200.json: design.json flow/design_grade.py
+	python3 -B flow/design_grade.py --design design.json --period-ns 0.8333 --output $@
+
+design-grade-unchanged:
+	$(MAKE) --no-print-directory -W design.json design_1200.json
+	@git diff --exit-code --stat design_1200.json \
+	  || { echo "design_1200.json no longer follows design.json: commit the new one"; exit 1; }
 
 layout-config-unchanged: $(FLOW)/final.gds
 	$(MAKE) --no-print-directory -W flow/layout_config.py layout-config
@@ -221,13 +249,13 @@ layout-config-unchanged: $(FLOW)/final.gds
 	  || { echo "signoff/layout.toml no longer matches the layout: commit the new one"; exit 1; }
 
 clock-tree-check-routed: $(FLOW)/final.def
-	$(MAKE) --no-print-directory clock-tree-check CLOCK_DEF=$(FLOW)/final.def
+	$(MAKE) --no-print-directory clock-tree-check CLOCK_DEF=$(FLOW)/final.def CLOCK_GRADE_MHZ=$(SIGNOFF_GRADE_MHZ)
 
 clean:
 	rm -rf $(FLOW) $(SYNTH_DIR) build/eq build/signoff
 
 .PHONY: floorplan pdn place cts route eco final gds picture picture-routed layout-config early floorplan-check ci clean \
-  signoff signoff-run layout-config-unchanged clock-tree-check-routed
+  signoff signoff-run layout-config-unchanged clock-tree-check-routed design-grade-unchanged
 
 include checks/checks.mk
 include flow/handoff.mk

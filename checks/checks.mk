@@ -78,19 +78,20 @@ scan-shift-parked-high: $(FLOW)/final.odb
 # rclk insertion and skew over every register and macro clock pin, on the tree's database or, with
 # CLOCK_DEF=build/flow/final.def, on the routed one.
 CLOCK_DEF ?= $(FLOW)/cts.def
+CLOCK_GRADE_MHZ ?= $(RCLK_GRADE_MHZ)
 CLOCK_RUNS := $(FLOW)/clock_check
 CLOCK_MAX_INSERTION := 350
 CLOCK_MAX_SKEW := 80
 
 define clock_check
-	env CLOCK_DEF=$(1) CLOCK_MAX_INSERTION=$(2) CLOCK_MAX_SKEW=$(3) CLOCK_SPEF=$(CLOCK_RUNS)/$(4).spef \
+	env RCLK_GRADE_MHZ=$(CLOCK_GRADE_MHZ) CLOCK_DEF=$(1) CLOCK_MAX_INSERTION=$(2) CLOCK_MAX_SKEW=$(3) CLOCK_SPEF=$(CLOCK_RUNS)/$(4).spef \
 	  $(OPENROAD) -no_splash -exit checks/clock_tree.tcl > $(CLOCK_RUNS)/$(4).log 2>&1; status=$$?; \
 	  grep -E '^(clock |  |PASS|FAIL)' $(CLOCK_RUNS)/$(4).log; exit $$status
 endef
 
 clock-tree-check: $(CLOCK_DEF)
 	@mkdir -p $(CLOCK_RUNS)
-	@$(call clock_check,$(CLOCK_DEF),$(CLOCK_MAX_INSERTION),$(CLOCK_MAX_SKEW),$(basename $(notdir $(CLOCK_DEF))))
+	@$(call clock_check,$(CLOCK_DEF),$(CLOCK_MAX_INSERTION),$(CLOCK_MAX_SKEW),$(basename $(notdir $(CLOCK_DEF)))_$(CLOCK_GRADE_MHZ))
 
 # Each case must fail, and on the item it was made for.
 define expect_clock_failure

@@ -170,7 +170,10 @@ if {$mode eq "shift"} {
 } else {
   # PEAK WINDOW POWER
   # Every instance takes the power that sign-off measured in the workload's peak window, except the
-  # macros, whose Liberty power is a placeholder and which take the specification's figures.
+  # macros, whose Liberty power is a placeholder and which take the specification's figures, scaled
+  # from 1.1 GHz to the grade's rclk.
+  source constraints/grade.tcl
+  set macro_scale [expr {1e12 / $rclk_period / $macro_hz}]
   set power_file $::env(IR_POWER)
   if {[catch {open $power_file} stream]} {
     stop_flow "cannot read $power_file, the per-instance power of the sign-off run"
@@ -212,7 +215,7 @@ if {$mode eq "shift"} {
         stop_flow "the specification gives no power for macro [$master getName]"
       }
       set liberty_macro_watts [expr {$liberty_macro_watts + $watts}]
-      set watts [expr {[dict get $macro_mw [$master getName]] * 1e-3}]
+      set watts [expr {[dict get $macro_mw [$master getName]] * 1e-3 * $macro_scale}]
       set macro_watts [expr {$macro_watts + $watts}]
     } else {
       set cell_watts [expr {$cell_watts + $watts}]
@@ -223,8 +226,8 @@ if {$mode eq "shift"} {
     stop_flow "[llength $missing] instances have no power in $power_file, first [lindex $missing 0]"
   }
   set model_watts [expr {$cell_watts + $macro_watts}]
-  puts [format "func-ir: peak window of the sign-off run; cells %.2f mW, macros %.2f mW by the specification\
-    (%.2f mW by Liberty), %.2f mW in all" [expr {$cell_watts * 1e3}] [expr {$macro_watts * 1e3}] \
+  puts [format "func-ir: peak window of the sign-off run at rclk %.1f ps; cells %.2f mW, macros %.2f mW by the\
+    specification (%.2f mW by Liberty), %.2f mW in all" $rclk_period [expr {$cell_watts * 1e3}] [expr {$macro_watts * 1e3}] \
     [expr {$liberty_macro_watts * 1e3}] [expr {$model_watts * 1e3}]]
 }
 

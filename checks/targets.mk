@@ -48,7 +48,7 @@ SHIFT_IR_LIMIT := 3
 SHIFT_IR_SOURCES := signoff/layout.toml
 
 define shift_ir_run
-	mkdir -p $(2) && env IR_MODE=$(1) IR_OUT=$(2) IR_SOURCES=$(3) IR_LIMIT_PCT=$(4) IR_DB=$(FLOW)/final.odb \
+	mkdir -p $(2) && env RCLK_GRADE_MHZ=$(SIGNOFF_GRADE_MHZ) IR_MODE=$(1) IR_OUT=$(2) IR_SOURCES=$(3) IR_LIMIT_PCT=$(4) IR_DB=$(FLOW)/final.odb \
 	  IR_POWER=$(5) SIGNOFF_CORNER=SS $(PNR) checks/shift_ir.tcl > $(2)/run.log 2>&1; status=$$?; \
 	  grep -E '^(shift-ir|func-ir|PASS|FAIL|FLOW ERROR|Error)' $(2)/run.log; exit $$status
 endef
@@ -58,13 +58,13 @@ shift-ir: $(FLOW)/final.odb
 
 # The functional drop takes each instance's power in the workload's peak window from the last whole
 # sign-off run, which must be of this layout.
-FUNC_IR_POWER ?= build/signoff/full/power/instances.tsv
+FUNC_IR_POWER ?= $(SIGNOFF_FULL)/power/instances.tsv
 
 func-ir: $(FLOW)/final.odb
 	@test -s $(FUNC_IR_POWER) || { echo "FAIL func-ir: no sign-off power of this layout in $(FUNC_IR_POWER)"; exit 1; }
 	@test $(FUNC_IR_POWER) -nt $(FLOW)/final.odb \
 	  || { echo "FAIL func-ir: $(FUNC_IR_POWER) is older than the layout"; exit 1; }
-	@$(call shift_ir_run,func,$(SHIFT_IR)/func,$(SHIFT_IR_SOURCES),$(SHIFT_IR_LIMIT),$(FUNC_IR_POWER))
+	@$(call shift_ir_run,func,$(SHIFT_IR)/func_$(SIGNOFF_GRADE_MHZ),$(SHIFT_IR_SOURCES),$(SHIFT_IR_LIMIT),$(FUNC_IR_POWER))
 
 # Each case must fail, and on the item it was made for. The corner case feeds the grid only from
 # one point under the south-west VDD bump and one under the VSS bump nearest to it.

@@ -178,6 +178,7 @@ repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 legalize_holding_flops $max_displacement
+source flow/spares.tcl
 check_placement -verbose -report_file_name $reports/cts_legality.rpt
 global_connect
 

@@ -7,19 +7,6 @@ model = ["sim/fakeregfile_128x64.sv"]
 name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.sv"]
 
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/capture.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
 # TEST PORTS
 # Scan ports are timed on their group's shift clock in shift mode. In the
 # functional modes they carry no data, and the budgets only keep them bounded.
@@ -91,6 +78,11 @@ to_ns = "peak_end_ns"
 what = "unread_input"
 names = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "no register has a field above bit 23, so the top byte of write data is never read"
+
+[[allow]]
+what = "constant_output"
+names = ["spare_*"]
+reason = "spare cells for a later metal-only fix have every input tied low and drive nothing"
 
 [[allow]]
 what = "latch"
