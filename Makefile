@@ -69,7 +69,7 @@ $(FLOW)/pdn.odb: $(FLOW)/pdn.sha256
 
 # PLACEMENT
 $(FLOW)/place.sha256: $(FLOW)/pdn.odb FORCE
-	$(call content_stamp,$(FLOW)/pdn.odb flow/place.tcl $(SCAN_SCRIPTS) $(FLOW_SCRIPTS) $(CONSTRAINT_SOURCES),SCAN=$(SCAN))
+	$(call content_stamp,$(FLOW)/pdn.odb flow/place.tcl flow/reference/pins_1_0.txt $(SCAN_SCRIPTS) $(FLOW_SCRIPTS) $(CONSTRAINT_SOURCES),SCAN=$(SCAN))
 
 $(FLOW)/place.odb: $(FLOW)/place.sha256
 	$(call run_stage,place,env PLACE_IN=$(FLOW)/pdn.odb SCAN_STITCH=$(SCAN) $(PNR) flow/place.tcl)
@@ -154,7 +154,8 @@ early: $(FLOW)/placed.def
 
 floorplan-check: $(FLOW)/place.odb
 	python3 checks/floorplan_check.py --def $(FLOW)/placed.def --floorplan-def $(FLOW)/swapped.def \
-	  --settings flow/settings.tcl --chains $(FLOW)/scan_chains.txt
+	  --settings flow/settings.tcl --chains $(FLOW)/scan_chains.txt --straps $(FLOW)/feed_straps.txt \
+	  --pin-order $(FLOW)/pin_order.txt --reference flow/reference
 
 # LISTED MISSES
 # A step whose key stands in signoff/pending may fail without stopping CI, and is reported. A listed

@@ -12,6 +12,14 @@ define expect_floorplan_failure
 	@echo "floorplan check fails on $(1): $$(grep '^FAIL' $(CHECK_CASES)/$(1).out | cut -c6-19 | xargs)"
 endef
 
+# The same, where the check's other misses would hide the one the case was written for.
+define expect_floorplan_miss
+	$(call expect_floorplan_failure,$(1),$(2),$(3))
+	@grep -q -E '$(4)' $(CHECK_CASES)/$(1).out \
+	  || { cat $(CHECK_CASES)/$(1).out; echo "floorplan check failed $(1), but without $(4)"; exit 1; }
+	@echo "  $$(grep -m 1 -E '$(4)' $(CHECK_CASES)/$(1).out | xargs)"
+endef
+
 floorplan-check-cases:
 	@mkdir -p $(CHECK_CASES)
 	$(call expect_floorplan_failure,bad_pins,--only pins --def tests/cases/floorplan_bad_pins.def,pins)
@@ -21,6 +29,19 @@ floorplan-check-cases:
 	  --def tests/cases/floorplan_bad_pins.def --settings tests/cases/floorplan_bad_settings.tcl,layers)
 	$(call expect_floorplan_failure,bad_chains,--only chains \
 	  --def tests/cases/floorplan_bad_macros.def --chains tests/cases/floorplan_bad_chains.txt,chains)
+	$(call expect_floorplan_miss,unchained_flop,--only chains --def tests/cases/floorplan_unchained.def \
+	  --chains tests/cases/floorplan_unchained_chains.txt --spares tests/cases/floorplan_unchained_spares.txt,chains, \
+	  flops on no scan chain \(1\): u_lost_flop \(DFFHQNx1_ASAP7_75t_R\)$$)
+	$(call expect_floorplan_miss,chained_spare,--only chains --def tests/cases/floorplan_unchained.def \
+	  --chains tests/cases/floorplan_unchained_chains.txt --spares tests/cases/floorplan_chained_spares.txt,chains, \
+	  spare cells on a scan chain \(1\): spare_1_dff \(chain 0\)$$)
+	$(call expect_floorplan_failure,missing_spares,--only chains --def tests/cases/floorplan_unchained.def \
+	  --chains tests/cases/floorplan_unchained_chains.txt --spares tests/cases/no_such_file.txt,unreadable)
+	@grep -E '^(die|strap) ' flow/reference/feed_points_1_0.txt > $(CHECK_CASES)/feed_straps_1_0.txt
+	$(call expect_floorplan_miss,moved_pin,--only frozen-pins --def tests/cases/floorplan_moved_pin.def \
+	  --settings flow/settings.tcl --straps $(CHECK_CASES)/feed_straps_1_0.txt \
+	  --pin-order flow/reference/pin_order_1_0.txt --reference flow/reference,frozen-pins, \
+	  pins: now has pin cfg_clk .* FIXED 100620 127780 N$$)
 	$(call expect_floorplan_failure,unparsed,--only outline --def tests/cases/floorplan_unparsed.def,unreadable)
 	$(call expect_floorplan_failure,missing_file,--def tests/cases/no_such_file.def,unreadable)
 

@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 import argparse
+import contextlib
 import glob
+import io
 import os
 import re
 import sys
@@ -22,7 +24,11 @@ BUFFER = re.compile(r"^(BUF|HB)[A-Za-z0-9]*_ASAP7")
 INVERTER = re.compile(r"^(INV|CKINV)[A-Za-z0-9]*_ASAP7")
 CLOCK_PASS = re.compile(r"^(BUF|HB|ICG|CKINV|INV)[A-Za-z0-9]*_ASAP7")
 LOCKUP = re.compile(r"^(DLL|DHL)[A-Za-z0-9]*_ASAP7")
-CHECKS = ("settings", "utilization", "outline", "pins", "macros", "layers", "chains")
+FLOP = re.compile(r"^(DFF|SDF)[A-Za-z0-9]*_ASAP7")
+RESET_SYNCHRONIZER = re.compile(r"^DFFASRHQN[A-Za-z0-9]*_ASAP7")
+FIRST_STAGE = re.compile(r"(^|[./])meta(\$|$)")
+SPARE_NAME = re.compile(r"^spare_\d+_[a-z0-9]+$")
+CHECKS = ("settings", "utilization", "outline", "pins", "macros", "layers", "chains", "frozen-pins")
 
 
 class Unreadable(Exception):
@@ -92,6 +98,7 @@ SKIPPED_STATEMENTS = {"VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "TRACKS
 
 
 def statements(text):
+    text = "\n".join(line for line in text.splitlines() if not line.lstrip().startswith("#"))
     tokens = text.replace(";", " ; ").split()
     current = []
     index = 0
@@ -201,7 +208,8 @@ def read_component(words, design):
 
 def read_pin(words, design):
     name = plain(words[1])
-    entry = {"net": None, "direction": None, "layer": None, "rect": None, "location": None, "orient": None}
+    entry = {"net": None, "direction": None, "layer": None, "rect": None, "location": None, "orient": None,
+             "status": None, "geometry": []}
     index = 2
     while index < len(words):
         token = words[index]
@@ -224,10 +232,13 @@ def read_pin(words, design):
             low = point(words, offset)
             high = point(words, offset + 4)
             entry["rect"] = (low, high)
+            entry["geometry"].append(f"{entry['layer']} {low[0]} {low[1]} {high[0]} {high[1]}")
             index = offset + 8
         elif key in ("PLACED", "FIXED", "COVER"):
+            entry["status"] = key
             entry["location"] = point(words, index + 2)
             entry["orient"] = words[index + 6]
+            entry["geometry"].append(f"{key} {entry['location'][0]} {entry['location'][1]} {entry['orient']}")
             index += 7
         elif key == "SPECIAL":
             index += 2
@@ -330,6 +341,118 @@ def read_chains(path):
         except (KeyError, IndexError, ValueError) as error:
             raise Unreadable(f"{path}:{number}: cannot read {line.strip()} ({error})")
     return chains, groups, lockups
+
+
+# SPARE LIST
+def read_spares(path):
+    spares = {}
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise Unreadable(f"cannot read {path}: {error.strerror}")
+    for number, line in enumerate(lines, 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        try:
+            name, master, x, y = words
+            float(x), float(y)
+        except ValueError:
+            raise Unreadable(f"{path}:{number}: cannot read {line.strip()}")
+        if not SPARE_NAME.match(name) or name in spares:
+            raise Unreadable(f"{path}:{number}: {name} is not a spare name or appears twice")
+        spares[name] = master
+    if not spares:
+        raise Unreadable(f"{path} lists no spare cells")
+    return spares
+
+
+# FROZEN PINS AND FEED POINTS
+# The pin lines hold DEF units, the feed lines um as the power grid writes them.
+def pin_lines(design):
+    x0, y0, x1, y1 = design["die"]
+    lines = [f"units {design['units']}", f"die {x0} {y0} {x1} {y1}"]
+    for name, pin in sorted(design["pins"].items()):
+        lines.append(f"pin {name} {pin['direction']} " + " ".join(pin["geometry"]))
+    return lines
+
+
+def read_straps(path):
+    lines = []
+    try:
+        text = open(path).read()
+    except OSError as error:
+        raise Unreadable(f"cannot read {path}: {error.strerror}")
+    for number, line in enumerate(text.splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        try:
+            if words[0] == "die" and len(words) == 3:
+                lines.append("die " + " ".join(f"{float(w):.3f}" for w in words[1:]))
+            elif words[0] == "strap" and len(words) == 6 and words[1] in ("VDD", "VSS"):
+                lines.append(f"strap {words[1]} " + " ".join(f"{float(w):.3f}" for w in words[2:]))
+            else:
+                raise ValueError(words[0])
+        except ValueError:
+            raise Unreadable(f"{path}:{number}: cannot read {line.strip()}")
+    if sum(line.startswith("die ") for line in lines) != 1 or not any(line.startswith("strap ") for line in lines):
+        raise Unreadable(f"{path}: no die or no straps")
+    return lines
+
+
+def feed_lines(straps_path, settings_path):
+    """The die, the straps and the feed points that sign-off takes from them."""
+    lines = read_straps(straps_path)
+    die = None
+    straps = {"VDD": [], "VSS": []}
+    for line in lines:
+        words = line.split()
+        if words[0] == "die":
+            die = tuple(float(w) for w in words[1:])
+        else:
+            straps[words[1]].append(tuple(float(w) for w in words[2:]))
+
+    # The flow's own feed point rule is used, so that a change to it shows here. It stops on
+    # errors and talks on stdout, so both are caught.
+    flow = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "flow")
+    if flow not in sys.path:
+        sys.path.insert(0, flow)
+    try:
+        with contextlib.redirect_stdout(io.StringIO()):
+            import floorplan
+            import layout_config
+            settings = floorplan.read_settings(settings_path)
+            points = layout_config.feed_points(settings, die, straps)
+    except SystemExit as error:
+        raise Unreadable(f"feed points: {error}")
+    except OSError as error:
+        raise Unreadable(f"cannot read {settings_path}: {error.strerror}")
+    for rail in ("VDD", "VSS"):
+        lines += [f"point {rail} {x:.3f} {y:.3f}" for x, y in points[rail]]
+    return lines
+
+
+def pin_order_lines(path):
+    try:
+        text = open(path).read()
+    except OSError as error:
+        raise Unreadable(f"cannot read {path}: {error.strerror}")
+    lines = [" ".join(line.split()) for line in text.splitlines() if line.strip() and not line.lstrip().startswith("#")]
+    if not lines:
+        raise Unreadable(f"{path} holds no pin order")
+    return lines
+
+
+def read_reference(path):
+    try:
+        text = open(path).read()
+    except OSError as error:
+        raise Unreadable(f"cannot read {path}: {error.strerror}")
+    lines = [line.strip() for line in text.splitlines() if line.strip() and not line.startswith("#")]
+    if not lines:
+        raise Unreadable(f"{path} is empty")
+    return lines
 
 
 # GEOMETRY
@@ -608,7 +731,7 @@ def net_of(design):
     return index
 
 
-def check_chains(chains, groups, lockups, design, masters, report):
+def check_chains(chains, groups, lockups, design, masters, spares, report):
     units = design["units"]
     misses = []
     if sorted(groups) != list(range(GROUPS)):
@@ -677,10 +800,28 @@ def check_chains(chains, groups, lockups, design, masters, report):
     for g, group in groups.items():
         if group["flops"] != sizes.get(g, 0):
             misses.append(f"group {g} claims {group['flops']} flops, its chains hold {sizes.get(g, 0)}")
-    unlisted = [name for name, c in design["components"].items()
-                if "SI" in masters[c["master"]]["pins"] and "SE" in masters[c["master"]]["pins"] and name not in listed]
-    if unlisted:
-        misses.append(f"{len(unlisted)} scan flops in no chain, such as {unlisted[0]}")
+
+    # FLOPS OFF THE CHAINS
+    # The scan swap keeps reset synchronizers and synchronizer first stages as plain flops, out of
+    # the chains, so they are passed over here as well. Spares must stay out of the chains.
+    unchained = []
+    kept = 0
+    for name, component in sorted(design["components"].items()):
+        master = component["master"]
+        if not FLOP.match(master) or name in listed:
+            continue
+        plain_flop = "SI" not in masters[master]["pins"]
+        if RESET_SYNCHRONIZER.match(master) or (plain_flop and FIRST_STAGE.search(name)):
+            kept += 1
+        elif name not in spares:
+            unchained.append(f"{name} ({master})")
+    if unchained:
+        misses.insert(0, f"flops on no scan chain ({len(unchained)}): " + ", ".join(unchained[:6])
+                      + (", ..." if len(unchained) > 6 else ""))
+    chained_spares = sorted(f"{name} (chain {listed[name]})" for name in spares if name in listed)
+    if chained_spares:
+        misses.insert(0, f"spare cells on a scan chain ({len(chained_spares)}): " + ", ".join(chained_spares[:6])
+                      + (", ..." if len(chained_spares) > 6 else ""))
 
     # STITCHING
     pin_net = net_of(design)
@@ -790,8 +931,36 @@ def check_chains(chains, groups, lockups, design, masters, report):
     figure = (f"{len(chains)} chains in {len(groups)} groups, lengths {min(lengths, default=0)} to "
               f"{max(lengths, default=0)}, group sizes {sorted(sizes.values())}, "
               f"{sum(len(v) for v in lockups.values())} lockup latches, slices "
-              + " | ".join(f"{low:.2f}-{high:.2f}" for low, high in edges))
+              + " | ".join(f"{low:.2f}-{high:.2f}" for low, high in edges)
+              + f", {kept} synchronizer flops and "
+              f"{sum(n in design['components'] and n not in listed for n in spares)} placed spares off the chains")
     report.result("chains", not misses, figure, misses)
+
+
+def compare_lines(what, found, reference):
+    if found == reference:
+        return []
+    if sorted(found) == sorted(reference):
+        return [f"{what}: the same lines as 1.0, in another order"]
+    missing = set(reference) - set(found)
+    added = set(found) - set(reference)
+    misses = [f"{what}: 1.0 has  {line}" for line in reference if line in missing][:4]
+    misses += [f"{what}: now has {line}" for line in found if line in added][:4]
+    return [f"{what}: {len(missing)} lines of 1.0 missing, {len(added)} new"] + misses
+
+
+def check_frozen(design, straps_path, settings_path, pin_order_path, reference, report):
+    pins = pin_lines(design)
+    feeds = feed_lines(straps_path, settings_path)
+    order = pin_order_lines(pin_order_path)
+    misses = compare_lines("pins", pins, read_reference(os.path.join(reference, "pins_1_0.txt")))
+    misses += compare_lines("feed", feeds, read_reference(os.path.join(reference, "feed_points_1_0.txt")))
+    misses += compare_lines("pin order", order, read_reference(os.path.join(reference, "pin_order_1_0.txt")))
+    points = sum(line.startswith("point ") for line in feeds)
+    straps = sum(line.startswith("strap ") for line in feeds)
+    report.result("frozen-pins", not misses,
+                  f"{len(design['pins'])} pins, {straps} straps with {points} feed points and "
+                  f"{len(order)} pin order lines against 1.0", misses)
 
 
 def main():
@@ -803,6 +972,10 @@ def main():
     parser.add_argument("--floorplan-def", help="DEF after the scan swap, for the starting utilization")
     parser.add_argument("--settings", help="the flow's settings file")
     parser.add_argument("--chains", help="the chain and group definition")
+    parser.add_argument("--spares", help="the spare cell list")
+    parser.add_argument("--straps", help="the power grid's M9 straps")
+    parser.add_argument("--pin-order", help="the pin order the floorplan followed")
+    parser.add_argument("--reference", help="folder of the 1.0 pin and feed point references")
     parser.add_argument("--lef", action="append", help="LEF files (default: the kit's cells and macros)")
     parser.add_argument("--only", action="append", choices=CHECKS, help="run only these checks")
     args = parser.parse_args()
@@ -816,12 +989,13 @@ def main():
             if component["master"] not in masters:
                 raise Unreadable(f"no LEF for {component['master']}")
         needs = {"settings": ["settings"], "layers": ["settings"], "utilization": ["floorplan_def"],
-                 "chains": ["chains"]}
+                 "chains": ["chains"], "frozen-pins": ["straps", "settings", "pin_order", "reference"]}
         for check in selected:
             for option in needs.get(check, []):
                 if getattr(args, option) is None:
                     raise Unreadable(f"the {check} check needs --{option.replace('_', '-')}")
         settings = read_settings(args.settings) if args.settings else None
+        spares = read_spares(args.spares) if args.spares else {}
         if "settings" in selected:
             check_settings(settings, report)
         if "utilization" in selected:
@@ -835,7 +1009,9 @@ def main():
         if "layers" in selected:
             check_layers(settings, design, report)
         if "chains" in selected:
-            check_chains(*read_chains(args.chains), design, masters, report)
+            check_chains(*read_chains(args.chains), design, masters, spares, report)
+        if "frozen-pins" in selected:
+            check_frozen(design, args.straps, args.settings, args.pin_order, args.reference, report)
     except (Unreadable, ValueError, IndexError, KeyError) as error:
         print(f"FAIL unreadable      {type(error).__name__}: {error}")
         return 1

@@ -6,8 +6,10 @@ import sys
 FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 HOLD_NAME = re.compile(r"^(hold\d+|eco_hold\w*)$")
 DELAY_CELL = re.compile(r"^HB\w*_ASAP7_75t_")
+SPARE_NAME = re.compile(r"^spare_\d+_[a-z0-9]+$")
+LISTED = 40                                  # unloaded cells named in the report
 ITEMS = ("start-utilization", "final-utilization", "filled-utilization", "slvt-share",
-         "hold-buffers", "hold-cells", "netlist-def")
+         "hold-buffers", "hold-cells", "netlist-def", "unloaded-outputs")
 
 
 class Unreadable(Exception):
@@ -24,16 +26,25 @@ def read_lefs(paths):
         except OSError as error:
             raise Unreadable(f"cannot read {path}: {error.strerror}")
         current = None
+        pin = None
         for line in lines:
             words = line.replace(";", " ; ").split()
             if not words:
                 continue
             # SITE inside a MACRO ends with a semicolon, a SITE definition does not
             if words[0] in ("MACRO", "SITE") and len(words) == 2:
-                current = {"kind": words[0], "class": None, "size": None}
+                current = {"kind": words[0], "class": None, "size": None, "pins": {}}
                 (masters if words[0] == "MACRO" else sites)[words[1]] = current
+                pin = None
             elif current is None:
                 continue
+            elif words[0] == "PIN" and len(words) == 2:
+                pin = {"direction": None, "use": "SIGNAL"}
+                current["pins"][words[1]] = pin
+            elif pin is not None and words[0] == "END" and len(words) == 2 and words[1] in current["pins"]:
+                pin = None
+            elif pin is not None and words[0] in ("DIRECTION", "USE") and len(words) > 1:
+                pin[words[0].lower()] = words[1]
             elif words[0] == "CLASS" and current["class"] is None:
                 current["class"] = " ".join(word for word in words[1:] if word != ";")
             elif words[0] == "SIZE":
@@ -72,7 +83,8 @@ def area(master_name, masters):
 
 # DEF
 # Only what the targets need is kept. Top-level statements must fit on one line, as the layout
-# tool writes them, and sections other than the components are passed over to their END.
+# tool writes them, and sections other than the components, and the nets when asked for, are
+# passed over to their END.
 PASSED_SECTIONS = {"VIAS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES", "REGIONS", "GROUPS",
                    "PROPERTYDEFINITIONS", "NONDEFAULTRULES", "PINPROPERTIES", "FILLS", "STYLES",
                    "SCANCHAINS"}
@@ -84,9 +96,11 @@ def def_name(name):
     return name.replace("\\", "")
 
 
-def read_def(path):
-    design = {"units": None, "rows": [], "components": {}}
+def read_def(path, with_nets=False):
+    design = {"units": None, "rows": [], "components": {}, "nets": {}}
     declared = None
+    declared_nets = None
+    net = None
     section = None
     pending = []
     ended = False
@@ -101,12 +115,16 @@ def read_def(path):
                 continue
             if section is not None:
                 if words[0] == "END" and words[1:] == [section]:
+                    if net is not None:
+                        raise Unreadable(f"{path}:{number}: net {net['name']} has no end")
                     section = None
                 elif section == "COMPONENTS":
                     pending.extend(words)
                     if pending[-1] == ";":
                         read_component(pending, design, path, number)
                         pending = []
+                elif section == "NETS" and with_nets:
+                    net = read_net_line(words, net, design, path, number)
                 continue
             if words[-1] != ";" and words[0] not in PASSED_SECTIONS and words[0] != "END":
                 raise Unreadable(f"{path}:{number}: cannot read {line.strip()[:60]}")
@@ -114,6 +132,9 @@ def read_def(path):
             if head == "COMPONENTS":
                 section = head
                 declared = int(words[1])
+            elif head == "NETS" and with_nets:
+                section = head
+                declared_nets = int(words[1])
             elif head in PASSED_SECTIONS:
                 section = head
             elif head in PASSED_STATEMENTS:
@@ -140,7 +161,36 @@ def read_def(path):
         raise Unreadable(f"{path}: no UNITS or no ROW")
     if declared is None or declared != len(design["components"]):
         raise Unreadable(f"{path}: COMPONENTS declares {declared}, holds {len(design['components'])}")
+    if with_nets and (declared_nets is None or declared_nets != len(design["nets"])):
+        raise Unreadable(f"{path}: NETS declares {declared_nets}, holds {len(design['nets'])}")
     return design
+
+
+# A net's connections come before its first "+"; the wiring after it is passed over to the ";".
+def read_net_line(words, net, design, path, number):
+    if words[0] == "-":
+        if net is not None or len(words) < 2:
+            raise Unreadable(f"{path}:{number}: cannot read net {' '.join(words[:6])}")
+        net = {"name": def_name(words[1]), "open": True}
+        if net["name"] in design["nets"]:
+            raise Unreadable(f"{path}:{number}: net {net['name']} appears twice")
+        design["nets"][net["name"]] = []
+        words = words[2:]
+    elif net is None:
+        raise Unreadable(f"{path}:{number}: cannot read {' '.join(words[:6])}")
+    connections = design["nets"][net["name"]]
+    index = 0
+    while net["open"] and index < len(words):
+        if words[index] == "(":
+            if index + 3 >= len(words) or words[index + 3] != ")":
+                raise Unreadable(f"{path}:{number}: cannot read connection {' '.join(words[index:index + 4])}")
+            connections.append((def_name(words[index + 1]), words[index + 2]))
+            index += 4
+        elif words[index] in ("+", ";"):
+            net["open"] = False
+        else:
+            raise Unreadable(f"{path}:{number}: cannot read net {net['name']} at {words[index]}")
+    return None if words and words[-1] == ";" else net
 
 
 def read_component(words, design, path, number):
@@ -174,6 +224,30 @@ def areas_by_kind(design, masters):
     for master_name in design["components"].values():
         totals[kind_of(master_name, masters)] += area(master_name, masters)
     return totals
+
+
+# SPARE LIST
+def read_spares(path):
+    spares = {}
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise Unreadable(f"cannot read {path}: {error.strerror}")
+    for number, line in enumerate(lines, 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        try:
+            name, master, x, y = words
+            float(x), float(y)
+        except ValueError:
+            raise Unreadable(f"{path}:{number}: cannot read {line.strip()}")
+        if not SPARE_NAME.match(name) or name in spares:
+            raise Unreadable(f"{path}:{number}: {name} is not a spare name or appears twice")
+        spares[name] = master
+    if not spares:
+        raise Unreadable(f"{path} lists no spare cells")
+    return spares
 
 
 # NETLIST
@@ -282,6 +356,10 @@ class Inputs:
             return read_def(self.args.floorplan_def)
         if key == "final":
             return read_def(self.args.def_file)
+        if key == "final-nets":
+            return read_def(self.args.def_file, with_nets=True)
+        if key == "spares":
+            return read_spares(self.args.spares) if self.args.spares else {}
         if key == "netlist":
             return read_netlist(self.args.netlist)
         raise KeyError(key)
@@ -395,6 +473,72 @@ def check_agreement(inputs, report):
         report.unreadable("netlist-def", "same", error)
 
 
+# Every standard cell must drive a cell input or a port from one of its outputs. Spares are the
+# only cells left unused on purpose.
+def check_unloaded(inputs, report):
+    if not report.wanted("unloaded-outputs"):
+        return
+    try:
+        masters, _ = inputs.get("lef")
+        spares = inputs.get("spares")
+        design = inputs.get("final-nets")
+        components = design["components"]
+
+        def lef_pin(instance, pin):
+            master = masters.get(components[instance]) if instance in components else None
+            if master is None or pin not in master["pins"]:
+                raise Unreadable(f"no LEF pin {pin} on {instance}")
+            return master["pins"][pin]
+
+        # LOADS PER NET
+        driven = {}
+        loaded = set()
+        for net, connections in design["nets"].items():
+            for instance, pin in connections:
+                if instance == "PIN":
+                    loaded.add(net)
+                    continue
+                found = lef_pin(instance, pin)
+                if found["use"] in ("POWER", "GROUND"):
+                    continue
+                if found["direction"] == "OUTPUT":
+                    driven.setdefault(instance, []).append(net)
+                elif found["direction"] in ("INPUT", "INOUT"):
+                    loaded.add(net)
+
+        # CELLS
+        stale = [f"{name} ({master})" for name, master in sorted(spares.items())
+                 if components.get(name) != master]
+        unloaded = []
+        checked = 0
+        physical = 0
+        for instance, master_name in sorted(components.items()):
+            if kind_of(master_name, masters) != "cell":
+                continue
+            outputs = [pin for pin, entry in masters[master_name]["pins"].items()
+                       if entry["direction"] == "OUTPUT" and entry["use"] not in ("POWER", "GROUND")]
+            if not outputs:
+                physical += 1
+                continue
+            if instance in spares:
+                continue
+            checked += 1
+            nets = driven.get(instance, [])
+            if not any(net in loaded for net in nets):
+                unloaded.append((instance, master_name, nets))
+
+        passed = not unloaded and not stale
+        detail = (f"{checked} cells checked, {len(spares)} spares exempt, {physical} without outputs left out"
+                  + (f"; {len(stale)} spares not in the layout as listed, first {stale[0]}" if stale else ""))
+        report.item("unloaded-outputs", passed, str(len(unloaded)), "0", detail)
+        for instance, master_name, nets in unloaded[:LISTED]:
+            print(f"     {instance} {master_name} drives {', '.join(nets) or 'no net'}")
+        if len(unloaded) > LISTED:
+            print(f"     ... and {len(unloaded) - LISTED} more")
+    except Unreadable as error:
+        report.unreadable("unloaded-outputs", "0", error)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--floorplan-def", default="build/flow/swapped.def")
@@ -406,6 +550,7 @@ def main():
     parser.add_argument("--utilization-tolerance", type=float, default=0.5)
     parser.add_argument("--slvt-max", type=float, default=32.0)
     parser.add_argument("--hold-max", type=float, default=10.0)
+    parser.add_argument("--spares", help="the spare cell list, the only cells that may drive nothing")
     parser.add_argument("--only", action="append", choices=ITEMS)
     args = parser.parse_args()
 
@@ -415,6 +560,7 @@ def main():
     check_slvt(inputs, report, args.slvt_max)
     check_hold(inputs, report, args.hold_max)
     check_agreement(inputs, report)
+    check_unloaded(inputs, report)
     return 1 if report.failures else 0
 
 

@@ -1,8 +1,8 @@
 FLOW ?= build/flow
 
 # LAYOUT TARGETS
-# Starting and final utilization, SLVT share and hold-buffer area, read from the DEFs, the routed
-# netlist and the kit's LEF in place.
+# Starting and final utilization, SLVT share, hold-buffer area and cells that drive nothing, read
+# from the DEFs, the routed netlist, the spare list and the kit's LEF in place.
 LAYOUT_TARGETS := build/checks/layout_targets
 TARGET_LEFS = $(addprefix --lef $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef \
                 $(foreach flavour,R L SL,asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
@@ -11,7 +11,8 @@ TARGET_LEFS = $(addprefix --lef $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef \
 layout-targets: $(FLOW)/final.def $(FLOW)/final.v
 	@mkdir -p $(LAYOUT_TARGETS)
 	python3 -B checks/layout_targets.py --floorplan-def $(FLOW)/swapped.def --def $(FLOW)/final.def \
-	  --netlist $(FLOW)/final.v $(TARGET_LEFS) | tee $(LAYOUT_TARGETS)/final.txt
+	  --netlist $(FLOW)/final.v --spares $(FLOW)/spare_cells.txt $(TARGET_LEFS) > $(LAYOUT_TARGETS)/final.txt; \
+	  status=$$?; cat $(LAYOUT_TARGETS)/final.txt; exit $$status
 
 # Each case must fail, and on the item it was made for.
 define expect_target_failure
@@ -36,6 +37,10 @@ layout-targets-bad:
 	  --def tests/cases/layout_targets_unparsed.def,hold-buffers unreadable)
 	$(call expect_target_failure,missing_file,--only netlist-def \
 	  --netlist tests/cases/no_such_file.v,netlist-def unreadable)
+	$(call expect_target_failure,unloaded_output,--only unloaded-outputs --def tests/cases/layout_targets_unloaded.def \
+	  --spares tests/cases/layout_targets_spares.txt,unloaded-outputs 1 0 .*)
+	$(call expect_target_failure,missing_spares,--only unloaded-outputs --def tests/cases/layout_targets_unloaded.def \
+	  --spares tests/cases/no_such_file.txt,unloaded-outputs unreadable .*cannot read)
 
 .PHONY: layout-targets layout-targets-bad
 
@@ -125,3 +130,22 @@ ir-layers: $(FLOW)/final.odb
 	  --raw $(IR_LAYERS)/$(IR_LAYERS_NET).raw --net $(IR_LAYERS_NET)
 
 .PHONY: ir-layers
+
+# IR TRIAL
+# Drop per rail at per-instance power scaled to another clock rate, with an optional grid change on
+# a copy of the routed database. A diagnosis for choosing the grid, not a check.
+IR_TRIAL := build/checks/ir_trial
+IR_TRIAL_MHZ ?= 1200
+IR_TRIAL_CHANGE ?=
+
+ir-trial: $(FLOW)/final.odb
+	@test -s $(FUNC_IR_POWER) || { echo "ir-trial: no sign-off power in $(FUNC_IR_POWER)"; exit 1; }
+	mkdir -p $(IR_TRIAL)
+	python3 -B checks/ir_trial/scale_power.py --power $(FUNC_IR_POWER) --out $(IR_TRIAL)/power.tsv \
+	  --from-mhz 1100 --to-mhz $(IR_TRIAL_MHZ)
+	env IR_OUT=$(IR_TRIAL) IR_DB=$(FLOW)/final.odb IR_POWER=$(IR_TRIAL)/power.tsv IR_SOURCES=signoff/layout.toml \
+	  IR_GRID_CHANGE=$(IR_TRIAL_CHANGE) IR_SAVE_DB=$(if $(IR_TRIAL_CHANGE),$(IR_TRIAL)/final.odb) SIGNOFF_CORNER=SS \
+	  $(PNR) checks/ir_trial/grid_ir.tcl > $(IR_TRIAL)/run.log 2>&1 || { tail -n 20 $(IR_TRIAL)/run.log; exit 1; }
+	grep -E '^(grid-ir|far-rail)' $(IR_TRIAL)/run.log
+
+.PHONY: ir-trial

@@ -177,6 +177,7 @@ repair_timing -setup -setup_margin $setup_margin
 # give that delay in less area than buffers.
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+remove_idle_cells
 legalize_holding_flops $max_displacement
 source flow/spares.tcl
 check_placement -verbose -report_file_name $reports/cts_legality.rpt

@@ -169,3 +169,58 @@ proc legalize_holding_flops {max_displacement} {
   detailed_placement -max_displacement $max_displacement
   release_scan_flops $held
 }
+
+# IDLE CELLS
+# Rebuffering in timing-driven placement can leave an inverter whose output reaches nothing. Such a
+# cell only loads a working net, so it is removed, and the removal repeats for any driver it idles.
+# Spare cells drive nothing by design and are never touched.
+proc remove_idle_cells {} {
+  set block [ord::get_db_block]
+  set removed {}
+  while {1} {
+    set idle {}
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master getType] ne "CORE" || [string match "spare_*" [$inst getName]]} {
+        continue
+      }
+      set outputs 0
+      set loaded 0
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        incr outputs
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+          continue
+        }
+        if {[llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1} {
+          set loaded 1
+        }
+      }
+      if {$outputs > 0 && !$loaded} {
+        lappend idle $inst
+      }
+    }
+    if {[llength $idle] == 0} {
+      break
+    }
+    foreach inst $idle {
+      lappend removed "[$inst getName] ([[$inst getMaster] getName])"
+      set nets {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend nets [$iterm getNet]
+        }
+      }
+      odb::dbInst_destroy $inst
+      foreach net $nets {
+        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+          odb::dbNet_destroy $net
+        }
+      }
+    }
+  }
+  puts "idle cells: [llength $removed] removed[expr {[llength $removed] > 0 ? ": [lrange $removed 0 9]" : ""}]"
+}

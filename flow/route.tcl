@@ -36,6 +36,7 @@ repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 set_repair_cells $repair_flavours
+remove_idle_cells
 legalize_holding_flops $max_displacement
 check_placement -verbose -report_file_name $reports/route_legality.rpt
 if {[catch {global_route -end_incremental} message]} {

@@ -33,6 +33,8 @@ set strap_m6 {0.544 5.4 0.8}               ;# widest M6 strap, for lateral curre
 set strap_m7 {0.544 5.4 2.7}               ;# pitch halved for the macros' current
 set strap_m8 {2.0 6.25}                    ;# width, pitch; placed on the bump grid
 set strap_m9 {2.0 6.25}
+set far_rail_m8 {{VSS 0.0 0.0 86.0 39.0} {VDD 118.7 0.0 204.66 39.0} {VSS 0.0 89.0 86.0 127.98} {VDD 118.7 89.0 204.66 127.98}}
+set far_rail_gap 1.0                       ;# um, between 2.0 um M8 strap ends
 set macro_strap_m5 {0.312 2.0 0.8}         ;# width, pitch, offset from the macro edge
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114

@@ -80,11 +80,6 @@ names = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "re
 reason = "no register has a field above bit 23, so the top byte of write data is never read"
 
 [[allow]]
-what = "constant_output"
-names = ["spare_*"]
-reason = "spare cells for a later metal-only fix have every input tied low and drive nothing"
-
-[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes between the cfg_clk and rclk trees"
