@@ -10,7 +10,8 @@ kept, and the plan was then fixed. Rows 15 to 18 come from a second reading of
 the plan, of limits, resets and mode changes, and row 19 from the directed
 counterexample runs. They held for the plan and are settled in the
 specification. Rows 20 to 26 come from the review of the 1.1 change, the
-close-held bit, before its work began.
+close-held bit, before its work began. The ECO checks that cover them stand in
+the tree at commit 29dca8d, from which release 1.1 is rebuilt.
 
 .. list-table::
    :header-rows: 1
@@ -287,3 +288,74 @@ estimate for macro inputs (3 to 4% of cell area) and the largest outstanding
 count per engine against 8 bits. It did not settle the ``rclk`` insertion
 (estimated at 300 to 370 ps against 350), the SLVT share or the size of the IR
 drop, which the first layouts measure.
+
+
+Release 2.0: the 1.2 GHz grade
+==============================
+
+Rows 27 to 31 come from the review of the plan for the 1.2 GHz grade (the plan,
+section Release 2.0), before its layout work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 31 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 27
+     - At 1.2 GHz the drop comes to about 2.40% on VDD and 2.43% on VSS
+       against 2.4%, and the first levers proposed do not help. Moving the
+       grid's origin moves the chip's bumps, the M8 and M9 pitch is the only
+       one that divides the bump pitch, and the corner macros cannot move.
+     - serious
+     - The bumps and the sign-off feed points stay as in 1.0. The levers are
+       each rail's share of the M8 and M9 tracks by region, macro straps on
+       M5 to M7 where pin access allows, and the cells' power, each tried
+       first on the 1.0 database with its power scaled to 1.2 GHz (run 041).
+       A target still missed after three attempts stays listed as pending
+       while the 1.1 GHz sign-off passes in full.
+     - record of run 041, sign-off ir of both grades, and the floorplan check
+       that compares the pins and feed points with those of 1.0
+   * - 28
+     - With the bench locked, the close-held runs are no longer run, because
+       only the run list of release 1.1 selected them.
+     - serious
+     - The merging commit makes the 1.1 run list that of ``design.json``, and
+       the bench keeps every close-held sequence.
+     - the bench run names in the sign-off of both grades, which list
+       ``test=latency,then=close_held``
+   * - 29
+     - Releases 1.0 and 1.1 cannot be signed off from commit 29dca8d while the
+       locked limits of 2.0 stand beside the checkout.
+     - serious
+     - Their rebuild compares that checkout with the locked limits of that
+       release alone.
+     - ``make signoff`` on a clean checkout of 29dca8d, in the release notes,
+       section Rebuilding releases 1.0 and 1.1
+   * - 30
+     - Spare cells clash with the project's own checks and with the cell
+       count. A spare flop is in no chain, a spare gate drives nothing, and
+       the spares would count as design cells.
+     - moderate
+     - Spare flops are non-scan flops, buffers and inverters are in the mix,
+       and the spares are counted apart. The hand-off spare list is the only
+       exemption in the checks of unchained flops and unloaded outputs.
+     - floorplan and scan check with its bad input, layout targets
+   * - 31
+     - The fixed outline and the band of 46% starting utilization leave about
+       100 um2 of cell growth over 1.0, which upsizing for 1.2 GHz would
+       exceed.
+     - moderate
+     - Timing is bought with threshold swaps first, LVT before SLVT. Spare
+       cells are about 0.5% of the cells.
+     - floorplan check (starting utilization), layout targets (SLVT share)
+
+The review found holding the grade's port budgets, recomputed as shares of
+833.3 ps (the plan, section Release 2.0), the latency of 7 cycles against 10,
+which the grade does not change in cycles, the throughput target, which is
+counted in cycles as well, and the pins, outline and bump sites of 1.0. It did
+not settle whether threshold swaps alone close 1.2 GHz within the area band, or
+the drop at 1.2 GHz, which run 041 and the new layout measure.

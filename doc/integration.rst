@@ -3,9 +3,9 @@ Popayan-PD integration notes
 ============================
 
 Popayan-PD is a flat hard block of about 48,000 cells and 13 register-file
-macros in ASAP7. The datapath runs on ``rclk`` at 1.1 GHz, the register port on
-a 200 MHz ``cfg_clk`` that is asynchronous to it, and scan shift on four phases
-of a 200 MHz shift clock. The block sits between the four geometry lanes, which
+macros in ASAP7. The datapath runs on ``rclk`` at 1.1 or 1.2 GHz by the part's
+grade, the register port on a 200 MHz ``cfg_clk`` that is asynchronous to it,
+and scan shift on four phases of a 200 MHz shift clock. The block sits between the four geometry lanes, which
 feed it from the south, and the six raster engines, three on each side. These
 notes give what the chip must provide and what it receives. The ports and their
 protocols are in the Popayan-PD interface specification.
@@ -97,7 +97,9 @@ Timing at the ports
 The budgets are the part of the cycle the chip may use outside the block. They
 count from the mean clock arrival at the block's registers, assume a
 ``BUFx2_ASAP7_75t_R`` driving each input and a 5 fF load on each output, and
-hold in ``func`` and ``capture``. The scan ports are timed in ``shift``.
+hold in ``func`` and ``capture``. The scan ports are timed in ``shift``. Each
+``rclk`` budget is a share of the ``rclk`` period, and the interface
+specification, section Clock grades, gives its value at each grade.
 
 .. list-table::
    :header-rows: 1
@@ -108,20 +110,20 @@ hold in ``func`` and ``capture``. The scan ports are timed in ``shift``.
      - Output
      - Clock
    * - ``lane<i>_valid``, ``lane<i>_data``, ``lane<i>_ready``
-     - 500 ps
-     - 500 ps
+     - 55.0%
+     - 55.0%
      - ``rclk``
    * - ``eng<e>_credit``, ``eng<e>_rel_valid``, ``eng<e>_rel_batch``
-     - 400 ps
+     - 44.0%
      -
      - ``rclk``
    * - ``eng<e>_rec_valid``, ``eng<e>_rec_data``
      -
-     - 320 ps
+     - 35.2%
      - ``rclk``
    * - ``ret_valid``, ``ret_batch``
      -
-     - 450 ps
+     - 49.5%
      - ``rclk``
    * - ``reg_*``
      - 2.0 ns
@@ -163,9 +165,9 @@ delay from the clock edge at the block's own clock pin:
 - output, minimum: the late latency, negated.
 
 The latencies are those of the routed layout at that corner and are listed in
-Layout figures. A lane input, for example, gets 500 ps plus the late ``rclk``
-latency as its maximum input delay. The ports-only files keep the clocks,
-uncertainties, mode settings, drivers, loads and exceptions of the mode
+Layout figures. A lane input of a 1.1 GHz part, for example, gets 500.0 ps plus
+the late ``rclk`` latency as its maximum input delay. The ports-only files keep
+the clocks, uncertainties, mode settings, drivers, loads and exceptions of the mode
 constraints. They leave out the block's derates and name no library in their
 driving cells, so they read at any corner.
 
@@ -192,15 +194,15 @@ What each constraint becomes at the top:
      - Plain delays from the block's clock pin, per corner.
      - With the model, nothing more. For budgeting the neighbours, the
        ports-only delays of the corner.
-   * - ``rst_n`` and ``cfg_rst_n`` bounded to 909.1 ps inside, ignoring clock
-       latency, with no hold or removal
+   * - ``rst_n`` and ``cfg_rst_n`` bounded to one ``rclk`` period of the
+       grade inside, ignoring clock latency, with no hold or removal
      - A setup arc to ``rclk`` and to ``cfg_clk`` respectively, no hold arc.
        The bound itself is met inside and not modelled.
      - Carried unchanged.
      - Both resets are asynchronous in ``func``, since the synchronizers are
        inside. In ``capture``, see Resets.
-   * - ``rclk`` and ``cfg_clk`` crossings, 909.1 ps both ways ignoring clock
-       latency, no hold check
+   * - ``rclk`` and ``cfg_clk`` crossings, one ``rclk`` period of the grade
+       both ways ignoring clock latency, no hold check
      - Not present. No port-to-port path crosses.
      - Carried unchanged, as they name only clocks.
      - The chip clocks that drive ``rclk`` and ``cfg_clk`` are asynchronous.
@@ -269,9 +271,10 @@ The interface specification, section Resets, gives the whole behaviour.
 
 In ``test_mode`` the synchronizers are bypassed and each reset takes effect at
 the first rising edge of its clock after the port changes. The block holds its
-own path from each reset pin within one ``rclk`` period (909.1 ps), so in
-``capture`` a reset change must reach the block's pin at least that long before
-the clock edge that is to see it, or be made while the clocks are stopped.
+own path from each reset pin within one ``rclk`` period (909.1 ps, or 833.3 ps
+in the 1.2 GHz grade), so in ``capture`` a reset change must reach the block's
+pin at least that long before the clock edge that is to see it, or be made
+while the clocks are stopped.
 
 
 Clocks and test
@@ -288,7 +291,8 @@ Clocks and test
    * - ``func``
      - 0
      - 0
-     - ``rclk`` 1.1 GHz and ``cfg_clk`` 200 MHz running, shift clocks low
+     - ``rclk`` at the grade's 1.1 or 1.2 GHz and ``cfg_clk`` 200 MHz
+       running, shift clocks low
    * - ``shift``
      - 1
      - 1
@@ -328,7 +332,7 @@ it. A group clock mux that switches while one of its inputs is high passes a
 rising edge that neither clock made, and the group's flops shift once more. The
 flow builds the ``scan_en`` and ``test_mode`` trees to settle within one
 ``rclk`` period, so the first clock edge after a change should come at least
-909.1 ps later at the block's pins.
+one ``rclk`` period later at the block's pins.
 
 .. list-table:: Mode changes
    :header-rows: 1
@@ -554,12 +558,53 @@ Until the block is signed off the views come from the best routed database, and
 the README says so.
 
 
-Release 1.1 adds cells to the same layout and keeps its pins, pin order,
-outline and supply pins. ``make signoff-1.1`` writes the same views from the
-1.1 database into ``build/handoff_1_1`` and reads each back in the same way.
-Its chain and group definition lists 14,850 flops and 4 lockup latches, chains
-of 928 and 929 flops, and the ports-only constraints take ``rclk`` latencies
-within 0.01 ps of those below (run 037).
+Release 1.1 added cells to the 1.0 layout and kept its pins, pin order,
+outline and supply pins. Its views were written from the 1.1 database and read
+back in the same way. Its chain and group definition lists 14,850 flops and 4
+lockup latches, chains of 928 and 929 flops, and its ports-only constraints take
+``rclk`` latencies within 0.01 ps of those below (run 037). The views of 1.0 and
+1.1 are rebuilt from commit 29dca8d, as the release notes describe.
+
+
+Release 2.0
+===========
+
+Release 2.0 is a new layout of the 1.1 function, signed off at both ``rclk``
+grades, 1.1 and 1.2 GHz. For the chip it changes little:
+
+- The LEF keeps the outline, the pins with their layers and shapes, and the pin
+  order of 1.0. The pin spans of Layout figures, the supply pins and the bump
+  sites of section Power still hold, so the block drops into the same place.
+- The constraints come in two grades. The mode constraints and the ports-only
+  constraints are handed off for 1.1 GHz and for 1.2 GHz, and the chip uses
+  the set of the grade it times. Each set carries its grade's ``rclk`` period,
+  port budgets and bounds, and the ports-only files the new layout's latencies.
+- The spare-cell list is a new hand-off view. It gives every spare cell with
+  its master and location. The spare cells have their inputs tied off, lie
+  outside the scan chains and clock trees, and are not counted among the
+  design's cells. A later fix can wire them by a change of metal alone.
+- The Liberty models, one per corner, are written from the new layout. Their
+  pins are those of 1.0.
+
+The netlists, SPEF, GDS, chain and group definition and pin orders are written
+from the new layout in the same form as before. Nothing else changes for the
+integrator: function, ``ID``, ports, protocols, resets, clocks, test sequences,
+scan groups and the bump grid are those of 1.1.
+
+Until sign-off gives the drop at 1.2 GHz, the chip should budget its share of
+the supply path against the full 2.4% at the block's bumps. The plan, section
+Release 2.0, estimates the drop before its remedies at about 2.40% on VDD and
+2.43% on VSS.
+
+.. figure pending: rclk insertion and skew at SS of the 2.0 layout, from the clock tree check of each grade
+.. figure pending: rclk, cfg_clk and shift clock reference latencies of the 2.0 layout, early and late, per corner
+.. figure pending: clock reconvergence credit that the 2.0 ports-only files lack, per mode and corner
+.. figure pending: largest difference of a port through the 2.0 timing models from the flat timing, per corner
+.. figure pending: sign-off static drop at the peak workload of each grade, VDD and VSS, with that grade's power
+.. figure pending: own functional IR drop of each grade at 1.25 times its peak, and the shift drop
+.. figure pending: Liberty pin and arc counts per corner of the 2.0 models
+.. figure pending: file names of the constraints of each grade and of the spare-cell list in the hand-off
+.. figure pending: number of spare cells, by master, in the spare-cell list
 
 
 Layout figures
@@ -569,6 +614,8 @@ These figures come from the routed layout of run 031, which the whole sign-off
 run 033 and the release run 034 rebuilt byte for byte, and from the hand-off
 views that ``make handoff`` wrote in run 033. A new layout run replaces this
 table.
+
+.. figure pending: the figures of the 2.0 layout and its sign-off run replace this table
 
 .. list-table::
    :header-rows: 1

@@ -21,8 +21,9 @@ A budget is the part of the cycle that the outside may use, counted from the
 mean clock arrival at the block's registers. It is an input delay for an input
 and an output delay for an output, with a ``BUFx2_ASAP7_75t_R`` driver and a
 5 fF load, and it holds in ``func`` and ``capture`` (the scan ports in
-``shift``). Every output is driven from a flop, and every ``rclk`` input goes
-straight into a flop.
+``shift``). An ``rclk`` budget is a share of the ``rclk`` period, and section
+Clock grades gives its value at each grade. Every output is driven from a flop,
+and every ``rclk`` input goes straight into a flop.
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +40,8 @@ straight into a flop.
      - 1
      -
      -
-     - main clock, 1.1 GHz (909.1 ps)
+     - main clock, 1.1 GHz (909.1 ps) or 1.2 GHz (833.3 ps) by the part's
+       grade
    * - ``rst_n``
      - in
      - 1
@@ -93,61 +95,61 @@ straight into a flop.
      - in
      - 1
      - ``rclk``
-     - 500 ps
+     - 55.0%
      - lane offers a triangle
    * - ``lane<i>_ready``
      - out
      - 1
      - ``rclk``
-     - 500 ps
+     - 55.0%
      - block can take a triangle this cycle
    * - ``lane<i>_data``
      - in
      - 104
      - ``rclk``
-     - 500 ps
+     - 55.0%
      - lane record
    * - ``eng<e>_rec_valid``
      - out
      - 1
      - ``rclk``
-     - 320 ps
+     - 35.2%
      - one-cycle pulse per record
    * - ``eng<e>_rec_data``
      - out
      - 64
      - ``rclk``
-     - 320 ps
+     - 35.2%
      - the handle, valid with ``eng<e>_rec_valid``
    * - ``eng<e>_credit``
      - in
      - 1
      - ``rclk``
-     - 400 ps
+     - 44.0%
      - one credit returned per pulse
    * - ``eng<e>_rel_valid``
      - in
      - 1
      - ``rclk``
-     - 400 ps
+     - 44.0%
      - one release per pulse
    * - ``eng<e>_rel_batch``
      - in
      - 9
      - ``rclk``
-     - 400 ps
+     - 44.0%
      - batch of the released record
    * - ``ret_valid``
      - out
      - 1
      - ``rclk``
-     - 450 ps
+     - 49.5%
      - one-cycle pulse per returned batch
    * - ``ret_batch``
      - out
      - 9
      - ``rclk``
-     - 450 ps
+     - 49.5%
      - the returned batch
    * - ``reg_req``
      - in
@@ -191,6 +193,56 @@ lanes 0 to 3, engines 0 to 5, returns, register port. The scan ports stand in
 the RTL with ``scan_out`` tied low, and the scan insertion connects them. Data
 outputs (``eng<e>_rec_data``, ``ret_batch``, ``reg_rdata``) carry meaning only
 with their valid or acknowledge.
+
+
+Clock grades
+============
+
+The part comes in two grades, which differ only in the ``rclk`` frequency at
+which it runs: 1.1 GHz (909.1 ps) and 1.2 GHz (833.3 ps). Both grades come from
+one layout. The function, ``ID``, ports and registers are the same in both, and
+software sees no difference between them. ``cfg_clk`` and the shift clocks do
+not change with the grade. Latencies and bounds given in cycles hold in
+``rclk`` cycles of either grade.
+
+The neighbours run at the part's ``rclk`` as well, so each ``rclk`` port budget
+keeps its share of the period. Inside is what the block keeps, the period less
+the outside budget and 30 ps of setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 14 14 14 14
+
+   * - Ports
+     - Share
+     - Outside, 1.1 GHz
+     - Inside, 1.1 GHz
+     - Outside, 1.2 GHz
+     - Inside, 1.2 GHz
+   * - ``lane<i>_valid``, ``lane<i>_data``, ``lane<i>_ready``
+     - 55.0%
+     - 500.0 ps
+     - 379.1 ps
+     - 458.3 ps
+     - 345.0 ps
+   * - ``eng<e>_credit``, ``eng<e>_rel_valid``, ``eng<e>_rel_batch``
+     - 44.0%
+     - 400.0 ps
+     - 479.1 ps
+     - 366.7 ps
+     - 436.6 ps
+   * - ``ret_valid``, ``ret_batch``
+     - 49.5%
+     - 450.0 ps
+     - 429.1 ps
+     - 412.5 ps
+     - 390.8 ps
+   * - ``eng<e>_rec_valid``, ``eng<e>_rec_data``
+     - 35.2%
+     - 320.0 ps
+     - 559.1 ps
+     - 293.3 ps
+     - 510.0 ps
 
 
 Records
@@ -415,7 +467,8 @@ Word addresses, all 32 bits wide. Bits not listed read 0 and ignore writes.
      - RO
      - 0x50440101
      - ``[31:16]`` 0x5044, ``[15:8]`` major revision, ``[7:0]`` minor
-       revision. Revision 1.0 reads 0x50440100.
+       revision. Revision 1.0 reads 0x50440100. Parts of both clock grades
+       read 0x50440101.
    * - others
      -
      -

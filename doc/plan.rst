@@ -10,8 +10,9 @@ We also count, per engine and per attribute batch, the triangles that an engine
 has been given and not yet released, and we return a batch to the geometry side
 once every count for it is zero.
 
-The block is one flat level, ``popayan_pd``, in ASAP7 at 1.1 GHz, with 13 SRAM
-macros and about 51,000 cells. This plan is its specification. The ports,
+The block is one flat level, ``popayan_pd``, in ASAP7, with 13 SRAM macros and
+about 51,000 cells. Its ``rclk`` runs at 1.1 GHz, or at 1.2 GHz in the faster
+grade of release 2.0. This plan is its specification. The ports,
 registers and the rules seen at them are given in the Popayan-PD interface
 specification, and the rules for the chip around the block in the Popayan-PD
 integration notes. Where this plan and the statement of work differ, the
@@ -106,9 +107,10 @@ Clocks and modes
      - Period
      - Use
    * - ``rclk``
-     - 909.1 ps
+     - 909.1 ps or 833.3 ps
      - datapath, counts and every macro (1.1 GHz from the 105.6 Gpixel/s fill
-       rate at 16 pixels per engine per clock)
+       rate at 16 pixels per engine per clock, 1.2 GHz in the faster grade,
+       section Release 2.0)
    * - ``cfg_clk``
      - 5 ns
      - register port, asynchronous to ``rclk``
@@ -675,8 +677,8 @@ instances whose names contain ``spare`` are the spare-slot registers and gates
 of the lane input and coverage units, which are part of the design. A
 functional change on 1.0 therefore adds cells and places them in the rows of
 the routed database before fill, and its summary shows them as added. A
-metal-only change is not possible on this layout: spare cells are open work for
-a later release.
+metal-only change is not possible on the 1.0 layout. The layout of release 2.0
+places spare cells for such a change (section Release 2.0).
 
 
 Budgets
@@ -695,8 +697,8 @@ Budgets
    * - ``rclk`` insertion and skew
      - at most 350 ps, skew within 80 ps, over all registers and macro clock pins
    * - placed timing before routing
-     - within about 5% of the period (-45 ps), with scan flops, clock gates, OCV
-       and uncertainty
+     - within about 5% of the period (-42 ps at the 833.3 ps the layout is
+       made at), with scan flops, clock gates, OCV and uncertainty
    * - SLVT cells
      - at most 32% of cells
    * - hold buffers
@@ -713,36 +715,10 @@ Budgets
 Port budgets count from the mean clock arrival at the registers, with a
 ``BUFx2_ASAP7_75t_R`` driver and a 5 fF load, and hold in ``func`` and
 ``capture``. The share left inside the block is the period less the outside
-budget and the setup uncertainty:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 22 22 22
-
-   * - Ports
-     - Period
-     - Outside
-     - Inside
-   * - ``lane<i>_valid``, ``lane<i>_data``, ``lane<i>_ready``
-     - 909.1 ps
-     - 500 ps
-     - 379.1 ps
-   * - ``eng<e>_credit``, ``eng<e>_rel_*``
-     - 909.1 ps
-     - 400 ps
-     - 479.1 ps
-   * - ``eng<e>_rec_*``
-     - 909.1 ps
-     - 320 ps
-     - 559.1 ps
-   * - ``ret_*``
-     - 909.1 ps
-     - 450 ps
-     - 429.1 ps
-   * - ``reg_*``
-     - 5000 ps
-     - 2000 ps
-     - 2970 ps
+budget and the setup uncertainty. Every ``rclk`` budget is a fixed share of the
+``rclk`` period and follows the part's grade. The shares and their values at
+both grades are given in section Release 2.0. The register port keeps 2000 ps of
+its 5000 ps ``cfg_clk`` period outside, which leaves 2970 ps inside.
 
 A register whose clock arrives up to 40 ps from the mean (half the skew limit)
 loses that much more of its share. The lane inputs are the tightest, which is
@@ -796,7 +772,8 @@ follows the same rules at transaction level. The bench's runs:
    * - ``cfg_reset_copy``
      - ``cfg_rst_n`` while a write's copy is under way
    * - ``latency``
-     - the 10-cycle bound, also held by an assertion in every run
+     - the 10-cycle bound, also held by an assertion in every run, then the
+       close-held sequences (``+then=close_held``) of section Close held
    * - ``capture``
      - ``test_mode`` high and ``scan_en`` low, traffic, register accesses and
        each reset alone with the synchronizers bypassed
@@ -864,106 +841,188 @@ traced it there. The outline is frozen with the RTL at a die of 204.660 by
 
 From the freeze on, an RTL change needs a reason from a sign-off or flow
 report, a review finding or a failing test, and its commit names that reason.
-A change after sign-off is made as an ECO on the routed database.
+A change after sign-off is made as an ECO on the routed database. The
+close-held change of release 1.1 was made that way and is now part of the RTL
+(section Close held).
 
 
-Release 1.1: close held
-=======================
+Close held
+==========
 
-Release 1.1 adds ``ERROR[2]`` (close held) and moves ``ID`` to revision 1.1, as
-the specification's Close held section gives them. The released RTL, bench,
-model and layout scripts stay as they are, so ``make`` still rebuilds and signs
-off 1.0. The change is a set of patches in ``eco/close_held`` (RTL, bench and
-model) that ``make eco-sources`` applies to a copy under
-``build/eco/close_held/src``, and a stage of its own on the 1.0 database before
-fill (``build/flow/eco.odb``). The patched RTL is synthesized only as the
-reference of the equivalence proof (``make eco-synth``).
+Release 1.1 added ``ERROR[2]`` (close held) and moved ``ID`` to 0x50440101, as
+the interface specification, section Close held, gives them. The logic sits at
+the two ends of the register handshake:
 
-Change list
------------
+- In ``order_merge`` the set term is true when slot 0 holds a valid ``last``
+  and either the flush queue is full or an engine of the open batch's touched
+  set or of slot 0's mask has no zero-event credit. It uses only terms that the
+  admission cut already has, tests slot 0 alone and leaves out the room
+  clause. It is registered in ``close_held`` before any use.
+- In ``cfg_shadow`` the ``rclk`` side keeps the registered term as a pending
+  bit. Each configuration copy hands the bit over in ``status_hold[3]`` and
+  clears it, and a hold in the copy's own cycle stays pending for the next
+  access.
+- In ``reg_port`` the ``cfg_clk`` side keeps every bit handed over until a
+  read of ``ERROR`` returns it, and that read clears it. A ``cfg_clk`` reset,
+  or an ``rclk`` side that is not running, clears it as well.
 
-``eco/close_held/changes.py`` holds the new cells, written by hand from the RTL
-change, and the 1.0 nets that they tap. It stops if a tap is not a net of the
-1.0 database with a driver (``make eco-changes-bad`` shows it on a made-up
-net). The new logic is four flops, 36 gates, a lockup latch and four scan-in
-buffers:
+Release 1.1 was made as a functional ECO on the routed layout of 1.0. The
+change added 46 cells, 45 of them written by hand from the RTL change, which
+tapped only nets of the 1.0 database and were placed in free sites. No 1.0 cell
+was moved, resized or removed, and 122 nets were routed again (run 037). The
+RTL, bench and model changes were kept as patches beside the frozen 1.0 sources
+until they were merged into the main line after commit 29dca8d. That commit is
+the last that holds both releases, and both are rebuilt from it as the release
+notes, section Rebuilding releases 1.0 and 1.1, describe. The plan at that
+commit, section Release 1.1, gives the change list, the placement and scan of
+the new cells and the change bounds.
 
-- the set term, eleven gates between the admission cut and slot 0's registers.
-  It taps the complements of the open batch's touched set, of slot 0's mask and
-  of the zero-event credits at the admission cut's own gates, the flush queue's
-  full term, slot 0's clock-gate enable (``present[0]``) and the input of its
-  ``last`` register. Each adds one small load to a net of the admission loop,
-  and nothing else of the loop changes. The term is registered in
-  ``close_held`` before it sets anything.
-- the pending bit, its handover at the copy and ``status_hold[3]`` on the
-  ``rclk`` side, computed from the copy's own registers.
-- on the ``cfg_clk`` side the kept bit, the clear by a read of ``ERROR``, and
-  the read data of ``ERROR[2]`` and of ``ID[0]``. The two ``reg_rdata`` registers
-  take an OR of their old input and the new term, so their old logic is
-  untouched.
 
-The combinational nets of the 1.0 netlist carry no RTL names. We found them by
-simulation, running seven bench runs on the RTL and on the routed netlist and
-matching every net's value, cycle by cycle, against the RTL signal or its
-complement (50,321 ``rclk`` and 9,135 ``cfg_clk`` cycles). The equivalence
-checks then prove the result. The first version tapped the touched registers'
-inputs, which have ``rst`` merged in, so the set term started from the reset
-tree (550 ps at SS) and missed setup by 100 ps. The complements at the cut's own
-gates arrive earlier and carry no reset.
+Release 2.0: the 1.2 GHz grade
+==============================
 
-Placement and scan
-------------------
+A faster part runs ``rclk`` at 1.2 GHz (833.3 ps), which gives 115.2 Gpixel/s
+at 16 pixels per engine per clock. Release 2.0 is a new layout of the 1.1
+function. It closes at 1.2 GHz and also signs off at 1.1 GHz under the
+specification's limits, so that one layout serves both grades. The grade is a
+property of the part, not of the block.
 
-Each new cell goes to the free site nearest the mean of its nets' centres. No
-1.0 cell moves: the stage locks every 1.0 instance while it legalizes the new
-ones, and checks afterwards that each keeps its master, place and orientation.
+The layout keeps what the chip and software see:
 
-The new flops are scan flops at the scan-in end of one of the shortest chains,
-so chain lengths still differ by one at most. In 1.0 chains 11 (group 2) and 15
-(group 3) are the two with 927 flops. ``close_held`` therefore goes to chain 15
-and sits at the west edge of group 3's slice, 41 um from its logic, and the
-pending bit goes to chain 11, next to the register port. The ``cfg_clk`` flop
-goes to chain 6 of group 1, which holds the register port, with a lockup latch
-ahead of the chain's first ``rclk`` flop, as in 1.0. ``status_hold[3]`` goes to
-chain 2 at the east edge of group 0's slice, 28 um from its logic, so that each
-group gains one flop and the groups' sizes still differ by one at most. Every
-chain then has 928 or 929 flops. A buffer at
-each chain's old head takes the scan-in wire to the new flop, so that the long
-wire is a new net that repair may change. Each new flop takes the clock of the
-nearest flop of its group's branch (``cfg_clk`` for the ``cfg_clk`` flop), and
-the chain and group definition is written again from the new chains.
+- the function and ``ID`` of 1.1 (0x50440101), so software sees no difference
+  between the grades,
+- the ports, the outline (204.66 by 127.98 um), the pin placement and the pin
+  order of 1.0,
+- the chip's bump grid, and with it the sign-off feed points.
 
-Routing and repair
-------------------
+The block therefore drops into the same place in the chip. The targets of
+section Budgets hold for both grades.
 
-Nets whose pins changed lose their wires and are routed again. For timing
-repair every 1.0 instance and net is marked dont_touch, so repair can only size
-new cells and buffer new nets. Fill, extraction and the GDS merge then run by
-the 1.0 rules in ``build/flow_1_1``.
+Clock and port budgets
+----------------------
 
-Change bounds
--------------
-
-The 1.1 sign-off configuration keeps the locked limits and adds a ``[frozen]``
-table whose start is the 1.0 database before fill. It keeps ports, pins, pin
-order, outline and placement, and sets these bounds:
+The ``rclk`` period comes from one grade setting in the constraints
+(``RCLK_GRADE_MHZ``, 1100 or 1200). The reset and crossing bounds are one
+``rclk`` period, and every ``rclk`` port budget is a share of it, because the
+neighbours run at the faster clock too. The layout is made at 1200. The
+``cfg_clk`` and shift budgets do not change, and the scan ports keep their
+400 ps on ``rclk`` in ``func`` and ``capture``. Inside is the period less the
+outside budget and the 30 ps setup uncertainty:
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 10 68
+   :widths: 34 10 14 14 14 14
 
-   * - Figure
-     - Bound
-     - Reason
-   * - cells moved, resized, removed
-     - 0
-     - No 1.0 cell may change. Repair touches new cells only.
-   * - cells added
-     - 60
-     - 45 written cells, and up to 15 from repair on the new nets.
-   * - nets rerouted
-     - 150
-     - About 50 new nets, 44 tapped nets, the four clock nets, scan enable
-       nets and the scan-in nets that gain a pin, about 120 in all, and 30
-       for repair.
+   * - Ports
+     - Share
+     - Outside, 1.1 GHz
+     - Inside, 1.1 GHz
+     - Outside, 1.2 GHz
+     - Inside, 1.2 GHz
+   * - ``lane<i>_valid``, ``lane<i>_data``, ``lane<i>_ready``
+     - 55.0%
+     - 500.0 ps
+     - 379.1 ps
+     - 458.3 ps
+     - 345.0 ps
+   * - ``eng<e>_credit``, ``eng<e>_rel_*``
+     - 44.0%
+     - 400.0 ps
+     - 479.1 ps
+     - 366.7 ps
+     - 436.6 ps
+   * - ``ret_*``
+     - 49.5%
+     - 450.0 ps
+     - 429.1 ps
+     - 412.5 ps
+     - 390.8 ps
+   * - ``eng<e>_rec_*``
+     - 35.2%
+     - 320.0 ps
+     - 559.1 ps
+     - 293.3 ps
+     - 510.0 ps
 
+The lane ports keep the smallest share inside, 345.0 ps at 1.2 GHz, and remain
+the tightest.
+
+Area and timing
+---------------
+
+The outline is fixed, so the starting utilization is whatever the grade's
+netlist gives in it, and it must stay at 46% within the half point that the
+floorplan check allows. Release 1.0 started at 45.94% (run 033). The band's
+upper edge at 46.5% lies 0.56 points, about 140 um2 of the 25,098 um2 core,
+above it. The grade's budget for growth is about 100 um2, about 1% of the cell
+area, spare cells included. Upsizing and duplication would exceed it, so
+timing is bought first with threshold swaps, LVT before SLVT, because leakage
+at SS and 100 C is paid for in the IR budget. The RTL changes only where a
+report shows a path that the layout cannot close, and then within the
+ten-cycle latency bound, of which 7 cycles are used now. Hold is closed again
+from scratch on the new layout.
+
+Power and IR drop
+-----------------
+
+Sign-off's drop on the 1.0 layout is 2.204% on VDD and 2.228% on VSS against
+2.4%, at 97.2 mW (run 033). Of that, 78.5 mW is the clock-pin energy of the
+macros' Liberty view and 16.4 mW the cells' dynamic power, both of which scale
+with frequency, and 2.2 mW is leakage. At 1.2 GHz we therefore expect
+
+::
+
+   P    = 2.2 + (97.2 - 2.2) x 909.1 / 833.3   = about 105.8 mW
+   drop = 2.204% x 105.8 / 97.2 (VDD)          = about 2.40%
+          2.228% x 105.8 / 97.2 (VSS)          = about 2.43%
+
+which is over the limit. The 105.8 mW is an estimate until sign-off gives its
+figure from the workload. Each grade's power comes from the workload simulated
+at that grade's period.
+
+The bumps are the chip's and stay, and so do the sign-off feed points. Moving
+the grid's origin would move the bumps, the M8 and M9 pitch is the only one
+that divides the bump pitch (section Power grid), and the corner macros cannot
+move. The levers left are:
+
+- the share of M8 and M9 tracks given to each rail, region by region,
+- macro straps on M5 to M7 where pin access allows them,
+- the cells' power.
+
+Run 041, a trial on the 1.0 routed database with its power scaled to 1.2 GHz,
+measures each lever before the layout takes it.
+
+The project's own functional IR check scales the specification's macro power
+with frequency, to 1.2 mW per 128x64 and 0.76 mW per 64x64 at 1.2 GHz
+(1.1 and 0.7 mW times 1200 / 1100), and runs at 1.25 times each grade's peak.
+
+Spare cells
+-----------
+
+Spare cells are placed so that a later fix can be metal-only. They stand in
+small groups spread evenly over the core, about 0.5% of the cells (about 240
+against the 47,720 cells of 1.0 at sign-off, run 037). A group holds inverters and buffers of two
+drives, NAND2, NOR2, AOI22, OAI22, a MUX2 and a non-scan flop. Their inputs
+are tied to tie cells, and they stay outside the scan chains and the clock
+trees. A hand-off file lists each spare cell with its master and location.
+
+The spare cells are counted apart from the design's cell count. Their list is
+the only exemption in the project's checks of unchained flops and unloaded
+outputs. No repair cell may drive nothing, and a project check enforces it.
+
+Sign-off of both grades
+-----------------------
+
+Each grade has its own sign-off configuration on the same layout:
+``signoff/popayan_pd.toml`` holds the specification's limits at 1.1 GHz, and
+``signoff/popayan_pd_1200.toml`` the grade's limits at 1.2 GHz. The mode
+constraints take the ``rclk`` period from the grade setting, one set per mode.
+``make signoff`` builds the layout once and signs off both grades, each with
+its own checks, among them the functional IR drop and the clock tree figures.
+The hand-off views carry the constraints of both grades and the spare-cell
+list. DRC draws every window of the die, as it did for 1.1.
+
+A grade target that still misses after three different, well-founded attempts
+stays on the pending list (``signoff/pending``) with its best figure and its
+cause. The 1.1 GHz sign-off of the same layout must then pass in full, and the
+release goes on.

@@ -3,8 +3,10 @@ Popayan-PD releases
 ===================
 
 Each release hands the flat ASAP7 block ``popayan_pd`` to chip integration.
-Release 1.1 adds the close-held bit, ``ERROR[2]``, as a functional change on
-the routed layout of release 1.0, which stays buildable and signed off.
+Release 1.1 added the close-held bit, ``ERROR[2]``, as a functional change on
+the routed layout of release 1.0. Both stay buildable and signed off from
+commit 29dca8d. The main line after that commit holds the 1.1 function in its
+RTL and lays it out anew for release 2.0, the 1.2 GHz grade.
 
 A release is named by the commit of its design, not by a tag. The table
 below gives every release in one row: the commit its layout and views are
@@ -33,6 +35,60 @@ last.
        and 038 (``signoff run --release`` of both, ``SIGNOFF PASS popayan_pd:
        29 passed`` and ``SIGNOFF PASS popayan_pd_1_1: 30 passed``)
 
+..
+   Row of release 2.0, to be added to the table above after its sign-off:
+   design commit, commit of the record, and the sign-off runs of both grades
+   (signoff/popayan_pd.toml at 1.1 GHz, signoff/popayan_pd_1200.toml at
+   1.2 GHz) with their results.
+
+
+Rebuilding releases 1.0 and 1.1
+===============================
+
+Releases 1.0 and 1.1 are built from commit 29dca8d, the last commit that holds
+them both. ``make`` on the main line builds neither. Its RTL holds the 1.1
+function, and the 1.1 change list, its make rules and its sign-off
+configuration have left the tree. The rebuild takes its own checkout of
+29dca8d, either a worktree of this repository or a clean clone checked out at
+that commit:
+
+::
+
+   $ git worktree add <folder> 29dca8d
+   $ cd <folder>
+   $ make signoff
+
+A new checkout has no ``build/``, so the build starts empty. ``build/`` may
+instead be linked to an empty folder elsewhere, as in run 037.
+
+``make signoff`` there builds 1.0 from synthesis, signs it off and runs its own
+checks, and then makes 1.1 on the 1.0 database and signs it off with its own
+checks, as in run 037. The checkout holds the limits file of those releases,
+``signoff/popayan_pd.limits.toml`` (sha256
+cebdeec79be7e7fe55425dfbbede439701e424990cf78c14770537cdc9e956cc). Sign-off's
+lock check compares the checkout with those locked limits alone, so only that
+file may stand beside the checkout as the lock. The locked limits of 2.0 add
+the file of the 1.2 GHz grade, which the 29dca8d checkout lacks, so its lock
+check fails against them.
+
+A clean checkout of 29dca8d, with only those locked limits beside it, ran
+``make signoff`` in 83 minutes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Part
+     - Result
+   * - 1.0
+     - ``SIGNOFF PASS popayan_pd: 28 passed``, every own check and bad input
+       passed, ``final.gds`` byte-identical to that of runs 037 and 038
+       (sha256 1df62924...)
+   * - 1.1
+     - ``SIGNOFF PASS popayan_pd_1_1: 29 passed``, every own check and bad
+       input passed, ``final.gds`` byte-identical to that of runs 037 and 038
+       (sha256 579649f6...)
+
 
 Release 1.1
 ===========
@@ -50,28 +106,32 @@ two releases apart. The interface specification, section Close held, gives
 the bit, and the design review rows 20 to 26 the faults found in the plan of
 the change.
 
-The change is made the way a change on a frozen design is made:
+The change was made the way a change on a frozen design is made. The tree at
+commit 29dca8d holds it in this form:
 
-- ``rtl/``, ``tb/``, ``model/`` and the 1.0 layout scripts are unchanged, so
-  ``make signoff`` still rebuilds and signs off 1.0.
-- The RTL, bench and model changes are patches in ``eco/close_held``, applied
-  by ``make eco-sources`` to a copy under ``build/eco/close_held/src``.
-- The layout change is a stage of its own on the 1.0 database before fill
-  (``make eco-1.1``): 45 cells written by hand from the RTL change, tapping
-  only nets of the 1.0 database, placed in free sites, their nets routed
-  again, and repair on new cells and nets only. Fill and the GDS merge then
-  run by the 1.0 rules (``make gds-1.1``). The plan, section Release 1.1, and
-  run 036 describe it.
-- ``signoff/popayan_pd_1_1.toml`` signs it off with the same locked limits, a
+- ``rtl/``, ``tb/``, ``model/`` and the 1.0 layout scripts are those of 1.0,
+  so ``make signoff`` there rebuilds and signs off 1.0 first.
+- The RTL, bench and model changes are patches beside them, which the make
+  rules of the change apply to a copy in the build folder.
+- The layout change is a stage of its own on the 1.0 database before fill:
+  45 cells written by hand from the RTL change, tapping only nets of the 1.0
+  database, placed in free sites, their nets routed again, and repair on new
+  cells and nets only. Fill and the GDS merge then run by the 1.0 rules. The
+  plan at that commit, section Release 1.1, and run 036 describe it.
+- The 1.1 sign-off configuration signs it off with the same locked limits, a
   ``[frozen]`` table from the 1.0 database before fill, and bounds on the
   cells added (46 against 60), moved, resized and removed (0 each) and the
   nets rerouted (122 against 150).
+
+The main line has since merged the patches into its RTL, bench and model, and
+the 1.1 run list into ``design.json``.
 
 Runs
 ----
 
 Both runs were made in one clean checkout with ``build/`` linked to an empty
-folder and the locked limits beside the checkout. The 1.0 part of run 037 ran
+folder and the locked limits beside the checkout. The make targets and
+configurations that these runs name stand in the tree at commit 29dca8d. The 1.0 part of run 037 ran
 at bafac1c and the 1.1 part, and run 038, at fb1a69b, which differs from
 bafac1c only in the name of one make step. The design content of 1.1 is that of
 fb1a69b, and its 1.0 part is that of 9ea97c5. Runs 039 and 040 ran in the
@@ -111,9 +171,9 @@ working copy on the same 1.1 layout (``final.gds`` sha256 579649f6... in both).
 Hand-off views of 1.1
 ---------------------
 
-``make handoff`` in the 1.1 steps writes the same views as 1.0 from the 1.1
-database into ``build/handoff_1_1`` and reads each back as the table below for
-1.0 gives. The pins, pin order, outline and supply pins are those of 1.0. The
+The 1.1 steps of ``make signoff`` at commit 29dca8d write the same views as 1.0
+from the 1.1 database into ``build/handoff_1_1`` and read each back as the
+table below for 1.0 gives. The pins, pin order, outline and supply pins are those of 1.0. The
 chain and group definition has 14,850 flops and 4 lockup latches, chains of
 928 and 929 flops.
 
