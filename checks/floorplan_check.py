@@ -301,10 +301,11 @@ def read_settings(path):
         line = line.split(";#")[0].strip()
         if not line or line.startswith("#"):
             continue
-        match = re.fullmatch(r"set\s+(\w+)\s+(\{[^{}]*\}|\S+)", line)
+        # A list of lists, such as the far-rail regions, is read as one flat list of words.
+        match = re.fullmatch(r"set\s+(\w+)\s+(\{[^{}]*\}|\{(?:\{[^{}]*\}\s*)+\}|\S+)", line)
         if not match:
             raise Unreadable(f"{path}:{number}: cannot read {line}")
-        settings[match.group(1)] = match.group(2).strip("{}").split()
+        settings[match.group(1)] = match.group(2).replace("{", " ").replace("}", " ").split()
     return settings
 
 
