@@ -35,39 +35,6 @@ if {$::env(SCAN_STITCH)} {
   set ::env(SCAN_CHAINS_FILE) $out/scan_chains.txt
   source flow/scan_stitch.tcl
 
-  # 1.0 PINS
-  # The pins are the chip's and stay where the 1.0 layout put them. The stitch moves a scan port
-  # that lies outside its slice, and slices follow the placement, so each scan port goes back to
-  # its 1.0 place. The floorplan check compares every pin with 1.0's.
-  set reference [open flow/reference/pins_1_0.txt]
-  set restored 0
-  set def_units ""
-  while {[gets $reference line] >= 0} {
-    regexp {^units (\d+)$} $line -> def_units
-    if {![regexp {^pin (scan_(in|out)\[(\d+)\]) \S+ (\S+) (-?\d+) (-?\d+) (-?\d+) (-?\d+) \S+ (-?\d+) (-?\d+) N$} \
-        $line -> name kind chain layer x0 y0 x1 y1 x y]} {
-      continue
-    }
-    if {$def_units eq ""} {
-      stop_flow "flow/reference/pins_1_0.txt gives no DEF units ahead of its pins"
-    }
-    foreach value {x0 y0 x1 y1 x y} {
-      set $value [expr {[set $value] * $dbu / $def_units}]
-    }
-    set port [$block findBTerm $name]
-    set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
-    set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {$centre_x == $x && $centre_y == $y} {
-      continue
-    }
-    place_pin -pin_name $name -layer $layer -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -pin_size [list [expr {double($x1 - $x0) / $dbu}] [expr {double($y1 - $y0) / $dbu}]]
-    puts "scan ports: $name back to its 1.0 place at [expr {double($x) / $dbu}] um"
-    incr restored
-  }
-  close $reference
-  puts "scan ports: $restored put back to their 1.0 places"
 
   foreach inst [$block getInsts] {
     dict set inst_by_name [string map {\\ {}} [$inst getName]] $inst
@@ -195,6 +162,40 @@ foreach clearance_um {1.0 3.0 6.0 10.0 15.0} {
 if {[llength [flops_outside $scan_flops]] > 0} {
   stop_flow "scan flops left their slices in legalization"
 }
+# 1.0 PINS
+# The pins are the chip's and stay where the 1.0 layout put them. The stitch moves a scan port
+# that lies outside its slice, and slices follow the placement, so each scan port goes back to
+# its 1.0 place. The floorplan check compares every pin with 1.0's.
+set reference [open flow/reference/pins_1_0.txt]
+set restored 0
+set def_units ""
+while {[gets $reference line] >= 0} {
+  regexp {^units (\d+)$} $line -> def_units
+  if {![regexp {^pin (scan_(in|out)\[(\d+)\]) \S+ (\S+) (-?\d+) (-?\d+) (-?\d+) (-?\d+) \S+ (-?\d+) (-?\d+) N$} \
+      $line -> name kind chain layer x0 y0 x1 y1 x y]} {
+    continue
+  }
+  if {$def_units eq ""} {
+    stop_flow "flow/reference/pins_1_0.txt gives no DEF units ahead of its pins"
+  }
+  foreach value {x0 y0 x1 y1 x y} {
+    set $value [expr {[set $value] * $dbu / $def_units}]
+  }
+  set port [$block findBTerm $name]
+  set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+  set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$centre_x == $x && $centre_y == $y} {
+    continue
+  }
+  place_pin -pin_name $name -layer $layer -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -pin_size [list [expr {double($x1 - $x0) / $dbu}] [expr {double($y1 - $y0) / $dbu}]]
+  puts "scan ports: $name back to its 1.0 place at [expr {double($x) / $dbu}] um"
+  incr restored
+}
+close $reference
+puts "scan ports: $restored put back to their 1.0 places"
+
 check_placement -verbose -report_file_name $reports/place_legality.rpt
 global_connect
 
