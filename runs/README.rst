@@ -397,3 +397,48 @@ repository to try power grids.
      - 0 judged (273 of 273 windows over 66 draws)
      - 12,648
      - 040_whole_die_drc.rst
+   * - 041
+     - IR trial on the 1.0 routed layout at power scaled to 1.2 GHz, each grid lever alone (own solver)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 12,643
+     - 041_ir_trial.rst
+   * - 042
+     - placed at 833.3 ps (first run stopped: scan flops left their slices; second run placed)
+     - +6.0
+     - 0
+     - +17.4
+     - 5
+     - not routed
+     - 12,148
+     - 042_first_placement_833.rst
+   * - 043
+     - routed and filled at 833.3 ps with 264 spare cells
+     - +34.0
+     - 0
+     - +10.2
+     - 
+     - 0
+     - 12,751
+     - 043_first_layout_833.rst
+   * - 044
+     - sign-off of run 043 at 1.1 and 1.2 GHz: structure and constrained failed on the spare flops, ir failed at 1.2 GHz (VSS 2.432%)
+     - +67.5 (1.1), +33.4 (1.2)
+     - 0
+     - +9.0
+     - 
+     - 0 judged (55 of 273 windows)
+     - 12,751
+     - 044_signoff_both_grades.rst
+   * - 045
+     - routed and filled at 833.3 ps with the fixes of run 044 (first try stopped with 168 router violations)
+     - +27.8
+     - 0
+     - +10.7
+     - 
+     - 0
+     - 12,702
+     - 045_second_layout_833.rst
