@@ -442,3 +442,12 @@ repository to try power grids.
      - 0
      - 12,702
      - 045_second_layout_833.rst
+   * - 046
+     - sign-off of run 045 at 1.1 and 1.2 GHz (signoff-run per grade), SIGNOFF PASS both
+     - +90.4 (1.1), +40.9 (1.2)
+     - 0
+     - +9.1
+     - 
+     - 0 judged (55 of 273 windows)
+     - 12,702
+     - 046_signoff_both_grades.rst
