@@ -9,7 +9,7 @@ DELAY_CELL = re.compile(r"^HB\w*_ASAP7_75t_")
 SPARE_NAME = re.compile(r"^spare_\d+_[a-z0-9]+$")
 LISTED = 40                                  # unloaded cells named in the report
 ITEMS = ("start-utilization", "final-utilization", "filled-utilization", "slvt-share",
-         "hold-buffers", "hold-cells", "netlist-def", "unloaded-outputs")
+         "hold-buffers", "hold-cells", "netlist-def", "unloaded-outputs", "spare-cells")
 
 
 class Unreadable(Exception):
@@ -97,7 +97,7 @@ def def_name(name):
 
 
 def read_def(path, with_nets=False):
-    design = {"units": None, "rows": [], "components": {}, "nets": {}}
+    design = {"units": None, "rows": [], "components": {}, "places": {}, "nets": {}}
     declared = None
     declared_nets = None
     net = None
@@ -200,6 +200,9 @@ def read_component(words, design, path, number):
     if name in design["components"]:
         raise Unreadable(f"{path}:{number}: component {name} appears twice")
     design["components"][name] = words[2]
+    for index, word in enumerate(words[3:-4], 3):
+        if word in ("PLACED", "FIXED", "FIRM", "COVER") and words[index + 1] == "(" and words[index + 4] == ")":
+            design["places"][name] = (int(words[index + 2]), int(words[index + 3]))
 
 
 def core_area(design, sites):
@@ -239,12 +242,12 @@ def read_spares(path):
             continue
         try:
             name, master, x, y = words
-            float(x), float(y)
+            place = (float(x), float(y))
         except ValueError:
             raise Unreadable(f"{path}:{number}: cannot read {line.strip()}")
         if not SPARE_NAME.match(name) or name in spares:
             raise Unreadable(f"{path}:{number}: {name} is not a spare name or appears twice")
-        spares[name] = master
+        spares[name] = (master, place)
     if not spares:
         raise Unreadable(f"{path} lists no spare cells")
     return spares
@@ -408,9 +411,10 @@ def check_slvt(inputs, report, limit):
     try:
         masters, _ = inputs.get("lef")
         counts = {"R": 0, "L": 0, "SL": 0}
-        left_out = {"macro": 0, "tap": 0, "fill": 0}
+        left_out = {"macro": 0, "tap": 0, "fill": 0, "spare": 0}
+        spares = inputs.get("spares")
         for instance, master_name in inputs.get("netlist").items():
-            kind = kind_of(master_name, masters)
+            kind = "spare" if instance in spares else kind_of(master_name, masters)
             if kind != "cell":
                 left_out[kind] += 1
                 continue
@@ -421,7 +425,7 @@ def check_slvt(inputs, report, limit):
         cells = sum(counts.values())
         share = percent(counts["SL"], cells, "standard cells")
         report.item("slvt-share", share <= limit, f"{share:.1f}%", f"{limit:g}%",
-                    f"{cells} cells: R {counts['R']}, L {counts['L']}, SL {counts['SL']}; left out "
+                    f"{cells} design cells: R {counts['R']}, L {counts['L']}, SL {counts['SL']}; left out "
                     + ", ".join(f"{kind} {count}" for kind, count in left_out.items()))
     except Unreadable as error:
         report.unreadable("slvt-share", f"{limit:g}%", error)
@@ -507,7 +511,7 @@ def check_unloaded(inputs, report):
                     loaded.add(net)
 
         # CELLS
-        stale = [f"{name} ({master})" for name, master in sorted(spares.items())
+        stale = [f"{name} ({master})" for name, (master, _) in sorted(spares.items())
                  if components.get(name) != master]
         unloaded = []
         checked = 0
@@ -539,6 +543,39 @@ def check_unloaded(inputs, report):
         report.unreadable("unloaded-outputs", "0", error)
 
 
+# The spare list must describe the layout, and the spares are counted apart from the design's cells.
+def check_spares(inputs, report, low, high):
+    if not report.wanted("spare-cells"):
+        return
+    limit = f"{low:g} to {high:g}%"
+    try:
+        masters, _ = inputs.get("lef")
+        spares = inputs.get("spares")
+        if not spares:
+            raise Unreadable("no spare list given")
+        final = inputs.get("final")
+        units = final["units"]
+        misplaced = []
+        for name, (master, (x, y)) in sorted(spares.items()):
+            place = final["places"].get(name)
+            if final["components"].get(name) != master or place is None \
+                    or abs(place[0] - x * units) > 1 or abs(place[1] - y * units) > 1:
+                misplaced.append(f"{name} {master} at ({x:.3f}, {y:.3f})")
+        design_cells = sum(1 for name, master in final["components"].items()
+                           if kind_of(master, masters) == "cell" and name not in spares)
+        share = percent(len(spares), design_cells + len(spares), "standard cells")
+        mix = {}
+        for master, _ in spares.values():
+            mix[master] = mix.get(master, 0) + 1
+        detail = (f"{len(spares)} spares apart from {design_cells} design cells, "
+                  + ", ".join(f"{count} {master.split('_ASAP7')[0]}" for master, count in sorted(mix.items())))
+        if misplaced:
+            detail += f"; {len(misplaced)} not in the layout as listed, first {misplaced[0]}"
+        report.item("spare-cells", not misplaced and low <= share <= high, f"{share:.2f}%", limit, detail)
+    except Unreadable as error:
+        report.unreadable("spare-cells", limit, error)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--floorplan-def", default="build/flow/swapped.def")
@@ -551,6 +588,8 @@ def main():
     parser.add_argument("--slvt-max", type=float, default=32.0)
     parser.add_argument("--hold-max", type=float, default=10.0)
     parser.add_argument("--spares", help="the spare cell list, the only cells that may drive nothing")
+    # The plan asks for about 0.5% of the cells as spares.
+    parser.add_argument("--spare-share", type=float, nargs=2, default=(0.25, 1.0))
     parser.add_argument("--only", action="append", choices=ITEMS)
     args = parser.parse_args()
 
@@ -561,6 +600,7 @@ def main():
     check_hold(inputs, report, args.hold_max)
     check_agreement(inputs, report)
     check_unloaded(inputs, report)
+    check_spares(inputs, report, *args.spare_share)
     return 1 if report.failures else 0
 
 

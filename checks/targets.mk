@@ -41,6 +41,10 @@ layout-targets-bad:
 	  --spares tests/cases/layout_targets_spares.txt,unloaded-outputs 1 0 .*)
 	$(call expect_target_failure,missing_spares,--only unloaded-outputs --def tests/cases/layout_targets_unloaded.def \
 	  --spares tests/cases/no_such_file.txt,unloaded-outputs unreadable .*cannot read)
+	$(call expect_target_failure,spare_share,--only spare-cells --def tests/cases/layout_targets_unloaded.def \
+	  --spares tests/cases/layout_targets_spares.txt,spare-cells [0-9.]+% [^;]*$$)
+	$(call expect_target_failure,spare_moved,--only spare-cells --def tests/cases/layout_targets_unloaded.def \
+	  --spares tests/cases/layout_targets_spares_moved.txt --spare-share 0 100,spare-cells .*not in the layout as listed)
 
 .PHONY: layout-targets layout-targets-bad
 

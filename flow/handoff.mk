@@ -5,20 +5,23 @@ HANDOFF := build/handoff
 HANDOFF_TOP := popayan_pd
 HANDOFF_CORNERS := SS FF TT
 HANDOFF_MODES := func shift capture
+HANDOFF_GRADES := 1100 1200
 
 HANDOFF_GDS := $(HANDOFF)/$(HANDOFF_TOP).gds
 HANDOFF_LEF := $(HANDOFF)/$(HANDOFF_TOP).lef
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(HANDOFF_TOP)_$(corner).lib)
 HANDOFF_SPEF := $(HANDOFF)/$(HANDOFF_TOP).spef
-HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(HANDOFF_TOP)_$(mode).sdc)
-HANDOFF_PORT_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+HANDOFF_MODE_GRADES := $(foreach mode,$(HANDOFF_MODES),$(foreach grade,$(HANDOFF_GRADES),$(mode)_$(grade)))
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODE_GRADES),$(HANDOFF)/$(HANDOFF_TOP)_$(mode).sdc)
+HANDOFF_PORT_SDCS := $(foreach mode,$(HANDOFF_MODE_GRADES),$(foreach corner,$(HANDOFF_CORNERS), \
   $(HANDOFF)/$(HANDOFF_TOP)_$(mode)_$(corner)_ports.sdc))
 HANDOFF_NETLIST := $(HANDOFF)/$(HANDOFF_TOP).v
 HANDOFF_POWER_NETLIST := $(HANDOFF)/$(HANDOFF_TOP)_power.v
 HANDOFF_SCAN := $(HANDOFF)/$(HANDOFF_TOP)_scan.txt
 HANDOFF_PINS := $(HANDOFF)/$(HANDOFF_TOP)_pins.txt
+HANDOFF_SPARES := $(HANDOFF)/$(HANDOFF_TOP)_spares.txt
 HANDOFF_VIEWS := $(HANDOFF_GDS) $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_SPEF) $(HANDOFF_SDCS) \
-  $(HANDOFF_PORT_SDCS) $(HANDOFF_NETLIST) $(HANDOFF_POWER_NETLIST) $(HANDOFF_SCAN) $(HANDOFF_PINS)
+  $(HANDOFF_PORT_SDCS) $(HANDOFF_NETLIST) $(HANDOFF_POWER_NETLIST) $(HANDOFF_SCAN) $(HANDOFF_PINS) $(HANDOFF_SPARES)
 
 HANDOFF_SCRIPTS := flow/handoff.tcl $(FLOW_SCRIPTS)
 HANDOFF_SESSION_INPUTS := $(FLOW)/final.odb $(FLOW)/final.spef $(HANDOFF_SCRIPTS)
@@ -74,13 +77,18 @@ $(HANDOFF_SPEF): $(FLOW)/final.spef $(EXTRACTION_RULES)
 	$(call handoff_nonempty,$@)
 
 # MODE CONSTRAINTS
-# Written with the slow and fast corners loaded, as the flow's last stage times them, and then read
-# back in a fresh session, which must time the block exactly as the constraints it came from.
+# One file a mode and grade, named MODE_GRADE. Written with the slow and fast corners loaded, as the
+# flow's last stage times them, and then read back in a fresh session, which must time the block
+# exactly as the constraints it came from.
+handoff_mode = $(firstword $(subst _, ,$(1)))
+handoff_grade = $(word 2,$(subst _, ,$(1)))
+handoff_corner = $(lastword $(subst _, ,$(1)))
+
 $(HANDOFF_SDCS): $(HANDOFF)/$(HANDOFF_TOP)_%.sdc: $(HANDOFF_SESSION_INPUTS) $(CONSTRAINT_SOURCES)
-	$(call handoff_session,sdc_$*,$(BOTH_CORNERS) HANDOFF_MODE_SDC=constraints/$*.sdc HANDOFF_SDC=$@ \
-	  HANDOFF_SLACK=$(HANDOFF)/work/$*_slack.txt,sdc)
+	$(call handoff_session,sdc_$*,$(BOTH_CORNERS) RCLK_GRADE_MHZ=$(call handoff_grade,$*) \
+	  HANDOFF_MODE_SDC=constraints/$(call handoff_mode,$*).sdc HANDOFF_SDC=$@ HANDOFF_SLACK=$(HANDOFF)/work/$*_slack.txt,sdc)
 	$(call handoff_nonempty,$@)
-	$(call handoff_session,sdc_$*_check,$(BOTH_CORNERS) HANDOFF_SDC=$@ \
+	$(call handoff_session,sdc_$*_check,$(BOTH_CORNERS) RCLK_GRADE_MHZ=$(call handoff_grade,$*) HANDOFF_SDC=$@ \
 	  HANDOFF_SLACK=$(HANDOFF)/work/$*_slack.txt,sdc_check)
 	@grep -h -E '^(constraints|slack)' $(HANDOFF)/logs/sdc_$*_check.log
 
@@ -89,18 +97,16 @@ $(HANDOFF_SDCS): $(HANDOFF)/$(HANDOFF_TOP)_%.sdc: $(HANDOFF_SESSION_INPUTS) $(CO
 # port budget counted from the block's clock pin instead of a reference register inside it, and
 # without the block's derates. A fresh session then times every port with the derates and this file,
 # and must find the slacks of the mode constraints once the clock reconvergence credit is taken out
-# of both.
-handoff_mode = $(firstword $(subst _, ,$(1)))
-handoff_corner = $(lastword $(subst _, ,$(1)))
-
+# of both. Files are named MODE_GRADE_CORNER.
 $(HANDOFF_PORT_SDCS): $(HANDOFF)/$(HANDOFF_TOP)_%_ports.sdc: $(HANDOFF_SDCS) $(HANDOFF_SESSION_INPUTS)
 	@rm -rf $(HANDOFF)/work/ports_$*
 	$(call handoff_session,ports_$*,env -u SIGNOFF_ROLE SIGNOFF_CORNER=$(call handoff_corner,$*) \
-	  HANDOFF_SDC=$(HANDOFF)/$(HANDOFF_TOP)_$(call handoff_mode,$*).sdc HANDOFF_PORTS_SDC=$@ \
+	  RCLK_GRADE_MHZ=$(call handoff_grade,$*) \
+	  HANDOFF_SDC=$(HANDOFF)/$(HANDOFF_TOP)_$(call handoff_mode,$*)_$(call handoff_grade,$*).sdc HANDOFF_PORTS_SDC=$@ \
 	  HANDOFF_WORK=$(HANDOFF)/work/ports_$*,ports)
 	$(call handoff_nonempty,$@)
 	$(call handoff_session,ports_$*_check,env -u SIGNOFF_ROLE SIGNOFF_CORNER=$(call handoff_corner,$*) \
-	  HANDOFF_PORTS_SDC=$@ HANDOFF_WORK=$(HANDOFF)/work/ports_$*,ports_check)
+	  RCLK_GRADE_MHZ=$(call handoff_grade,$*) HANDOFF_PORTS_SDC=$@ HANDOFF_WORK=$(HANDOFF)/work/ports_$*,ports_check)
 	@grep -h '^ports:' $(HANDOFF)/logs/ports_$*.log $(HANDOFF)/logs/ports_$*_check.log
 
 # NETLISTS
@@ -129,6 +135,12 @@ $(HANDOFF_SCAN): $(FLOW)/scan_chains.txt $(FLOW)/final.def flow/scan_definition.
 $(HANDOFF_PINS): $(FLOW)/final.def flow/pin_orders.py
 	@mkdir -p $(@D)
 	python3 -B flow/pin_orders.py --def $(FLOW)/final.def --output $@
+	$(call handoff_nonempty,$@)
+
+# SPARE CELLS
+$(HANDOFF_SPARES): $(FLOW)/spare_cells.txt $(FLOW)/final.def
+	@mkdir -p $(@D)
+	cp $< $@
 	$(call handoff_nonempty,$@)
 
 # READ-BACK
@@ -186,6 +198,11 @@ handoff-readback: $(HANDOFF_VIEWS)
 	  READBACK_TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(READBACK_LIMIT) $(OPENROAD) -no_splash -no_init -threads 4 -exit flow/readback.tcl)
 	$(call readback_step,scan,$(READBACK_LIMIT) python3 -B flow/readback.py scan --scan $(HANDOFF_SCAN) --netlist $(HANDOFF_NETLIST) \
 	  $(addprefix --lef ,$(HANDOFF_CELL_LEFS)) --idle-inputs $(READBACK)/idle_inputs.txt)
+	$(call readback_step,spares,$(READBACK_LIMIT) python3 -B flow/readback.py spares --spares $(HANDOFF_SPARES) \
+	  --netlist $(HANDOFF_NETLIST) $(addprefix --lef ,$(HANDOFF_CELL_LEFS)) --abstract $(HANDOFF_LEF))
+	$(call readback_step,frozen_pins,$(READBACK_LIMIT) python3 -B checks/floorplan_check.py --only frozen-pins \
+	  --def $(FLOW)/final.def --settings flow/settings.tcl --straps $(FLOW)/feed_straps.txt \
+	  --pin-order $(FLOW)/pin_order.txt --reference flow/reference | sed 's/^PASS *frozen-pins */readback: final.def: /')
 	$(call readback_netlist_step,netlist,$(HANDOFF_NETLIST),$(foreach lib,$(READBACK_KIT_LIBS),read_liberty -lib $(lib);), \
 	  --port-bits $$(grep -cE '^ +[0-9]+ ' $(HANDOFF_PINS)))
 	@python3 -B flow/readback.py stubs $(addprefix --lef ,$(HANDOFF_CELL_LEFS)) --output $(READBACK)/cells_with_supplies.v
@@ -197,15 +214,16 @@ handoff-readback: $(HANDOFF_VIEWS)
 	  READBACK_CLOCKS="$(HANDOFF_CLOCKS_func)" READBACK_STATIC="$(HANDOFF_HELD_func)" $(READBACK_STA))$(newline))
 	$(call readback_step,spef,env $(READBACK_ENV) READBACK_VIEW=spef READBACK_NETLIST=$(HANDOFF_NETLIST) \
 	  READBACK_SPEF=$(HANDOFF_SPEF) $(READBACK_STA))
-	$(foreach mode,$(HANDOFF_MODES),$(call readback_step,sdc_$(mode),env $(READBACK_ENV) READBACK_VIEW=sdc \
-	  READBACK_SDC=$(HANDOFF)/$(HANDOFF_TOP)_$(mode).sdc READBACK_NETLIST=$(HANDOFF_NETLIST) READBACK_CORNERS="SS FF" \
-	  READBACK_CLOCKS="$(HANDOFF_CLOCKS_$(mode))" $(READBACK_STA))$(newline))
-	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
-	  $(call readback_step,ports_$(mode)_$(corner),env $(READBACK_ENV) READBACK_VIEW=ports_sdc \
-	    READBACK_SDC=$(HANDOFF)/$(HANDOFF_TOP)_$(mode)_$(corner)_ports.sdc READBACK_MODEL=$(HANDOFF)/$(HANDOFF_TOP)_$(corner).lib \
-	    READBACK_FLAT_SDC=$(HANDOFF)/$(HANDOFF_TOP)_$(mode).sdc READBACK_CORNER=$(corner) READBACK_WORK=$(READBACK) \
-	    $(if $(HANDOFF_MODELLED_$(mode)),READBACK_FLAT_SLACK=$(HANDOFF)/work/ports_$(mode)_$(corner)/port_slack.txt) \
-	    READBACK_MODEL_TOLERANCE=$(READBACK_MODEL_TOLERANCE) READBACK_CLOCKS="$(HANDOFF_CLOCKS_$(mode))" $(READBACK_STA))$(newline)))
+	$(foreach sdc,$(HANDOFF_MODE_GRADES),$(call readback_step,sdc_$(sdc),env $(READBACK_ENV) READBACK_VIEW=sdc \
+	  READBACK_SDC=$(HANDOFF)/$(HANDOFF_TOP)_$(sdc).sdc READBACK_NETLIST=$(HANDOFF_NETLIST) READBACK_CORNERS="SS FF" \
+	  READBACK_CLOCKS="$(HANDOFF_CLOCKS_$(call handoff_mode,$(sdc)))" $(READBACK_STA))$(newline))
+	$(foreach sdc,$(HANDOFF_MODE_GRADES),$(foreach corner,$(HANDOFF_CORNERS), \
+	  $(call readback_step,ports_$(sdc)_$(corner),env $(READBACK_ENV) READBACK_VIEW=ports_sdc \
+	    READBACK_SDC=$(HANDOFF)/$(HANDOFF_TOP)_$(sdc)_$(corner)_ports.sdc READBACK_MODEL=$(HANDOFF)/$(HANDOFF_TOP)_$(corner).lib \
+	    READBACK_FLAT_SDC=$(HANDOFF)/$(HANDOFF_TOP)_$(sdc).sdc READBACK_CORNER=$(corner) READBACK_WORK=$(READBACK) \
+	    $(if $(HANDOFF_MODELLED_$(call handoff_mode,$(sdc))),READBACK_FLAT_SLACK=$(HANDOFF)/work/ports_$(sdc)_$(corner)/port_slack.txt) \
+	    READBACK_MODEL_TOLERANCE=$(READBACK_MODEL_TOLERANCE) \
+	    READBACK_CLOCKS="$(HANDOFF_CLOCKS_$(call handoff_mode,$(sdc)))" $(READBACK_STA))$(newline)))
 	@mv $(READBACK)/lines.txt $(HANDOFF_READBACK)
 	@echo "read-back: $$(grep -c '^PASS' $(HANDOFF_READBACK)) passed, $$(grep -c '^FAIL' $(HANDOFF_READBACK)) failed"
 	@test ! -e $(READBACK)/failed || { echo "a hand-off view did not read back, see $(HANDOFF_READBACK)"; exit 1; }
@@ -230,6 +248,7 @@ handoff-spef: $(HANDOFF_SPEF)
 handoff-sdc: $(HANDOFF_SDCS) $(HANDOFF_PORT_SDCS)
 handoff-netlist: $(HANDOFF_NETLIST) $(HANDOFF_POWER_NETLIST)
 handoff-scan: $(HANDOFF_SCAN)
+handoff-spares: $(HANDOFF_SPARES)
 handoff-pins: $(HANDOFF_PINS)
 
 # CHECKS ON BAD INPUTS
@@ -245,17 +264,17 @@ define expect_handoff_failure
 	@echo "hand-off check fails on $(1): $$(grep -m1 -E '$(3)' $(HANDOFF_CASES)/$(1).out)"
 endef
 
-handoff-check-cases: $(HANDOFF_LEF) $(HANDOFF)/$(HANDOFF_TOP)_SS.lib $(HANDOFF)/$(HANDOFF_TOP)_func.sdc \
-    $(HANDOFF)/$(HANDOFF_TOP)_func_SS_ports.sdc $(HANDOFF_GDS) $(HANDOFF_SPEF) $(HANDOFF_NETLIST) \
-    $(HANDOFF_POWER_NETLIST) $(HANDOFF_SCAN) $(HANDOFF_PINS) $(FLOW)/scan_chains.txt $(FLOW)/final.def
+handoff-check-cases: $(HANDOFF_LEF) $(HANDOFF)/$(HANDOFF_TOP)_SS.lib $(HANDOFF)/$(HANDOFF_TOP)_func_1100.sdc \
+    $(HANDOFF)/$(HANDOFF_TOP)_func_1100_SS_ports.sdc $(HANDOFF_GDS) $(HANDOFF_SPEF) $(HANDOFF_NETLIST) \
+    $(HANDOFF_POWER_NETLIST) $(HANDOFF_SCAN) $(HANDOFF_PINS) $(HANDOFF_SPARES) $(FLOW)/scan_chains.txt $(FLOW)/final.def
 	@rm -rf $(HANDOFF_CASES) && mkdir -p $(HANDOFF_CASES)
-	@cp $(HANDOFF)/work/func_slack.txt $(HANDOFF_CASES)/func_slack.txt
-	@{ cat $(HANDOFF)/$(HANDOFF_TOP)_func.sdc; echo 'set_false_path -from [get_ports no_such_port]'; } \
+	@cp $(HANDOFF)/work/func_1100_slack.txt $(HANDOFF_CASES)/func_slack.txt
+	@{ cat $(HANDOFF)/$(HANDOFF_TOP)_func_1100.sdc; echo 'set_false_path -from [get_ports no_such_port]'; } \
 	  > $(HANDOFF_CASES)/unmatched.sdc
 	$(call expect_handoff_failure,sdc_unmatched,$(BOTH_CORNERS) HANDOFF_VIEW=sdc_check \
 	  HANDOFF_SDC=$(HANDOFF_CASES)/unmatched.sdc HANDOFF_SLACK=$(HANDOFF_CASES)/func_slack.txt \
 	  $(HANDOFF_CASE_SESSION),messages while reading)
-	@sed 's/-period 909.1000/-period 950.0000/' $(HANDOFF)/$(HANDOFF_TOP)_func.sdc > $(HANDOFF_CASES)/slower.sdc
+	@sed 's/-period 909.1000/-period 950.0000/' $(HANDOFF)/$(HANDOFF_TOP)_func_1100.sdc > $(HANDOFF_CASES)/slower.sdc
 	$(call expect_handoff_failure,sdc_other_timing,$(BOTH_CORNERS) HANDOFF_VIEW=sdc_check \
 	  HANDOFF_SDC=$(HANDOFF_CASES)/slower.sdc HANDOFF_SLACK=$(HANDOFF_CASES)/func_slack.txt \
 	  $(HANDOFF_CASE_SESSION),does not time the block)
@@ -298,15 +317,15 @@ handoff-check-cases: $(HANDOFF_LEF) $(HANDOFF)/$(HANDOFF_TOP)_SS.lib $(HANDOFF)/
 
 	@# Ports-only constraints and the read-back, each on one spoiled view.
 	@mkdir -p $(HANDOFF_CASES)/ports $(HANDOFF_CASES)/readback
-	@cp $(HANDOFF)/work/ports_func_SS/derates.sdc $(HANDOFF)/work/ports_func_SS/port_slack.txt $(HANDOFF_CASES)/ports/
+	@cp $(HANDOFF)/work/ports_func_1100_SS/derates.sdc $(HANDOFF)/work/ports_func_1100_SS/port_slack.txt $(HANDOFF_CASES)/ports/
 	@awk '/^set_input_delay .* -max .*\[get_ports \{eng0_credit\}\]$$/ { $$2 = $$2 + 50 } { print }' \
-	  $(HANDOFF)/$(HANDOFF_TOP)_func_SS_ports.sdc > $(HANDOFF_CASES)/later_credit_ports.sdc
+	  $(HANDOFF)/$(HANDOFF_TOP)_func_1100_SS_ports.sdc > $(HANDOFF_CASES)/later_credit_ports.sdc
 	$(call expect_handoff_failure,ports_other_budget,env -u SIGNOFF_ROLE SIGNOFF_CORNER=SS HANDOFF_VIEW=ports_check \
 	  HANDOFF_PORTS_SDC=$(HANDOFF_CASES)/later_credit_ports.sdc HANDOFF_WORK=$(HANDOFF_CASES)/ports \
 	  $(HANDOFF_CASE_SESSION),does not time the ports)
 	$(call expect_handoff_failure,readback_model_apart,env $(READBACK_ENV) READBACK_VIEW=ports_sdc \
 	  READBACK_SDC=$(HANDOFF_CASES)/later_credit_ports.sdc READBACK_MODEL=$(HANDOFF)/$(HANDOFF_TOP)_SS.lib \
-	  READBACK_FLAT_SDC=$(HANDOFF)/$(HANDOFF_TOP)_func.sdc READBACK_CORNER=SS READBACK_WORK=$(HANDOFF_CASES)/readback \
+	  READBACK_FLAT_SDC=$(HANDOFF)/$(HANDOFF_TOP)_func_1100.sdc READBACK_CORNER=SS READBACK_WORK=$(HANDOFF_CASES)/readback \
 	  READBACK_FLAT_SLACK=$(HANDOFF_CASES)/ports/port_slack.txt READBACK_MODEL_TOLERANCE=$(READBACK_MODEL_TOLERANCE) \
 	  READBACK_CLOCKS="$(HANDOFF_CLOCKS_func)" $(READBACK_STA),apart from the flat timing)
 	$(call expect_handoff_failure,readback_gds_outline,$${PYTHON_EXE:-python3} -B flow/readback.py gds --gds $(HANDOFF_GDS) \
@@ -328,6 +347,10 @@ handoff-check-cases: $(HANDOFF_LEF) $(HANDOFF)/$(HANDOFF_TOP)_SS.lib $(HANDOFF)/
 	@awk '/^\*D_NET \*2 / { skip = 1 } !skip { print } skip && /^\*END/ { skip = 0 }' $(HANDOFF_SPEF) > $(HANDOFF_CASES)/missing_net.spef
 	$(call expect_handoff_failure,readback_spef_net,env $(READBACK_ENV) READBACK_VIEW=spef READBACK_NETLIST=$(HANDOFF_NETLIST) \
 	  READBACK_SPEF=$(HANDOFF_CASES)/missing_net.spef $(READBACK_STA),drivers with loads have no parasitics)
+	@sed '0,/ INVx1_ASAP7_75t_R /s// INVx2_ASAP7_75t_R /' $(HANDOFF_SPARES) > $(HANDOFF_CASES)/spares_other_master.txt
+	$(call expect_handoff_failure,readback_spare_master,python3 -B flow/readback.py spares \
+	  --spares $(HANDOFF_CASES)/spares_other_master.txt --netlist $(HANDOFF_NETLIST) $(addprefix --lef ,$(HANDOFF_CELL_LEFS)) \
+	  --abstract $(HANDOFF_LEF),listed as INVx2)
 	@sed '0,/^    \.VDD(VDD),$$/{/^    \.VDD(VDD),$$/d}' $(HANDOFF_POWER_NETLIST) > $(HANDOFF_CASES)/unpowered.v
 	@python3 -B flow/readback.py stubs $(addprefix --lef ,$(HANDOFF_CELL_LEFS)) --output $(HANDOFF_CASES)/cells_with_supplies.v
 	$(call expect_handoff_failure,readback_supply,( yosys -q -l $(HANDOFF_CASES)/unpowered_yosys.log \
@@ -336,5 +359,5 @@ handoff-check-cases: $(HANDOFF_LEF) $(HANDOFF)/$(HANDOFF_TOP)_SS.lib $(HANDOFF)/
 	  --log $(HANDOFF_CASES)/unpowered_yosys.log --netlist $(HANDOFF_CASES)/unpowered.v --top $(HANDOFF_TOP) \
 	  --port-bits $$(( $$(grep -cE '^ +[0-9]+ ' $(HANDOFF_PINS)) + 2 )) --supplies VDD VSS ),lack VDD)
 
-.PHONY: handoff handoff-gds handoff-lef handoff-lib handoff-spef handoff-sdc handoff-netlist handoff-scan \
+.PHONY: handoff handoff-gds handoff-lef handoff-lib handoff-spef handoff-sdc handoff-netlist handoff-scan handoff-spares \
   handoff-pins handoff-readback handoff-check-cases

@@ -394,6 +394,67 @@ def check_scan(args):
            f"inversion as listed")
 
 
+# SPARE CELLS
+# Every listed spare must be in the netlist as its master, inside the outline, with each input on a
+# tie cell of the list and no load on the other spares' outputs.
+def read_spare_list(path):
+    spares = {}
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) != 4:
+                raise ReadbackError(f"{path}:{number}: cannot read '{line.strip()}'")
+            name, master, x, y = words
+            if name in spares:
+                raise ReadbackError(f"{path}:{number}: {name} is listed twice")
+            spares[name] = (master, float(x), float(y))
+    if not spares:
+        raise ReadbackError(f"{path} lists no spare cells")
+    return spares
+
+
+def check_spares(args):
+    spares = read_spare_list(args.spares)
+    netlist = Netlist(args.netlist)
+    cells = read_lef_cells(args.lef)
+    (width, height), _ = lef_size_and_layers(args.abstract)
+    loads = collections.defaultdict(list)
+    for instance, (master, pins) in netlist.instances.items():
+        for pin, net in pins.items():
+            if net is not None and cells.get(master, {"pins": {}})["pins"].get(pin) != "OUTPUT":
+                loads[net].append(instance)
+
+    ties = 0
+    for name, (master, x, y) in sorted(spares.items()):
+        if name not in netlist.instances:
+            raise ReadbackError(f"spare {name} is not in the netlist")
+        found, pins = netlist.instances[name]
+        if found != master:
+            raise ReadbackError(f"spare {name} is a {found} in the netlist, listed as {master}")
+        if master not in cells:
+            raise ReadbackError(f"spare {name} is a {master}, which is in no LEF given")
+        if not (0 <= x < width and 0 <= y < height):
+            raise ReadbackError(f"spare {name} at ({x}, {y}) lies outside the {width} by {height} um outline")
+        tie = master.startswith("TIE")
+        ties += tie
+        for pin, direction in cells[master]["pins"].items():
+            net = pins.get(pin)
+            if direction == "INPUT":
+                driver = next((other for other, (other_master, other_pins) in netlist.instances.items()
+                               if other in spares and other_master.startswith("TIE")
+                               and net is not None and net in other_pins.values()), None)
+                if driver is None:
+                    raise ReadbackError(f"spare {name} input {pin} is not tied to a spare tie cell")
+            elif direction == "OUTPUT" and net is not None:
+                strangers = [load for load in loads[net] if not (tie and load in spares)]
+                if strangers:
+                    raise ReadbackError(f"spare {name} output {pin} drives {strangers[0]}")
+    passed(f"{os.path.basename(args.spares)} against {os.path.basename(args.netlist)}: {len(spares)} spare cells "
+           f"({ties} tie cells), each its listed master inside the outline, inputs tied, outputs unloaded")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Reads hand-off views back.")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -423,8 +484,15 @@ def main():
     scan.add_argument("--lef", action="append", required=True)
     scan.add_argument("--idle-inputs", help="file to list the input ports that drive nothing")
 
+    spare = commands.add_parser("spares")
+    spare.add_argument("--spares", required=True, help="spare cell list")
+    spare.add_argument("--netlist", required=True)
+    spare.add_argument("--lef", action="append", required=True)
+    spare.add_argument("--abstract", required=True, help="the block's abstract, for the outline")
+
     args = parser.parse_args()
-    actions = {"gds": read_gds, "stubs": write_stubs, "netlist": check_netlist, "scan": check_scan}
+    actions = {"gds": read_gds, "stubs": write_stubs, "netlist": check_netlist, "scan": check_scan,
+               "spares": check_spares}
     try:
         actions[args.command](args)
     except (OSError, ReadbackError, ValueError, IndexError, KeyError) as error:
