@@ -344,6 +344,8 @@ section Release 2.0), before its layout work began.
        and the spares are counted apart. The hand-off spare list is the only
        exemption in the checks of unchained flops and unloaded outputs.
      - floorplan and scan check with its bad input, layout targets
+       (``unloaded-outputs``, ``spare-cells``) with bad inputs, read-back of
+       the spare-cell list. The spare flop is left out (run 044)
    * - 31
      - The fixed outline and the band of 46% starting utilization leave about
        100 um2 of cell growth over 1.0, which upsizing for 1.2 GHz would

@@ -2,8 +2,9 @@
 Popayan-PD integration notes
 ============================
 
-Popayan-PD is a flat hard block of about 48,000 cells and 13 register-file
-macros in ASAP7. The datapath runs on ``rclk`` at 1.1 or 1.2 GHz by the part's
+Popayan-PD is a flat hard block of about 59,000 cells (47,553 from synthesis,
+the rest scan, clock tree and repair cells) and 13 register-file macros in
+ASAP7. The datapath runs on ``rclk`` at 1.1 or 1.2 GHz by the part's
 grade, the register port on a 200 MHz ``cfg_clk`` that is asynchronous to it,
 and scan shift on four phases of a 200 MHz shift clock. The block sits between the four geometry lanes, which
 feed it from the south, and the six raster engines, three on each side. These
@@ -483,18 +484,22 @@ Hand-off views
    * - SPEF (``popayan_pd.spef``)
      - extracted parasitics. The kit's extraction rules hold one process
        corner, so one file serves every corner
-   * - mode constraints (``popayan_pd_func.sdc``, ``_shift``, ``_capture``)
-     - one self-contained file per mode for the flat netlist, read back and
-       checked to time the block exactly as the project's constraints do
-   * - ports-only constraints (``popayan_pd_func_SS_ports.sdc`` and the other
-       eight)
-     - one file per mode and corner on the block's ports only, as in
+   * - mode constraints (``popayan_pd_func_1100.sdc``, ``_1200``, and the same
+       for ``shift`` and ``capture``)
+     - one self-contained file per mode and grade for the flat netlist, read
+       back and checked to time the block exactly as the project's
+       constraints do
+   * - ports-only constraints (``popayan_pd_func_1200_SS_ports.sdc`` and the
+       other 17)
+     - one file per mode, grade and corner on the block's ports only, as in
        Constraints at the top
    * - chain and group definition (``popayan_pd_scan.txt``)
      - the test protocol, groups, shift clocks, chains, inversion and lockup
        latches, traced in the routed layout
    * - pin orders (``popayan_pd_pins.txt``)
      - every pin, edge by edge, with its layer and centre
+   * - spare-cell list (``popayan_pd_spares.txt``)
+     - every spare cell with its master and lower-left corner in um
    * - ``readback.txt``
      - one line for each view read back, as below
    * - ``manifest.txt``
@@ -548,6 +553,14 @@ Each view is read back by the tool that an integrator would use for it, and
      - each chain's flops exist with the listed cells and are connected in
        the listed order from ``scan_in`` to ``scan_out``, with the listed
        lockup latches and inversion
+   * - spare-cell list
+     - against the netlist and the LEF
+     - each spare exists as its listed master inside the outline, every input
+       is on a listed tie cell, and no output has a load
+   * - pins against 1.0
+     - the routed DEF
+     - pins, pin order and the power grid's feed points equal those of the 1.0
+       layout, as the floorplan check's ``frozen-pins`` item compares them
 
 ``make handoff-check-cases`` shows every check made as a view is written or
 read back failing on a spoiled view.
@@ -561,9 +574,11 @@ the README says so.
 Release 1.1 added cells to the 1.0 layout and kept its pins, pin order,
 outline and supply pins. Its views were written from the 1.1 database and read
 back in the same way. Its chain and group definition lists 14,850 flops and 4
-lockup latches, chains of 928 and 929 flops, and its ports-only constraints take
-``rclk`` latencies within 0.01 ps of those below (run 037). The views of 1.0 and
-1.1 are rebuilt from commit 29dca8d, as the release notes describe.
+lockup latches, chains of 928 and 929 flops, and its ports-only constraints took
+``rclk`` latencies within 0.01 ps of those of 1.0 (run 037). The views of 1.0
+and 1.1 are rebuilt from commit 29dca8d, as the release notes describe. The
+2.0 definition lists the same 14,850 flops in chains of 928 and 929, with 3
+lockup latches (run 047).
 
 
 Release 2.0
@@ -591,31 +606,30 @@ from the new layout in the same form as before. Nothing else changes for the
 integrator: function, ``ID``, ports, protocols, resets, clocks, test sequences,
 scan groups and the bump grid are those of 1.1.
 
-Until sign-off gives the drop at 1.2 GHz, the chip should budget its share of
-the supply path against the full 2.4% at the block's bumps. The plan, section
-Release 2.0, estimates the drop before its remedies at about 2.40% on VDD and
-2.43% on VSS.
+The drop at the block's bumps is 2.18% on VDD and 2.19% on VSS at 1.2 GHz
+(105.5 mW) and 2.00% and 2.01% at 1.1 GHz (96.9 mW), by sign-off at each
+grade's peak workload (run 047). The chip budgets its share of the supply path
+against the figure of the grade it ships, or against the full 2.4%.
 
-.. figure pending: rclk insertion and skew at SS of the 2.0 layout, from the clock tree check of each grade
-.. figure pending: rclk, cfg_clk and shift clock reference latencies of the 2.0 layout, early and late, per corner
-.. figure pending: clock reconvergence credit that the 2.0 ports-only files lack, per mode and corner
-.. figure pending: largest difference of a port through the 2.0 timing models from the flat timing, per corner
-.. figure pending: sign-off static drop at the peak workload of each grade, VDD and VSS, with that grade's power
-.. figure pending: own functional IR drop of each grade at 1.25 times its peak, and the shift drop
-.. figure pending: Liberty pin and arc counts per corner of the 2.0 models
-.. figure pending: file names of the constraints of each grade and of the spare-cell list in the hand-off
-.. figure pending: number of spare cells, by master, in the spare-cell list
+The constraints of the two grades differ only in the ``rclk`` period, its port
+budgets and the bounds that follow the period. The clock latencies, the clock
+reconvergence credit and the timing models are the same for both, since they
+come from one layout. The spare-cell list holds 240 cells in 24 groups of ten,
+one of each of INVx1, INVx2, BUFx2, BUFx4, NAND2xp5, NOR2xp33, AOI22xp5,
+OAI22xp5, AO22x1 (the kit has no two-input mux, so AO22x1 stands for it) and
+the tie cell TIELOx1 that holds the group's inputs low. The plan's spare flop
+is not among them (see the release notes).
 
 
 Layout figures
 ==============
 
-These figures come from the routed layout of run 031, which the whole sign-off
-run 033 and the release run 034 rebuilt byte for byte, and from the hand-off
-views that ``make handoff`` wrote in run 033. A new layout run replaces this
-table.
-
-.. figure pending: the figures of the 2.0 layout and its sign-off run replace this table
+These figures come from the routed layout of release 2.0 (run 045), which the
+whole sign-off run 047 rebuilt byte for byte, from that run's sign-off and own
+checks at both grades, and from the hand-off views that it wrote. The pins and
+feed points equal those of 1.0 (``frozen-pins``), so the pin spans are those
+that 1.0 and 1.1 had. The figures of 1.0 and 1.1 stand in these notes at commit
+29dca8d.
 
 .. list-table::
    :header-rows: 1
@@ -626,56 +640,65 @@ table.
      - Source
    * - die
      - 204.660 by 127.980 um
-     - run 033
+     - run 047
    * - pin spans, south edge (x, um)
      - lane 0 43.45 to 71.96, lane 1 72.25 to 100.81, returns 101.10 to
        103.55, lane 2 103.84 to 132.54, lane 3 132.68 to 161.24
-     - pin orders, run 033
+     - pin orders, run 047
    * - pin spans, west and east edges (y, um)
      - engines 0 and 3 2.58 to 35.54, engines 1 and 4 45.78 to 78.74,
        engines 2 and 5 93.07 to 125.90
-     - pin orders, run 033
+     - pin orders, run 047
    * - pin spans, north edge (x, um)
      - scan group 0 30.49 to 58.76, scan group 1 76.52 to 78.54, register
        port 82.81 to 100.14, ``cfg_rst_n`` 100.33, ``cfg_clk`` 100.57,
        ``rclk`` 102.35, ``rst_n`` 105.95, ``test_mode`` 106.91, ``scan_en``
        107.87, ``shift_clk0`` to ``shift_clk3`` 108.83 to 111.71, scan group 2
        115.98 to 118.09, scan group 3 145.60 to 147.61
-     - pin orders, run 033
-   * - ``rclk`` insertion and skew at SS
-     - 275.5 ps and 40.3 ps
-     - clock tree check, run 033
+     - pin orders, run 047
+   * - ``rclk`` insertion and skew at SS, registers and macro clock pins
+     - 265.5 ps and 38.0 ps
+     - clock tree check of each grade, run 047
    * - ``rclk`` reference latency, early and late (ps)
-     - SS 211.8 and 250.7, FF 137.3 and 160.3, TT 162.9 and 191.7
-     - ports-only constraints, run 033
+     - SS 209.8 and 246.3, FF 135.3 and 156.8, TT 161.3 and 188.3
+     - ports-only constraints, run 047
    * - ``cfg_clk`` reference latency, early and late (ps)
-     - SS 131.5 and 158.3, FF 80.7 and 95.6, TT 98.4 and 117.5
-     - ports-only constraints, run 033
+     - SS 141.4 and 167.3, FF 88.7 and 103.6, TT 107.1 and 125.9
+     - ports-only constraints, run 047
    * - ``shift_clk0`` reference latency, early and late (ps)
-     - SS 203.5 and 243.1, FF 133.7 and 157.2, TT 158.2 and 187.5
-     - ports-only constraints, run 033
+     - SS 204.7 and 242.0, FF 133.9 and 155.9, TT 158.9 and 186.5
+     - ports-only constraints, run 047
    * - ``shift_clk1`` reference latency, early and late (ps)
-     - SS 207.4 and 246.0, FF 132.9 and 155.5, TT 158.8 and 187.2
-     - ports-only constraints, run 033
+     - SS 226.4 and 267.3, FF 144.4 and 168.0, TT 173.2 and 203.0
+     - ports-only constraints, run 047
    * - ``shift_clk2`` reference latency, early and late (ps)
-     - SS 188.8 and 225.4, FF 121.1 and 142.4, TT 144.5 and 171.4
-     - ports-only constraints, run 033
+     - SS 187.5 and 223.1, FF 119.1 and 139.4, TT 142.9 and 168.7
+     - ports-only constraints, run 047
    * - ``shift_clk3`` reference latency, early and late (ps)
-     - SS 205.8 and 243.5, FF 134.6 and 157.1, TT 159.5 and 187.5
-     - ports-only constraints, run 033
+     - SS 203.4 and 239.9, FF 131.1 and 152.5, TT 156.3 and 183.2
+     - ports-only constraints, run 047
    * - clock reconvergence credit that the ports-only files lack, at most
-     - ``func`` and ``capture`` SS 24.2, FF 14.5, TT 18.0 ps, ``shift`` SS
-       30.3, FF 18.1, TT 22.5 ps
-     - ports-only constraints, run 033
+     - ``func`` and ``capture`` SS 18.4, FF 10.8, TT 13.6 ps, ``shift`` SS
+       18.5, FF 10.8, TT 13.5 ps, at both grades
+     - ports-only constraints, run 047
    * - ports through the timing model with the derate, largest difference
        from the flat timing
-     - SS 2.4, FF 1.7, TT 2.0 ps (``func`` and ``capture``, 992 ports)
-     - read-back, run 033
+     - SS 3.0, FF 2.3, TT 2.6 ps (``func`` and ``capture``, 992 ports, both
+       grades)
+     - read-back, run 047
+   * - timing models
+     - 1005 pins and 1984 arcs at each of SS, FF and TT
+     - read-back, run 047
    * - static drop at the peak workload, sign-off
-     - 2.20% on VDD and 2.23% on VSS (13.9 and 14.0 mV) against 2.4%, at
-       97.2 mW at SS, of which 78.5 mW is the macros' Liberty view
-     - sign-off, run 033
+     - 1.2 GHz: 2.18% on VDD and 2.19% on VSS (13.7 and 13.8 mV) at 105.5 mW;
+       1.1 GHz: 2.00% and 2.01% (12.6 and 12.7 mV) at 96.9 mW; against 2.4%,
+       with the macros' Liberty power
+     - sign-off, run 047
    * - static drop, project's own IR check, at 1.25 times the load
-     - ``func`` peak with the specification's macro power 0.80% on VDD and
-       0.78% on VSS, ``shift`` 0.23% and 0.24%, against 3%
-     - own IR check, run 033
+     - ``func`` peak with the specification's macro power scaled to the
+       grade, 1.2 GHz 1.07% on VDD and 0.92% on VSS, 1.1 GHz 0.99% and
+       0.84%; ``shift`` 0.28% and 0.26%; against 3%
+     - own IR check, run 047
+   * - spare cells
+     - 240 in 24 groups of ten, apart from 59,272 design cells (0.40%)
+     - layout targets, run 047

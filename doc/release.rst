@@ -42,6 +42,134 @@ last.
    1.2 GHz) with their results.
 
 
+Figures of releases 1.0 and 1.1
+===============================
+
+These figures come from run 037, whose record gives the commits. Timing
+is at SS 0.63 V 100 C with 5% OCV, hold also at FF. Sign-off times the block flat, since it is one level, so timing
+across a hierarchy does not apply.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 20 20 16
+
+   * - target (specification)
+     - limit
+     - 1.0
+     - 1.1
+     - source
+   * - setup, ``func`` and ``capture``, SS
+     - 909.1 ps period, 30 ps uncertainty
+     - WNS +71.6 ps, TNS 0
+     - WNS +36.6 ps, TNS 0
+     - sign-off slack
+   * - hold, ``func`` and ``capture``, FF
+     - 8 ps uncertainty
+     - WNS +9.3 ps, TNS 0 (SS +31.7 ps)
+     - WNS +9.3 ps, TNS 0 (SS +31.7 ps)
+     - sign-off slack
+   * - setup and hold, ``shift``
+     - 5 ns, 30 and 8 ps uncertainty
+     - setup +256.7 ps (SS), hold +9.3 ps (FF)
+     - setup +183.8 ps (SS), hold +9.3 ps (FF)
+     - sign-off slack
+   * - ``rclk`` insertion
+     - at most 350 ps
+     - 275.5 ps
+     - 275.5 ps
+     - clock tree check
+   * - ``rclk`` skew
+     - at most 80 ps
+     - 40.3 ps
+     - 40.3 ps
+     - clock tree check
+   * - starting utilization
+     - 46%
+     - 45.94%
+     - 45.94%
+     - layout target check
+   * - SLVT share of cells
+     - at most 32%
+     - 4.2%
+     - 4.2%
+     - layout target check
+   * - hold buffers, share of cell area
+     - under 10%
+     - 2.97% (3.27% with every delay cell)
+     - 2.97% (3.27%)
+     - layout target check
+   * - static IR drop, func, at the peak workload
+     - 2.4% per rail (3% at 1.25 times)
+     - 2.20% VDD, 2.23% VSS at 97.2 mW, with the macros' Liberty power
+     - 2.20% VDD, 2.23% VSS at 97.2 mW
+     - sign-off ir
+   * - static IR drop, func, 1.25 times the peak
+     - 3% per rail
+     - 0.85% VDD, 0.83% VSS, with the specification's macro power
+     - 0.85% VDD, 0.83% VSS
+     - own IR check
+   * - static IR drop, shift, 1.25 times the random fill
+     - 3% per rail
+     - 0.24% VDD, 0.25% VSS
+     - 0.24% VDD, 0.25% VSS
+     - own IR check
+   * - throughput, workload run
+     - at least 4000 triangles per 1000 cycles
+     - 4000
+     - 4000, ``ERROR[2]`` clear
+     - bench ``workload``
+   * - latency, port to engine record
+     - at most 10 cycles
+     - 7 cycles worst
+     - 7 cycles worst
+     - bench ``latency``
+   * - coverage of lines and branches
+     - 90%
+     - 100% and 100%
+     - 100% and 100%
+     - sign-off coverage
+   * - mutants caught, all and control
+     - 85% and 70%
+     - 93.3% and 95%
+     - 93.3% and 95%
+     - sign-off mutants
+   * - die area (locked goal)
+     - at most 26,200 um2
+     - 26,192 um2
+     - 26,192 um2
+     - sign-off goals
+   * - cell count
+     - about 51,000
+     - 47,791 (synthesis), 47,720 at sign-off
+     - those of 1.0 and 46 added (47,632 in the patched RTL's own synthesis,
+       the equivalence reference)
+     - synthesis, sign-off size and frozen
+   * - cells moved, resized, removed (1.1 goals)
+     - 0 each
+     -
+     - 0, 0, 0
+     - sign-off frozen
+   * - cells added, nets rerouted (1.1 goals)
+     - at most 60 and 150
+     -
+     - 46 and 122
+     - sign-off frozen
+   * - router DRC
+     - none
+     - 0 violations
+     - 0 violations
+     - sign-off routing
+   * - DRC and LVS
+     - no class beyond a stock block's
+     - DRC pass on 55 windows, LVS 7 of 7 items
+     - DRC pass on 55 windows (124,799 markers in 15 stock-block rules), and
+       on all 273 windows over 66 draws (runs 039 and 040), LVS 7 of 7 items
+     - sign-off drc and lvs
+
+The cell count is set by ``SKID_DEPTH`` 10, the largest depth the specification
+allows. The gap of about 3,200 cells to 51,000 is reported, not filled.
+
+
 Rebuilding releases 1.0 and 1.1
 ===============================
 

@@ -451,3 +451,12 @@ repository to try power grids.
      - 0 judged (55 of 273 windows)
      - 12,702
      - 046_signoff_both_grades.rst
+   * - 047
+     - make signoff of a clean clone at 09f0d09, rebuilding run 045 byte for byte: SIGNOFF PASS at both grades, handoff-check-cases failed (hand-off constraints of one grade only)
+     - +90.4 (1.1), +40.9 (1.2)
+     - 0
+     - +9.1
+     - 
+     - 0 judged (55 of 273 windows)
+     - 12,702
+     - 047_make_signoff_both_grades.rst
