@@ -3,7 +3,7 @@
 A draw writes all its window files before the deck runs on any of them. Each seed's run is stopped
 once that many files stand still, its windows are found as the tally finds them, and its folder is
 deleted. A screened seed checks nothing: only draws that run in full count. With --pick, seeds are
-chosen from a screening file, greedily, until every window is drawn.
+chosen from a screening file, rarest window first, until every window is drawn.
 """
 
 import argparse
@@ -77,11 +77,17 @@ def pick(args):
             sys.exit(f"FAIL seed {seed} is not in {args.screening}")
         chosen.append(seed)
         drawn |= draws[seed]
+
+    # The rarest window still missing first, by the seed that draws most other missing windows.
     while drawn != every:
-        seed = max(sorted(draws, key=str), key=lambda name: len(draws[name] - drawn))
-        if not draws[seed] - drawn:
-            missing = " ".join(f"{column},{line}" for column, line in sorted(every - drawn))
-            sys.exit(f"FAIL no screened seed draws {missing}")
+        missing = every - drawn
+        holders = {window: [seed for seed in draws if window in draws[seed]] for window in missing}
+        rare = min(sorted(missing), key=lambda window: len(holders[window]))
+        if not holders[rare]:
+            left = " ".join(f"{column},{line}" for column, line in sorted(window for window in missing
+                                                                         if not holders[window]))
+            sys.exit(f"FAIL no screened seed draws {left}")
+        seed = max(holders[rare], key=lambda name: len(draws[name] & missing))
         chosen.append(seed)
         drawn |= draws[seed]
         print(f"seed {seed}: {len(draws[seed])} windows, {len(drawn)} in all")

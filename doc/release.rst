@@ -34,12 +34,15 @@ last.
        passed`` and ``SIGNOFF PASS popayan_pd_1_1: 29 passed``)
        and 038 (``signoff run --release`` of both, ``SIGNOFF PASS popayan_pd:
        29 passed`` and ``SIGNOFF PASS popayan_pd_1_1: 30 passed``)
+   * - 2.0
+     - e17c153
+     - RECORD_COMMIT
+     - 049 (``make signoff`` at both grades, ``SIGNOFF PASS popayan_pd: 28
+       passed`` and ``SIGNOFF PASS popayan_pd_1200: 28 passed``), 050
+       (``signoff run --release`` of both, ``SIGNOFF PASS popayan_pd: 29
+       passed`` and ``SIGNOFF PASS popayan_pd_1200: 29 passed``) and 048 (DRC draws over
+       the die)
 
-..
-   Row of release 2.0, to be added to the table above after its sign-off:
-   design commit, commit of the record, and the sign-off runs of both grades
-   (signoff/popayan_pd.toml at 1.1 GHz, signoff/popayan_pd_1200.toml at
-   1.2 GHz) with their results.
 
 
 Figures of releases 1.0 and 1.1
@@ -216,6 +219,105 @@ A clean checkout of 29dca8d, with only those locked limits beside it, ran
      - ``SIGNOFF PASS popayan_pd_1_1: 29 passed``, every own check and bad
        input passed, ``final.gds`` byte-identical to that of runs 037 and 038
        (sha256 579649f6...)
+
+
+Release 2.0
+===========
+
+What changed and why
+--------------------
+
+A faster part runs ``rclk`` at 1.2 GHz. Release 2.0 is a new layout of the 1.1
+function that closes at 833.3 ps and is signed off at both grades, each with
+its own configuration: ``signoff/popayan_pd.toml`` at 1.1 GHz under the
+specification's limits, and ``signoff/popayan_pd_1200.toml`` at 1.2 GHz under
+the grade's limits. The plan, section Release 2.0, gives the job, and the
+design review rows 27 to 31 the faults found in its plan.
+
+- The close-held change of 1.1 is merged into ``rtl/``, ``tb/`` and
+  ``model/``, and its bench runs are the run list of ``design.json``.
+- The outline, pins, pin order and bump feed points are those of 1.0, and the
+  floorplan check and the hand-off read-back compare them with 1.0's.
+- The constraints take the ``rclk`` period and its port budgets from one grade
+  variable, and the hand-off carries both grades' constraints.
+- The power grid gives the far rail every second M8 strap at the four corner
+  queue macros (run 041), which brought the drop at 1.2 GHz under the limit.
+- The layout places 240 spare cells, listed in a hand-off view, and removes
+  cells that repair leaves driving nothing.
+
+Runs
+----
+
+Runs 047 and 049 were made in clean clones with an empty ``build/``. Run 049
+stood beside the locked limits, so sign-off compared the lock. Runs 048 and 050
+used the files of those clones. Every run rebuilt or read the layout of run 045
+(``final.gds`` sha256 246d72f3...).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Run
+     - What was run
+     - Result
+   * - 045
+     - the layout at 833.3 ps, after the fixes of run 044
+     - routed clean, setup +27.8 ps and hold +10.7 ps in the flow's timing
+       (``runs/045_second_layout_833.rst``)
+   * - 047
+     - ``make signoff`` of a clean clone at 09f0d09
+     - SIGNOFF PASS at both grades with the lock out of reach, every own check
+       passed but the hand-off's bad-input cases, fixed in 810cec7
+       (``runs/047_make_signoff_both_grades.rst``)
+   * - 048
+     - sign-off's DRC with 35 seeds picked from 424 screened draws, and the
+       default draw (``make drc-draws``)
+     - every draw passed; all 273 windows drawn over 36 draws, no marker
+       outside the stock-block rules (``runs/048_drc_draws.rst``)
+   * - 049
+     - ``make signoff`` of a clean clone at the design commit
+     - ``SIGNOFF PASS popayan_pd: 28 passed`` and ``SIGNOFF PASS
+       popayan_pd_1200: 28 passed``, every project check and its bad inputs
+       passed, lock compared (``runs/049_make_signoff_release.rst``)
+   * - 050
+     - ``signoff run --release`` of both configurations
+     - ``SIGNOFF PASS popayan_pd: 29 passed`` and ``SIGNOFF PASS
+       popayan_pd_1200: 29 passed``, the record check equal to run 049's
+       figures and nothing open (``runs/050_release.rst``)
+
+Hand-off views of 2.0
+---------------------
+
+``make signoff`` at the design commit writes the views into
+``build/handoff`` and reads each back, 36 reads in run 049. Beside the views
+of 1.0 they hold the mode and ports-only constraints of both grades
+(``_1100`` and ``_1200`` in the names) and the spare-cell list, and the
+read-back compares the routed pins, pin order and feed points with 1.0's. The
+chain and group definition has 14,850 flops and 3 lockup latches, in chains of
+928 and 929 flops. The integration notes, section Release 2.0, say what
+changes for the integrator.
+
+Figures
+-------
+
+The README's table of targets gives both grades. In short: setup +90.4 ps at
+1.1 GHz and +40.9 ps at 1.2 GHz at SS, hold +9.1 ps at FF, TNS 0 in every
+mode, ``rclk`` insertion 265.5 ps and skew 38.0 ps, sign-off drop 2.01% at
+96.9 mW and 2.19% at 105.5 mW against 2.4%, 4,000 triangles per 1,000 cycles,
+and a worst latency of 7 cycles.
+
+What was not checked in 2.0
+---------------------------
+
+- The DRC draws ran on a copy of the layout that run 047 built, the same
+  ``final.gds`` as the design commit's, not in the checkout of run 049.
+- The plan's spare flop is not placed. With its clock tied low, sign-off
+  counts it as a register that no mode clocks (run 044), so the spare groups
+  hold gates only, and a later fix that needs a register must place one.
+- The three mutant survivors of 1.0 (12, 23 and 101) survive on the merged
+  RTL as well, and are caught only by the project's clock-gate probe.
+- The items that 1.0 lists below as not checked hold for 2.0 as well, but the
+  first: DRC is covered above.
 
 
 Release 1.1

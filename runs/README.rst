@@ -460,3 +460,30 @@ repository to try power grids.
      - 0 judged (55 of 273 windows)
      - 12,702
      - 047_make_signoff_both_grades.rst
+   * - 048
+     - sign-off's DRC on run 045's layout with 35 seeds picked from 424 screened draws and the default draw: every draw passed, 273 of 273 windows drawn
+     - 
+     - 
+     - 
+     - 
+     - 0 outside the stock-block rules in every draw
+     - 12,702
+     - 048_drc_draws.rst
+   * - 049
+     - make signoff of a clean clone at e17c153 beside the lock, rebuilding run 045 byte for byte: SIGNOFF PASS at both grades, every own check passed
+     - +90.4 (1.1), +40.9 (1.2)
+     - 0
+     - +9.1
+     - 
+     - 0 judged (55 of 273 windows)
+     - 12,702
+     - 049_make_signoff_release.rst
+   * - 050
+     - signoff run --release of both configurations at e17c153 (the first 1.1 GHz try stopped by the out-of-memory killer): SIGNOFF PASS, 29 passed each
+     - +90.4 (1.1), +40.9 (1.2)
+     - 0
+     - +9.1
+     - 
+     - 0 judged (55 of 273 windows)
+     - 12,702
+     - 050_release.rst
