@@ -36,7 +36,7 @@ last.
        29 passed`` and ``SIGNOFF PASS popayan_pd_1_1: 30 passed``)
    * - 2.0
      - e17c153
-     - RECORD_COMMIT
+     - bfac3da
      - 049 (``make signoff`` at both grades, ``SIGNOFF PASS popayan_pd: 28
        passed`` and ``SIGNOFF PASS popayan_pd_1200: 28 passed``), 050
        (``signoff run --release`` of both, ``SIGNOFF PASS popayan_pd: 29
