@@ -2,8 +2,7 @@
 # Groups of spare gates on an even grid over the core, so that a later fix can be made in metal
 # alone. The kit has no two-input mux, so an AO22 stands for it, with the group's inverter making
 # the second select. Every input is tied low by the group's own tie cell and no output is used.
-# The spares join no scan chain and no clock tree, and are fixed before routing. A spare flop is
-# left out: with its clock tied it is a register that no mode clocks, which sign-off fails.
+# The spares join no scan chain and no clock tree, and are fixed before routing.
 set spare_columns 6
 set spare_rows 4
 set spare_masters {
@@ -16,6 +15,7 @@ set spare_masters {
   aoi22 AOI22xp5_ASAP7_75t_R
   oai22 OAI22xp5_ASAP7_75t_R
   mux2 AO22x1_ASAP7_75t_R
+  dff DFFHQNx1_ASAP7_75t_R
 }
 set spare_tie TIELOx1_ASAP7_75t_R
 
@@ -79,8 +79,11 @@ for {set row 0} {$row < $spare_rows} {incr row} {
         stop_flow "spare cells: no master $master_name"
       }
       set inst [odb::dbInst_create $block $master spare_${group}_$kind]
+
+      # A flop's clock pin is of the clock type, and left floating it is a register that no mode
+      # clocks. It is tied with the other inputs.
       foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+        if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} {
           [$inst findITerm [$mterm getName]] connect $low
         }
       }
