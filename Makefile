@@ -75,7 +75,7 @@ $(FLOW)/place.odb: $(FLOW)/place.sha256
 	$(call run_stage,place,env PLACE_IN=$(FLOW)/pdn.odb SCAN_STITCH=$(SCAN) $(PNR) flow/place.tcl)
 	@cat $(FLOW)/reports/place_summary.txt
 
-$(FLOW)/placed.def $(FLOW)/placed.v: $(FLOW)/place.odb
+$(FLOW)/placed.def $(FLOW)/placed.v: $(FLOW)/place.odb ;
 
 # CLOCK TREE AND TIMING REPAIR
 $(FLOW)/cts.sha256: $(FLOW)/place.odb FORCE
@@ -85,7 +85,7 @@ $(FLOW)/cts.odb: $(FLOW)/cts.sha256
 	$(call run_stage,cts,$(BOTH_CORNERS) CTS_IN=$(FLOW)/place.odb $(PNR) flow/cts.tcl)
 	@cat $(FLOW)/reports/cts_summary.txt
 
-$(FLOW)/cts.def $(FLOW)/spare_cells.txt: $(FLOW)/cts.odb
+$(FLOW)/cts.def $(FLOW)/spare_cells.txt: $(FLOW)/cts.odb ;
 
 # ROUTING
 $(FLOW)/route.sha256: $(FLOW)/cts.odb FORCE
@@ -107,9 +107,10 @@ $(FLOW)/eco.sha256: $(FLOW)/route.odb FORCE
 $(FLOW)/eco.odb: $(FLOW)/eco.sha256
 	$(call run_stage,eco,$(BOTH_CORNERS) ECO_IN=$(FLOW)/route.odb ECO_CHANGES=$(ECO_CHANGES) $(ECO_OVERRIDES) \
 	  $(PNR) flow/eco.tcl)
+	@touch $@
 	@cat $(FLOW)/reports/eco_summary.txt
 
-$(FLOW)/eco.def: $(FLOW)/eco.odb
+$(FLOW)/eco.def: $(FLOW)/eco.odb ;
 
 # FILL, OUTPUTS AND EXTRACTED TIMING
 $(FLOW)/final.sha256: $(FLOW)/eco.odb FORCE
@@ -119,7 +120,7 @@ $(FLOW)/final.odb: $(FLOW)/final.sha256
 	$(call run_stage,final,$(BOTH_CORNERS) FINAL_IN=$(FLOW)/eco.odb $(PNR) flow/final.tcl)
 	@cat $(FLOW)/reports/final_summary.txt
 
-$(FLOW)/final.def $(FLOW)/final.v: $(FLOW)/final.odb
+$(FLOW)/final.def $(FLOW)/final.v: $(FLOW)/final.odb ;
 
 # GDS
 $(FLOW)/final.gds: $(FLOW)/final.def flow/gds_merge.py

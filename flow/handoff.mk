@@ -30,8 +30,8 @@ HANDOFF_CELL_LEFS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28
 EXTRACTION_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 
 # Outputs of the flow's stages that no rule of the Makefile names.
-$(FLOW)/final.spef: $(FLOW)/final.odb
-$(FLOW)/scan_chains.txt: $(FLOW)/place.odb
+$(FLOW)/final.spef: $(FLOW)/final.odb ;
+$(FLOW)/scan_chains.txt: $(FLOW)/place.odb ;
 
 # A layout session on the routed database: log name, environment, view.
 define handoff_session
