@@ -160,7 +160,7 @@ ir-trial: $(FLOW)/final.odb
 # stops once their windows are cut. With the default draw, these seeds draw every window of this
 # layout at least once. A changed layout needs a new pick.
 DRC_DRAWS := build/signoff/drc
-DRC_SEEDS := default 14 34 42 49 55 79 82 84 97 105 107 110 124 125 141 142 146 155 206 221 263 274 313 332 \
+DRC_SEEDS := default 4 14 34 42 49 55 79 82 84 97 105 107 110 124 125 141 142 146 155 206 221 263 274 313 332 \
   436 444 452 471 474 506 527 557 565 571 640
 DRC_DRAW_REPORTS := $(foreach seed,$(DRC_SEEDS),$(DRC_DRAWS)/$(seed)/report.json)
 DRC_GRID := --die 204.66 127.98 --columns 21 --lines 13
