@@ -345,7 +345,8 @@ section Release 2.0), before its layout work began.
        exemption in the checks of unchained flops and unloaded outputs.
      - floorplan and scan check with its bad input, layout targets
        (``unloaded-outputs``, ``spare-cells``) with bad inputs, read-back of
-       the spare-cell list. The spare flop is left out (run 044)
+       the spare-cell list. The spare flop, clock and data tied, passes
+       sign-off (run 051)
    * - 31
      - The fixed outline and the band of 46% starting utilization leave about
        100 um2 of cell growth over 1.0, which upsizing for 1.2 GHz would

@@ -578,7 +578,7 @@ lockup latches, chains of 928 and 929 flops, and its ports-only constraints took
 ``rclk`` latencies within 0.01 ps of those of 1.0 (run 037). The views of 1.0
 and 1.1 are rebuilt from commit 29dca8d, as the release notes describe. The
 2.0 definition lists the same 14,850 flops in chains of 928 and 929, with 3
-lockup latches (run 047).
+lockup latches (run 052).
 
 
 Release 2.0
@@ -608,24 +608,25 @@ scan groups and the bump grid are those of 1.1.
 
 The drop at the block's bumps is 2.18% on VDD and 2.19% on VSS at 1.2 GHz
 (105.5 mW) and 2.00% and 2.01% at 1.1 GHz (96.9 mW), by sign-off at each
-grade's peak workload (run 047). The chip budgets its share of the supply path
+grade's peak workload (run 052). The chip budgets its share of the supply path
 against the figure of the grade it ships, or against the full 2.4%.
 
 The constraints of the two grades differ only in the ``rclk`` period, its port
 budgets and the bounds that follow the period. The clock latencies, the clock
 reconvergence credit and the timing models are the same for both, since they
-come from one layout. The spare-cell list holds 240 cells in 24 groups of ten,
-one of each of INVx1, INVx2, BUFx2, BUFx4, NAND2xp5, NOR2xp33, AOI22xp5,
-OAI22xp5, AO22x1 (the kit has no two-input mux, so AO22x1 stands for it) and
-the tie cell TIELOx1 that holds the group's inputs low. The plan's spare flop
-is not among them (see the release notes).
+come from one layout. The spare-cell list holds 264 cells in 24 groups of
+eleven, one of each of INVx1, INVx2, BUFx2, BUFx4, NAND2xp5, NOR2xp33,
+AOI22xp5, OAI22xp5, AO22x1 (the kit has no two-input mux, so AO22x1 stands for
+it), the non-scan flop DFFHQNx1 and the tie cell TIELOx1 that holds the
+group's inputs low, the flop's clock and data among them. A fix that uses the
+spare flop must connect its clock to a leaf of the tree and time it.
 
 
 Layout figures
 ==============
 
-These figures come from the routed layout of release 2.0 (run 045), which the
-whole sign-off run 047 rebuilt byte for byte, from that run's sign-off and own
+These figures come from the routed layout of release 2.0 (run 051), which the
+whole sign-off run 052 rebuilt byte for byte, from that run's sign-off and own
 checks at both grades, and from the hand-off views that it wrote. The pins and
 feed points equal those of 1.0 (``frozen-pins``), so the pin spans are those
 that 1.0 and 1.1 had. The figures of 1.0 and 1.1 stand in these notes at commit
@@ -640,65 +641,65 @@ that 1.0 and 1.1 had. The figures of 1.0 and 1.1 stand in these notes at commit
      - Source
    * - die
      - 204.660 by 127.980 um
-     - run 047
+     - run 052
    * - pin spans, south edge (x, um)
      - lane 0 43.45 to 71.96, lane 1 72.25 to 100.81, returns 101.10 to
        103.55, lane 2 103.84 to 132.54, lane 3 132.68 to 161.24
-     - pin orders, run 047
+     - pin orders, run 052
    * - pin spans, west and east edges (y, um)
      - engines 0 and 3 2.58 to 35.54, engines 1 and 4 45.78 to 78.74,
        engines 2 and 5 93.07 to 125.90
-     - pin orders, run 047
+     - pin orders, run 052
    * - pin spans, north edge (x, um)
      - scan group 0 30.49 to 58.76, scan group 1 76.52 to 78.54, register
        port 82.81 to 100.14, ``cfg_rst_n`` 100.33, ``cfg_clk`` 100.57,
        ``rclk`` 102.35, ``rst_n`` 105.95, ``test_mode`` 106.91, ``scan_en``
        107.87, ``shift_clk0`` to ``shift_clk3`` 108.83 to 111.71, scan group 2
        115.98 to 118.09, scan group 3 145.60 to 147.61
-     - pin orders, run 047
+     - pin orders, run 052
    * - ``rclk`` insertion and skew at SS, registers and macro clock pins
-     - 265.5 ps and 38.0 ps
-     - clock tree check of each grade, run 047
+     - 265.5 ps and 38.2 ps
+     - clock tree check of each grade, run 052
    * - ``rclk`` reference latency, early and late (ps)
-     - SS 209.8 and 246.3, FF 135.3 and 156.8, TT 161.3 and 188.3
-     - ports-only constraints, run 047
+     - SS 207.9 and 247.9, FF 134.4 and 157.6, TT 160.1 and 189.3
+     - ports-only constraints, run 052
    * - ``cfg_clk`` reference latency, early and late (ps)
-     - SS 141.4 and 167.3, FF 88.7 and 103.6, TT 107.1 and 125.9
-     - ports-only constraints, run 047
+     - SS 141.7 and 167.5, FF 88.5 and 103.4, TT 107.1 and 125.9
+     - ports-only constraints, run 052
    * - ``shift_clk0`` reference latency, early and late (ps)
-     - SS 204.7 and 242.0, FF 133.9 and 155.9, TT 158.9 and 186.5
-     - ports-only constraints, run 047
+     - SS 204.2 and 241.6, FF 133.6 and 156.0, TT 158.1 and 186.0
+     - ports-only constraints, run 052
    * - ``shift_clk1`` reference latency, early and late (ps)
-     - SS 226.4 and 267.3, FF 144.4 and 168.0, TT 173.2 and 203.0
-     - ports-only constraints, run 047
+     - SS 226.2 and 267.2, FF 144.2 and 167.9, TT 173.0 and 202.8
+     - ports-only constraints, run 052
    * - ``shift_clk2`` reference latency, early and late (ps)
-     - SS 187.5 and 223.1, FF 119.1 and 139.4, TT 142.9 and 168.7
-     - ports-only constraints, run 047
+     - SS 186.4 and 222.9, FF 119.4 and 140.3, TT 142.7 and 169.3
+     - ports-only constraints, run 052
    * - ``shift_clk3`` reference latency, early and late (ps)
-     - SS 203.4 and 239.9, FF 131.1 and 152.5, TT 156.3 and 183.2
-     - ports-only constraints, run 047
+     - SS 203.6 and 240.2, FF 131.3 and 152.9, TT 156.5 and 183.5
+     - ports-only constraints, run 052
    * - clock reconvergence credit that the ports-only files lack, at most
-     - ``func`` and ``capture`` SS 18.4, FF 10.8, TT 13.6 ps, ``shift`` SS
-       18.5, FF 10.8, TT 13.5 ps, at both grades
-     - ports-only constraints, run 047
+     - ``func`` and ``capture`` SS 21.9, FF 13.1, TT 16.3 ps, ``shift`` SS
+       29.1, FF 17.2, TT 21.4 ps, at both grades
+     - ports-only constraints, run 052
    * - ports through the timing model with the derate, largest difference
        from the flat timing
-     - SS 3.0, FF 2.3, TT 2.6 ps (``func`` and ``capture``, 992 ports, both
+     - SS 3.1, FF 2.4, TT 2.6 ps (``func`` and ``capture``, 992 ports, both
        grades)
-     - read-back, run 047
+     - read-back, run 052
    * - timing models
      - 1005 pins and 1984 arcs at each of SS, FF and TT
-     - read-back, run 047
+     - read-back, run 052
    * - static drop at the peak workload, sign-off
      - 1.2 GHz: 2.18% on VDD and 2.19% on VSS (13.7 and 13.8 mV) at 105.5 mW;
        1.1 GHz: 2.00% and 2.01% (12.6 and 12.7 mV) at 96.9 mW; against 2.4%,
        with the macros' Liberty power
-     - sign-off, run 047
+     - sign-off, run 052
    * - static drop, project's own IR check, at 1.25 times the load
      - ``func`` peak with the specification's macro power scaled to the
-       grade, 1.2 GHz 1.07% on VDD and 0.92% on VSS, 1.1 GHz 0.99% and
+       grade, 1.2 GHz 1.08% on VDD and 0.92% on VSS, 1.1 GHz 0.99% and
        0.84%; ``shift`` 0.28% and 0.26%; against 3%
-     - own IR check, run 047
+     - own IR check, run 052
    * - spare cells
-     - 240 in 24 groups of ten, apart from 59,272 design cells (0.40%)
-     - layout targets, run 047
+     - 264 in 24 groups of eleven, apart from 59,492 design cells (0.44%)
+     - layout targets, run 052

@@ -1010,13 +1010,12 @@ The spare cells are counted apart from the design's cell count. Their list is
 the only exemption in the project's checks of unchained flops and unloaded
 outputs. No repair cell may drive nothing, and a project check enforces it.
 
-As built, the 2.0 layout (run 045) places 24 groups of ten: INVx1, INVx2,
-BUFx2, BUFx4, NAND2xp5, NOR2xp33, AOI22xp5, OAI22xp5, AO22x1 and a TIELOx1
-that ties the group's inputs. The kit has no two-input mux, so AO22x1 stands
-for it. The group has no flop. With its clock tied low, sign-off found a
-register that no mode clocks and an undriven clock pin (run 044), and a flop
-hung on a clock leaf would join the clock tree. The plan's spare flop is
-therefore not met, and a later fix that needs a register must place one.
+As built, the 2.0 layout (run 051) places 24 groups of eleven: INVx1, INVx2,
+BUFx2, BUFx4, NAND2xp5, NOR2xp33, AOI22xp5, OAI22xp5, AO22x1, DFFHQNx1 and a
+TIELOx1 that ties the group's inputs, the flop's clock and data among them.
+The kit has no two-input mux, so AO22x1 stands for it. With its clock pin
+tied, the spare flop passes sign-off's structure and constraint checks with
+no entry in the configuration (run 051).
 
 Sign-off of both grades
 -----------------------

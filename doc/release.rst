@@ -35,13 +35,17 @@ last.
        and 038 (``signoff run --release`` of both, ``SIGNOFF PASS popayan_pd:
        29 passed`` and ``SIGNOFF PASS popayan_pd_1_1: 30 passed``)
    * - 2.0
-     - e17c153
-     - bfac3da
-     - 049 (``make signoff`` at both grades, ``SIGNOFF PASS popayan_pd: 28
-       passed`` and ``SIGNOFF PASS popayan_pd_1200: 28 passed``), 050
+     - c01b99e
+     - this record
+     - 052 (``make signoff`` at both grades, ``SIGNOFF PASS popayan_pd: 28
+       passed`` and ``SIGNOFF PASS popayan_pd_1200: 28 passed``), 054
        (``signoff run --release`` of both, ``SIGNOFF PASS popayan_pd: 29
-       passed`` and ``SIGNOFF PASS popayan_pd_1200: 29 passed``) and 048 (DRC draws over
-       the die)
+       passed`` and ``SIGNOFF PASS popayan_pd_1200: 29 passed``) and 053 (DRC draws
+       over the die)
+
+Release 2.0 was first recorded at design commit e17c153 (runs 048 to 050),
+whose spare groups had no flop. Commit c01b99e puts the flop into every group
+and replaces it, and the views of e17c153 are not handed off.
 
 
 
@@ -242,16 +246,18 @@ design review rows 27 to 31 the faults found in its plan.
   variable, and the hand-off carries both grades' constraints.
 - The power grid gives the far rail every second M8 strap at the four corner
   queue macros (run 041), which brought the drop at 1.2 GHz under the limit.
-- The layout places 240 spare cells, listed in a hand-off view, and removes
-  cells that repair leaves driving nothing.
+- The layout places 264 spare cells in 24 groups, a non-scan flop in each,
+  listed in a hand-off view, and removes cells that repair leaves driving
+  nothing.
 
 Runs
 ----
 
-Runs 047 and 049 were made in clean clones with an empty ``build/``. Run 049
-stood beside the locked limits, so sign-off compared the lock. Runs 048 and 050
-used the files of those clones. Every run rebuilt or read the layout of run 045
-(``final.gds`` sha256 246d72f3...).
+Run 052 was made in a clean clone with an empty ``build/``, beside the locked
+limits, so sign-off compared the lock. Run 054 used the files of that clone,
+and run 053 a working copy at that commit whose layout was the same
+``final.gds`` (sha256 bba34d4b...). Runs 045 and 047 to 050 judged the earlier
+layout without spare flops.
 
 .. list-table::
    :header-rows: 1
@@ -260,36 +266,32 @@ used the files of those clones. Every run rebuilt or read the layout of run 045
    * - Run
      - What was run
      - Result
-   * - 045
-     - the layout at 833.3 ps, after the fixes of run 044
-     - routed clean, setup +27.8 ps and hold +10.7 ps in the flow's timing
-       (``runs/045_second_layout_833.rst``)
-   * - 047
-     - ``make signoff`` of a clean clone at 09f0d09
-     - SIGNOFF PASS at both grades with the lock out of reach, every own check
-       passed but the hand-off's bad-input cases, fixed in 810cec7
-       (``runs/047_make_signoff_both_grades.rst``)
-   * - 048
-     - sign-off's DRC with 35 seeds picked from 424 screened draws, and the
-       default draw (``make drc-draws``)
-     - every draw passed; all 273 windows drawn over 36 draws, no marker
-       outside the stock-block rules (``runs/048_drc_draws.rst``)
-   * - 049
+   * - 051
+     - the spare flop tied with the other spare inputs, and the layout made
+       again from run 045's placement
+     - routed clean, setup +32.0 ps and hold +10.6 ps in the flow's timing,
+       264 spare cells (``runs/051_spare_flop.rst``)
+   * - 052
      - ``make signoff`` of a clean clone at the design commit
      - ``SIGNOFF PASS popayan_pd: 28 passed`` and ``SIGNOFF PASS
        popayan_pd_1200: 28 passed``, every project check and its bad inputs
-       passed, lock compared (``runs/049_make_signoff_release.rst``)
-   * - 050
+       passed, lock compared (``runs/052_make_signoff_release.rst``)
+   * - 053
+     - sign-off's DRC with the 36 draws of run 048 and one more seed,
+       screened again on this layout (``make drc-draws``)
+     - every draw passed; all 273 windows drawn over 37 draws, no marker
+       outside the stock-block rules (``runs/053_drc_draws.rst``)
+   * - 054
      - ``signoff run --release`` of both configurations
      - ``SIGNOFF PASS popayan_pd: 29 passed`` and ``SIGNOFF PASS
-       popayan_pd_1200: 29 passed``, the record check equal to run 049's
-       figures and nothing open (``runs/050_release.rst``)
+       popayan_pd_1200: 29 passed``, the record check equal to run 052's
+       figures and nothing open (``runs/054_release.rst``)
 
 Hand-off views of 2.0
 ---------------------
 
 ``make signoff`` at the design commit writes the views into
-``build/handoff`` and reads each back, 36 reads in run 049. Beside the views
+``build/handoff`` and reads each back, 36 reads in run 052. Beside the views
 of 1.0 they hold the mode and ports-only constraints of both grades
 (``_1100`` and ``_1200`` in the names) and the spare-cell list, and the
 read-back compares the routed pins, pin order and feed points with 1.0's. The
@@ -300,20 +302,19 @@ changes for the integrator.
 Figures
 -------
 
-The README's table of targets gives both grades. In short: setup +90.4 ps at
-1.1 GHz and +40.9 ps at 1.2 GHz at SS, hold +9.1 ps at FF, TNS 0 in every
-mode, ``rclk`` insertion 265.5 ps and skew 38.0 ps, sign-off drop 2.01% at
+The README's table of targets gives both grades. In short: setup +71.4 ps at
+1.1 GHz and +37.3 ps at 1.2 GHz at SS, hold +10.0 ps at FF, TNS 0 in every
+mode, ``rclk`` insertion 265.5 ps and skew 38.2 ps, sign-off drop 2.01% at
 96.9 mW and 2.19% at 105.5 mW against 2.4%, 4,000 triangles per 1,000 cycles,
-and a worst latency of 7 cycles.
+and a worst latency of 7 cycles (run 052).
 
 What was not checked in 2.0
 ---------------------------
 
-- The DRC draws ran on a copy of the layout that run 047 built, the same
-  ``final.gds`` as the design commit's, not in the checkout of run 049.
-- The plan's spare flop is not placed. With its clock tied low, sign-off
-  counts it as a register that no mode clocks (run 044), so the spare groups
-  hold gates only, and a later fix that needs a register must place one.
+- The DRC draws ran in a working copy whose layout was the same ``final.gds``
+  as the design commit's, not in the checkout of run 052.
+- The spare flops are tied and unclocked. A fix that uses one must connect
+  its clock to a leaf of the tree, and no run has tried such a fix.
 - The three mutant survivors of 1.0 (12, 23 and 101) survive on the merged
   RTL as well, and are caught only by the project's clock-gate probe.
 - The items that 1.0 lists below as not checked hold for 2.0 as well, but the

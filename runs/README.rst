@@ -487,3 +487,39 @@ repository to try power grids.
      - 0 judged (55 of 273 windows)
      - 12,702
      - 050_release.rst
+   * - 051
+     - the spare flop tied with the other spare inputs (the flop of run 044 had a floating clock), layout made again from run 045's placement
+     - +32.0
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 12,697
+     - 051_spare_flop.rst
+   * - 052
+     - make signoff of a clean clone at c01b99e beside the lock, with the spare flops: SIGNOFF PASS at both grades, every own check passed
+     - +71.4 (1.1), +37.3 (1.2)
+     - 0
+     - +10.0
+     - 
+     - 0 judged (55 of 273 windows)
+     - 12,697
+     - 052_make_signoff_release.rst
+   * - 053
+     - sign-off's DRC on run 051's layout with the 36 draws of run 048 and seed 4, screened again on this layout: every draw passed, 273 of 273 windows drawn
+     - 
+     - 
+     - 
+     - 
+     - 0 outside the stock-block rules in every draw
+     - 12,697
+     - 053_drc_draws.rst
+   * - 054
+     - signoff run --release of both configurations at c01b99e: SIGNOFF PASS, 29 passed each
+     - +71.4 (1.1), +37.3 (1.2)
+     - 0
+     - +10.0
+     - 
+     - 0 judged (55 of 273 windows)
+     - 12,697
+     - 054_release.rst
