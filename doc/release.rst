@@ -36,7 +36,7 @@ last.
        29 passed`` and ``SIGNOFF PASS popayan_pd_1_1: 30 passed``)
    * - 2.0
      - c01b99e
-     - this record
+     - 4092a87
      - 052 (``make signoff`` at both grades, ``SIGNOFF PASS popayan_pd: 28
        passed`` and ``SIGNOFF PASS popayan_pd_1200: 28 passed``), 054
        (``signoff run --release`` of both, ``SIGNOFF PASS popayan_pd: 29
