@@ -207,7 +207,8 @@ the file of the 1.2 GHz grade, which the 29dca8d checkout lacks, so its lock
 check fails against them.
 
 A clean checkout of 29dca8d, with only those locked limits beside it, ran
-``make signoff`` in 83 minutes:
+``make signoff`` in 86 minutes on a machine shared with other runs (run 055,
+recorded on the main line):
 
 .. list-table::
    :header-rows: 1

@@ -523,3 +523,12 @@ repository to try power grids.
      - 0 judged (55 of 273 windows)
      - 12,697
      - 054_release.rst
+   * - 055
+     - make signoff of a clean checkout of 29dca8d with only its own limits file as the lock: releases 1.0 and 1.1 rebuilt byte for byte, SIGNOFF PASS both
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 055_rebuild_1_0_1_1.rst
