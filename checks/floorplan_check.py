@@ -355,9 +355,12 @@ def read_spares(path):
         words = line.split()
         if not words or words[0].startswith("#"):
             continue
+        # A changed layout's list gives each spare as free or used.
         try:
-            name, master, x, y = words
+            name, master, x, y = words[:4]
             float(x), float(y)
+            if len(words) not in (4, 5) or (len(words) == 5 and words[4] not in ("free", "used")):
+                raise ValueError
         except ValueError:
             raise Unreadable(f"{path}:{number}: cannot read {line.strip()}")
         if not SPARE_NAME.match(name) or name in spares:
@@ -732,8 +735,9 @@ def net_of(design):
     return index
 
 
-def check_chains(chains, groups, lockups, design, masters, spares, report):
+def check_chains(chains, groups, lockups, design, masters, spares, report, placed=None):
     units = design["units"]
+    placed = placed or design
     misses = []
     if sorted(groups) != list(range(GROUPS)):
         misses.append(f"groups {sorted(groups)}, not 0 to {GROUPS - 1}")
@@ -780,7 +784,7 @@ def check_chains(chains, groups, lockups, design, masters, spares, report):
             master = masters[component["master"]]
             if "SI" not in master["pins"] or "SE" not in master["pins"]:
                 misses.append(f"{flop} of chain {index} is a {component['master']}, not a scan flop")
-            bx0, _, bx1, _ = footprint(component, masters, units)
+            bx0, _, bx1, _ = footprint(placed["components"].get(flop, component), masters, units)
             x = (bx0 + bx1) / 2 / units
             if not low <= x <= high:
                 outside.append(f"{flop} of chain {index} at x {x:.2f} um, slice {low} to {high}")
@@ -974,6 +978,8 @@ def main():
     parser.add_argument("--settings", help="the flow's settings file")
     parser.add_argument("--chains", help="the chain and group definition")
     parser.add_argument("--spares", help="the spare cell list")
+    parser.add_argument("--slice-def", help="DEF whose placement the slices are judged on, when --def is a later "
+                                            "stage of the same placement")
     parser.add_argument("--straps", help="the power grid's M9 straps")
     parser.add_argument("--pin-order", help="the pin order the floorplan followed")
     parser.add_argument("--reference", help="folder of the 1.0 pin and feed point references")
@@ -1010,7 +1016,8 @@ def main():
         if "layers" in selected:
             check_layers(settings, design, report)
         if "chains" in selected:
-            check_chains(*read_chains(args.chains), design, masters, spares, report)
+            placed = read_def(args.slice_def) if args.slice_def else None
+            check_chains(*read_chains(args.chains), design, masters, spares, report, placed)
         if "frozen-pins" in selected:
             check_frozen(design, args.straps, args.settings, args.pin_order, args.reference, report)
     except (Unreadable, ValueError, IndexError, KeyError) as error:

@@ -240,14 +240,18 @@ def read_spares(path):
         words = line.split()
         if not words or words[0].startswith("#"):
             continue
+        # A changed layout's list gives each spare as free or used.
         try:
-            name, master, x, y = words
+            name, master, x, y = words[:4]
             place = (float(x), float(y))
+            state = words[4] if len(words) == 5 else "free"
+            if len(words) not in (4, 5) or state not in ("free", "used"):
+                raise ValueError
         except ValueError:
             raise Unreadable(f"{path}:{number}: cannot read {line.strip()}")
         if not SPARE_NAME.match(name) or name in spares:
             raise Unreadable(f"{path}:{number}: {name} is not a spare name or appears twice")
-        spares[name] = (master, place)
+        spares[name] = (master, place, state)
     if not spares:
         raise Unreadable(f"{path} lists no spare cells")
     return spares
@@ -511,7 +515,7 @@ def check_unloaded(inputs, report):
                     loaded.add(net)
 
         # CELLS
-        stale = [f"{name} ({master})" for name, (master, _) in sorted(spares.items())
+        stale = [f"{name} ({master})" for name, (master, _, _) in sorted(spares.items())
                  if components.get(name) != master]
         unloaded = []
         checked = 0
@@ -524,7 +528,7 @@ def check_unloaded(inputs, report):
             if not outputs:
                 physical += 1
                 continue
-            if instance in spares:
+            if instance in spares and spares[instance][2] == "free":
                 continue
             checked += 1
             nets = driven.get(instance, [])
@@ -532,7 +536,9 @@ def check_unloaded(inputs, report):
                 unloaded.append((instance, master_name, nets))
 
         passed = not unloaded and not stale
-        detail = (f"{checked} cells checked, {len(spares)} spares exempt, {physical} without outputs left out"
+        used = sum(1 for entry in spares.values() if entry[2] == "used")
+        detail = (f"{checked} cells checked ({used} used spares among them), {len(spares) - used} free spares exempt, "
+                  f"{physical} without outputs left out"
                   + (f"; {len(stale)} spares not in the layout as listed, first {stale[0]}" if stale else ""))
         report.item("unloaded-outputs", passed, str(len(unloaded)), "0", detail)
         for instance, master_name, nets in unloaded[:LISTED]:
@@ -556,7 +562,7 @@ def check_spares(inputs, report, low, high):
         final = inputs.get("final")
         units = final["units"]
         misplaced = []
-        for name, (master, (x, y)) in sorted(spares.items()):
+        for name, (master, (x, y), _) in sorted(spares.items()):
             place = final["places"].get(name)
             if final["components"].get(name) != master or place is None \
                     or abs(place[0] - x * units) > 1 or abs(place[1] - y * units) > 1:
@@ -565,9 +571,10 @@ def check_spares(inputs, report, low, high):
                            if kind_of(master, masters) == "cell" and name not in spares)
         share = percent(len(spares), design_cells + len(spares), "standard cells")
         mix = {}
-        for master, _ in spares.values():
+        for master, _, _ in spares.values():
             mix[master] = mix.get(master, 0) + 1
-        detail = (f"{len(spares)} spares apart from {design_cells} design cells, "
+        used = sum(1 for entry in spares.values() if entry[2] == "used")
+        detail = (f"{len(spares)} spares ({used} used) apart from {design_cells} design cells, "
                   + ", ".join(f"{count} {master.split('_ASAP7')[0]}" for master, count in sorted(mix.items())))
         if misplaced:
             detail += f"; {len(misplaced)} not in the layout as listed, first {misplaced[0]}"

@@ -404,12 +404,13 @@ def read_spare_list(path):
             words = line.split()
             if not words or words[0].startswith("#"):
                 continue
-            if len(words) != 4:
+            # A changed layout's list gives each spare as free or used.
+            if len(words) not in (4, 5) or (len(words) == 5 and words[4] not in ("free", "used")):
                 raise ReadbackError(f"{path}:{number}: cannot read '{line.strip()}'")
-            name, master, x, y = words
+            name, master, x, y = words[:4]
             if name in spares:
                 raise ReadbackError(f"{path}:{number}: {name} is listed twice")
-            spares[name] = (master, float(x), float(y))
+            spares[name] = (master, float(x), float(y), words[4] if len(words) == 5 else "free")
     if not spares:
         raise ReadbackError(f"{path} lists no spare cells")
     return spares
@@ -427,7 +428,8 @@ def check_spares(args):
                 loads[net].append(instance)
 
     ties = 0
-    for name, (master, x, y) in sorted(spares.items()):
+    used = 0
+    for name, (master, x, y, state) in sorted(spares.items()):
         if name not in netlist.instances:
             raise ReadbackError(f"spare {name} is not in the netlist")
         found, pins = netlist.instances[name]
@@ -439,6 +441,14 @@ def check_spares(args):
             raise ReadbackError(f"spare {name} at ({x}, {y}) lies outside the {width} by {height} um outline")
         tie = master.startswith("TIE")
         ties += tie
+
+        # A used spare must be connected: an output with a load.
+        if state == "used":
+            used += 1
+            outputs = [pins.get(pin) for pin, direction in cells[master]["pins"].items() if direction == "OUTPUT"]
+            if not any(net is not None and loads[net] for net in outputs):
+                raise ReadbackError(f"spare {name} is listed as used, but drives nothing")
+            continue
         for pin, direction in cells[master]["pins"].items():
             net = pins.get(pin)
             if direction == "INPUT":
@@ -452,7 +462,67 @@ def check_spares(args):
                 if strangers:
                     raise ReadbackError(f"spare {name} output {pin} drives {strangers[0]}")
     passed(f"{os.path.basename(args.spares)} against {os.path.basename(args.netlist)}: {len(spares)} spare cells "
-           f"({ties} tie cells), each its listed master inside the outline, inputs tied, outputs unloaded")
+           f"({ties} tie cells, {used} used), each its listed master inside the outline; free ones with inputs tied "
+           f"and outputs unloaded, used ones driving a load")
+
+
+# Every entry of a change list must hold in the changed netlist: each tap's net reaches the spare
+# pins that name it, each new net joins its spare driver to its readers, tied pins stay on their
+# group's tie cell, and every spare that the list uses is listed as used.
+def check_changes(args):
+    netlist = Netlist(args.netlist)
+    spares = read_spare_list(args.spares)
+
+    def net_at(instance, pin):
+        if instance not in netlist.instances:
+            raise ReadbackError(f"{instance} is not in the netlist")
+        net = netlist.instances[instance][1].get(pin)
+        if net is None:
+            raise ReadbackError(f"{instance}/{pin} is not connected in the netlist")
+        return net
+
+    taps = {}
+    new_nets = {}
+    used = set()
+    entries = 0
+    with open(args.changes) as stream:
+        for number, raw in enumerate(stream, 1):
+            words = raw.split("#", 1)[0].split()
+            if not words or words[0] == "base_gds":
+                continue
+            entries += 1
+            if words[0] in ("tap", "clock") and len(words) == 3:
+                instance, pin = words[2].rsplit("/", 1)
+                taps[words[1]] = net_at(instance, pin)
+            elif words[0] == "cell" and len(words) >= 3:
+                spare = words[1]
+                if spares.get(spare, ("", 0, 0, ""))[3] != "used":
+                    raise ReadbackError(f"line {number}: {spare} is not listed as a used spare")
+                used.add(spare)
+                for item in words[2:]:
+                    pin, name = item.split("=", 1)
+                    net = net_at(spare, pin)
+                    if name == "tie":
+                        tie = net_at(re.sub(r"_[a-z0-9]+$", "_tielo", spare), "L")
+                        if net != tie:
+                            raise ReadbackError(f"line {number}: {spare}/{pin} is not on its group's tie cell")
+                    elif name in taps:
+                        if net != taps[name]:
+                            raise ReadbackError(f"line {number}: {spare}/{pin} is on {net}, not on the tap {name}")
+                    elif new_nets.setdefault(name, net) != net:
+                        raise ReadbackError(f"line {number}: {spare}/{pin} is on {net}, apart from the rest of {name}")
+            elif words[0] == "move" and len(words) == 3:
+                instance, pin = words[1].rsplit("/", 1)
+                net = net_at(instance, pin)
+                if new_nets.get(words[2]) != net:
+                    raise ReadbackError(f"line {number}: {words[1]} is on {net}, not on {words[2]}")
+            else:
+                raise ReadbackError(f"line {number}: cannot read '{raw.strip()}'")
+    listed = {name for name, entry in spares.items() if entry[3] == "used"}
+    if listed != used:
+        raise ReadbackError(f"the spare list gives {len(listed)} used spares, the change list uses {len(used)}")
+    passed(f"{os.path.basename(args.changes)} against {os.path.basename(args.netlist)}: {entries} entries, "
+           f"{len(taps)} taps, {len(new_nets)} new nets and {len(used)} used spares as listed")
 
 
 def main():
@@ -490,9 +560,14 @@ def main():
     spare.add_argument("--lef", action="append", required=True)
     spare.add_argument("--abstract", required=True, help="the block's abstract, for the outline")
 
+    changes = commands.add_parser("changes")
+    changes.add_argument("--changes", required=True, help="change list of a metal-only change")
+    changes.add_argument("--netlist", required=True)
+    changes.add_argument("--spares", required=True, help="spare cell list, giving each spare as free or used")
+
     args = parser.parse_args()
     actions = {"gds": read_gds, "stubs": write_stubs, "netlist": check_netlist, "scan": check_scan,
-               "spares": check_spares}
+               "spares": check_spares, "changes": check_changes}
     try:
         actions[args.command](args)
     except (OSError, ReadbackError, ValueError, IndexError, KeyError) as error:
