@@ -362,3 +362,81 @@ which the grade does not change in cycles, the throughput target, which is
 counted in cycles as well, and the pins, outline and bump sites of 1.0. It did
 not settle whether threshold swaps alone close 1.2 GHz within the area band, or
 the drop at 1.2 GHz, which run 041 and the new layout measure.
+
+
+Release 2.1: the extra-credit guard
+===================================
+
+Rows 32 to 35 come from the review of the extra-credit change, which caps each
+engine's credit count at 8, reports a credit taken at 8 in ``ERROR[3]`` and
+moves ``ID`` to 0x50440102 (the interface specification, section Extra
+credit). The change is made in metal only, with spare cells of the 2.0 layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 9 31 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 32
+     - The change is checked against a rebuild of 2.0, not against the
+       released 2.0. If a tool update moved one hold buffer by a site, or the
+       clock tree named its leaf nets differently, the frozen check, the net
+       check and the mask list would all pass against the rebuild, and the 2.1
+       metal masks would fit a base that was never made.
+     - serious
+     - The change stage first compares the rebuilt 2.0 GDS with the released
+       digest, which is committed with the change, and stops on a difference.
+       Tapped nets are named by their driver's instance and pin, not by
+       generated net names, and a clock tap is traced back to ``rclk``
+       through buffers only.
+     - the change stage on a clean checkout, and the change list's bad-entry
+       checks (``make eco-changes-bad``), in which the stage must stop once
+       on a wrong digest and once on a bad tap
+   * - 33
+     - Equivalence cannot pair the two new flops if the RTL patch puts bit 3
+       into the clock-gated status bank while the spare flop sits on an
+       ungated leaf with a hold mux. The next-state functions differ whenever
+       ``copy`` is low.
+     - moderate
+     - The RTL patch describes the change's own structure: two ungated
+       ``rclk`` flops, a synchronous clear on the sticky one and a hold mux on
+       the capture one.
+     - sign-off equiv and rtl of both 2.1 configurations
+   * - 34
+     - A surplus credit under load is never reported. At a count of 5 with
+       three records out, the engine returns one credit and a surplus, so the
+       count is 7 against a real room of 6. The block sends seven records and
+       the seventh overruns the engine. Eight credits later bring the count
+       to 8, and no credit ever arrives at 8. The plan of the change had
+       claimed that such a credit is always reported in the end.
+     - moderate
+     - The interface specification, section Extra credit, states the case
+       as not detected. The directed run that expects a report sends no new
+       record until the count is 8 again, and a second run overruns an engine
+       model with an eight-record buffer and expects no report.
+     - the two directed extra-credit runs of the 2.1 bench
+   * - 35
+     - Scan cannot test the new logic. The two new flops are outside the
+       chains and only the ``rclk`` reset gives the sticky flop a known state,
+       so a stuck-at fault on the gate that drives the sticky flop passes
+       every scan pattern.
+     - minor
+     - The test hand-off lists the untestable faults and gives the functional
+       pattern for production test: ``rst_n``, one extra credit at a count of
+       8, and a read of ``ERROR``.
+     - the test notes of the hand-off, and the functional pattern as a run of
+       the 2.1 bench
+
+The review also checked and found holding the count and the bit. The
+increment is gated by the count flop's inverted output, so a count of 8 stays
+at 8, or goes to 7 with a send, and a credit at 8 with a send in the same cycle
+gives 7 and a report. Reset wins over a set, credits during the macro clear are
+dropped without a report, ``cfg_rst_n`` alone keeps the bit, and the capture
+flop changes only at a copy, so the crossing stays qualified. The change needs
+about 30 of the 264 spare cells and 2 of the 24 spare flops, the sticky flop's
+feedback keeps hold at FF, and the chains and the group definition are
+unchanged.

@@ -6,8 +6,9 @@ Popayan-PD takes triangles from four geometry lanes, sends each triangle's
 handle to the raster engines whose screen tiles its box touches, and returns
 each attribute batch to the geometry side once every engine has released all the
 triangles of it that it was given. This document gives what is seen at the ports
-and registers of ``popayan_pd``. How the block does it is in the Popayan-PD
-design plan.
+and registers of ``popayan_pd`` at revision 1.2 (release 2.1), and names the
+revision where an earlier one differs (see Revisions). How the block does it is
+in the Popayan-PD design plan.
 
 In what follows ``i`` is a lane (0 to 3) and ``e`` an engine (0 to 5). Cycles
 are ``rclk`` cycles, except at the register port, where they are ``cfg_clk``
@@ -353,10 +354,14 @@ Engine records and credits
 - A record is one cycle of ``eng<e>_rec_valid`` high with the handle on
   ``eng<e>_rec_data``. Records may come on consecutive cycles.
 - Each engine port has 8 credits after reset. A record is sent only with a
-  credit, and each pulse of ``eng<e>_credit`` returns one. A record and a credit
-  in the same cycle leave the count unchanged.
+  credit, and each pulse of ``eng<e>_credit`` returns one. A pulse sampled at
+  edge n is counted at edge n + 1, together with the record whose
+  ``eng<e>_rec_valid`` rises at that edge. A record and a credit counted at one
+  edge leave the count unchanged.
 - The engine returns one credit for each record it has taken and no more, so the
-  count stays at 8 or below.
+  count stays at 8 or below. A credit beyond these is an extra credit. On
+  revisions 1.0 and 1.1 it is outside this specification, and from revision 1.2
+  the block drops and reports it (see Extra credit).
 
 Releases
 ========
@@ -453,9 +458,10 @@ Word addresses, all 32 bits wide. Bits not listed read 0 and ignore writes.
      - ``ERROR``
      - RO
      - 0x0
-     - ``[0]`` release error, ``[1]`` reuse error, each cleared only by
-       ``rst_n``; ``[2]`` close held since the previous read of ``ERROR``
-       (revision 1.1 on, see Close held)
+     - ``[0]`` release error and ``[1]`` reuse error, each cleared only by
+       ``rst_n``. ``[2]`` close held since the previous read of ``ERROR``
+       (revision 1.1 on, see Close held). ``[3]`` extra credit, cleared only
+       by ``rst_n`` (revision 1.2 on, see Extra credit)
    * - 0x0B
      - ``STATUS``
      - RO
@@ -465,10 +471,10 @@ Word addresses, all 32 bits wide. Bits not listed read 0 and ignore writes.
    * - 0x0F
      - ``ID``
      - RO
-     - 0x50440101
+     - 0x50440102
      - ``[31:16]`` 0x5044, ``[15:8]`` major revision, ``[7:0]`` minor
-       revision. Revision 1.0 reads 0x50440100. Parts of both clock grades
-       read 0x50440101.
+       revision. Parts of both clock grades read the same value (see
+       Revisions).
    * - others
      -
      -
@@ -494,6 +500,33 @@ to ``map[r][c] = (8r + c) mod 6``:
    * - ``TILE_MAP2``, ``5``
      - 0x00B1A22C
      - 4 5 0 1 2 3 4 5
+
+Revisions
+---------
+
+``ID`` gives the revision, so software reads it to tell which ``ERROR`` bits
+exist. A bit that a revision lacks reads 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 30 42
+
+   * - Revision
+     - ``ID``
+     - Releases
+     - Adds
+   * - 1.0
+     - 0x50440100
+     - 1.0
+     -
+   * - 1.1
+     - 0x50440101
+     - 1.1, and 2.0 at both clock grades
+     - ``ERROR[2]`` (close held)
+   * - 1.2
+     - 0x50440102
+     - 2.1 at both clock grades
+     - ``ERROR[3]`` (extra credit), and a credit count that never passes 8
 
 Configuration changes
 ---------------------
@@ -550,7 +583,22 @@ Meeting requests
      - One is returned and the other one cycle or more later. Which goes
        first is free.
    * - A record and a credit at one engine port in the same cycle
-     - Both are counted.
+     - Both are counted. From revision 1.2 a credit that meets a count of 8 is
+       the exception in the next row.
+   * - A record and an extra credit at one engine port, counted at one edge
+       with the count at 8
+     - From revision 1.2 the record is sent and the credit is dropped, so the
+       count goes to 7, and ``ERROR[3]`` is set. Revisions 1.0 and 1.1 count
+       both, and the count stays at 8 while the engine has room for 7.
+   * - Extra credits at two or more engines in one cycle
+     - Each is dropped at its own port, and each count stays at 8, or goes to
+       7 with a record. Together they set ``ERROR[3]``, which tells neither
+       the engines nor the number of credits.
+   * - An extra credit in the cycle in which ``rst_n`` takes effect
+     - The reset wins, and ``ERROR[3]`` is clear after it.
+   * - An extra credit during ``rst_n`` or the macro clear after it
+     - Dropped, as every credit is then, and not reported. The count stays
+       at 8. This holds on every revision.
    * - A register write during traffic
      - As in Configuration changes. Records already accepted are delivered
        unchanged.
@@ -591,6 +639,11 @@ Errors
      - The close ORs its touched set into the old pending field. The batch is
        returned once, when that field clears, and its counts are not trusted,
        because both uses share one count per engine.
+   * - extra credit, ``ERROR[3]``, from revision 1.2
+     - a credit is counted while its engine's count is 8
+     - The credit is dropped, so the count stays at 8, or goes to 7 with a
+       record counted at the same edge. Section Extra credit gives the cases
+       that are not detected.
 
 ``ERROR[2]`` is not an error of the traffic. It is described in Close held.
 
@@ -599,10 +652,12 @@ flush only lowers the final count, and a reuse whose close comes after the
 earlier use has been returned is not seen. A stray release of the open batch
 from an engine that the batch never touches is not final, so it leaves that
 engine's count at 255 unflagged. The error shows only when the number next
-touches that engine, and that later use is returned one release early. Both bits stay set until ``rst_n``,
-and the block keeps running. Recovery is ``rst_n`` with the resets of the lanes
-and engines. Traffic that breaks the other rules above (a number offered twice,
-extra credits, more than 100 records held) is outside this specification.
+touches that engine, and that later use is returned one release early. An
+extra credit is seen only at a count of 8 (see Extra credit). Bits 0, 1 and 3
+stay set until ``rst_n``, and the block keeps running. Recovery is ``rst_n``
+with the resets of the lanes and engines. Traffic that breaks the other rules
+above (a number offered twice, more than 100 records held, and on revisions 1.0
+and 1.1 extra credits) is outside this specification.
 
 
 Close held
@@ -660,6 +715,62 @@ before a copy may go to that access or to the next one.
      - Hands the pending bit over. Nothing is returned or cleared.
 
 
+Extra credit
+============
+
+Revision 1.2 adds ``ERROR[3]``, which reports a credit that an engine returns
+while the block already holds all 8 of its credits. On revisions 1.0 and 1.1
+(releases up to 2.0) the bit reads 0 and such a credit is outside this
+specification. There it raises the engine's 4-bit count to 9, and the block can
+then send a ninth record to an engine with room for eight, leaving no trace.
+
+From revision 1.2 a credit counted while the engine's count is 8 is an extra
+credit. It is not added, so the count stays at 8, or goes to 7 when a record is
+counted at the same edge, and it sets ``ERROR[3]``. The count never passes 8.
+Credits are counted only once the macros are cleared (see Resets), so an extra
+credit during ``rst_n`` or the 64-cycle macro clear is dropped with the others
+and not reported. All six engines set the same bit.
+
+The bit is kept on the ``rclk`` side from the edge that drops the credit until
+``rst_n``. Every register access captures it with its copy (see Handshake), as
+it captures ``ERROR[1:0]``, and a read of ``ERROR`` returns the captured value
+as bit 3. A read does not clear it. An extra credit sampled at the port two
+``rclk`` cycles or less before a copy may show at that access or only from the
+next one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Event
+     - ``ERROR[3]``
+   * - An extra credit once the macros are cleared
+     - Set.
+   * - ``rst_n``
+     - Cleared.
+   * - ``cfg_rst_n`` alone
+     - Kept. The next read of ``ERROR`` returns it.
+   * - A read of ``ERROR``
+     - Returns the value that this access's copy captured. Nothing is
+       cleared.
+
+Detection is not complete. While the engine holds records, the block cannot
+tell a surplus credit from a real one, so a surplus that arrives then is
+counted as the credit of one of those records, and the count stands one above
+the engine's real room. The surplus is reported later only if the count
+reaches 8 while a credit is still to come. If the block instead spends it, by
+sending a record while the engine has no room, that record overruns the
+engine. After the loss the count and the engine agree again, and the surplus
+is never reported. What the engine does with a record it has no room for is
+outside this specification.
+
+For example, take a count of 5 with three records out. The engine returns one
+credit and a surplus, so the count is 7 against a real room of 6. The block
+sends seven records, and the seventh overruns the engine. The engine then
+returns eight credits, which bring the count to 8, and no credit ever arrives
+at 8, so ``ERROR[3]`` stays clear.
+
+
 Resets
 ======
 
@@ -679,8 +790,8 @@ numbers restart at 0. In the block ``rst_n``:
 
 - empties every buffer, skid and queue, and returns each engine's credits to 8,
 - clears the count and pending-mask macros in the 64 cycles after the reset
-  ends, and clears the error bits (``ERROR[2]`` on both sides of the port), so
-  every batch number is free,
+  ends, and clears the error bits (``ERROR[2]`` on both sides of the port, and
+  ``ERROR[3]`` from revision 1.2), so every batch number is free,
 - sets the expected sequence number to 0,
 - resets the ``rclk`` shadows, then takes a fresh copy of the configuration
   registers, which ``rst_n`` does not change.
@@ -701,9 +812,9 @@ the first cycle after it, completes after the copy.
 - The next write after the reset ends copies the configuration as it then
   stands, the reset values plus whatever that write changed. A read copies
   nothing, so the datapath keeps its configuration until that write.
-- ``ERROR[1:0]`` and ``STATUS`` are not changed. The holds that ``ERROR[2]``
-  has collected on the ``cfg_clk`` side are cleared, and so is one handed
-  over by an access that the reset cuts short. A hold that the ``rclk`` side
+- ``ERROR[1:0]``, ``ERROR[3]`` and ``STATUS`` are not changed. The holds that
+  ``ERROR[2]`` has collected on the ``cfg_clk`` side are cleared, and so is one
+  handed over by an access that the reset cuts short. A hold that the ``rclk`` side
   has not yet handed over stays there and arrives with the next access.
 - An access under way when ``cfg_rst_n`` asserts is not acknowledged. The
   datapath then holds the old or the newly written value of the register it
@@ -725,3 +836,7 @@ In ``capture`` (``test_mode`` high, ``scan_en`` low) the block works as in
 ``func``, except that ``rst_n`` and ``cfg_rst_n`` reach their domains without
 the reset synchronizers, so each takes effect, and ends, at the first rising
 edge of its clock after the port changes.
+
+From revision 1.2 the two ``rclk`` flops behind ``ERROR[3]`` are in no chain, so
+scan neither loads nor observes them. After scan the bit has a known value only
+once ``rst_n`` has been applied.
