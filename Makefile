@@ -174,6 +174,9 @@ listed = if $(2); then \
 ci:
 	$(SIGNOFF) run signoff/popayan_pd.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 	$(SIGNOFF) run signoff/popayan_pd_1200.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_1200
+	$(MAKE) eco-sources
+	$(SIGNOFF) run signoff/popayan_pd_2_1.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_2_1
+	$(SIGNOFF) run signoff/popayan_pd_2_1_1200.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_2_1_1200
 	$(MAKE) design-grade-unchanged
 	$(MAKE) place
 	$(MAKE) equivalence
@@ -199,7 +202,7 @@ layout-config: signoff/layout.toml
 
 # WHOLE SIGN-OFF
 # Rebuilds the layout and the hand-off views, runs the sign-off command and every own check, and
-# fails if any of them fails. Each step runs even when an earlier one failed, and its log stays in
+# fails if any of them fails. Release 2.1 then follows on the same layout (eco/extra_credit.mk). Each step runs even when an earlier one failed, and its log stays in
 # build/signoff/steps. The committed sign-off configuration must match the layout it describes.
 # The steps of GRADE_STEPS run once for each grade, on the same layout.
 SIGNOFF_STEPS := layout-config-unchanged design-grade-unchanged floorplan-check floorplan-check-cases \
@@ -220,7 +223,8 @@ signoff:
 	for grade in $(GRADES); do for step in $(GRADE_STEPS); do \
 	  if $(MAKE) --no-print-directory SIGNOFF_GRADE_MHZ=$$grade $$step > build/signoff/steps/$${step}_$$grade.log 2>&1; then \
 	    echo "PASS $$step $$grade"; else echo "FAIL $$step $$grade (build/signoff/steps/$${step}_$$grade.log)"; status=1; fi; \
-	done; done; exit $$status
+	done; done; \
+	$(MAKE) --no-print-directory signoff-2.1 || status=1; exit $$status
 
 # SIGN-OFF OF ONE GRADE
 # SIGNOFF_GRADE_MHZ picks the configuration, the sign-off folder and the constraints of the own
@@ -263,3 +267,5 @@ include checks/checks.mk
 include flow/handoff.mk
 include checks/targets.mk
 include checks/probe.mk
+include eco/extra_credit.mk
+-include eco/extra_credit/bench.mk

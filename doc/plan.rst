@@ -1033,3 +1033,161 @@ A grade target that still misses after three different, well-founded attempts
 stays on the pending list (``signoff/pending``) with its best figure and its
 cause. The 1.1 GHz sign-off of the same layout must then pass in full, and the
 release goes on.
+
+
+Release 2.1: the extra-credit guard
+===================================
+
+An engine that returns one credit too many was outside the specification up
+to 2.0. Its 4-bit count rose to 9, and the block could then send a ninth record
+into a buffer with room for eight, with no trace. Release 2.1 drops a credit
+that arrives while the count is 8 and reports it in ``ERROR[3]``, and ``ID``
+moves to revision 1.2 (0x50440102). The interface specification, section Extra
+credit, gives the function, including the surplus credits that it cannot
+detect. Both grades keep their clock, ports, outline, pins, pin order and bump
+feed points.
+
+The change is made as a late fix to a finished block is made: on the 2.0
+layout, with the spare cells that 2.0 placed, in metal alone, so that the base
+layers of the part stay as they are.
+
+Function
+--------
+
+The count is at most 8 in every legal exchange, so bit 3 of the count alone
+means that all 8 credits are held. The flop of that bit (``credits[3]``, a
+scan flop with only an inverted output in the 2.0 netlist) therefore gates the
+increment, and a credit taken in while it is set is the engine's extra-credit
+term. The six terms set one sticky ``rclk`` flop, which the synchronous
+``rst`` clears as it clears ``ERROR[1:0]``. A second ``rclk`` flop captures the
+sticky one at each configuration copy and holds it otherwise, as
+``status_hold`` does for the other status bits, so the bit crosses to
+``cfg_clk`` on the existing qualified crossing.
+
+The RTL patch (``eco/extra_credit/rtl.patch``) describes exactly this
+structure: two ungated ``rclk`` flops, a synchronous clear on the sticky one
+(``credit_seen``) and a hold mux on the capture one (``credit_hold``). The
+resynthesized reference and the layout then pair register by register, which
+equivalence needs (design review, row 33).
+
+Main line and lock
+------------------
+
+The 2.0 RTL, testbench, scripts and layout stay as they are, and ``make``
+still builds and signs off 2.0 at both grades. The change is a set of patches
+in ``eco/extra_credit/`` (RTL, testbench, reference model), which make applies
+to a copy under ``build/eco/extra_credit/src``, a hand-written change list
+(``eco/extra_credit/changes.txt``) and a stage on the 2.0 final database
+(``eco/metal_change.tcl``).
+
+Change list
+-----------
+
+The list names each spare cell that is used with every pin's connection, and
+each existing pin that moves to a new net. An existing net is named by the pin
+that drives it, never by a name that routing or the clock tree generated. The
+list first gives the sha256 of the released 2.0 GDS. Before the change stage
+runs, ``eco/change_list.py`` compares it with the GDS that make has just
+rebuilt and stops on a difference (design review, row 32), and it refuses a
+spare used twice, a new net with no driver or no reader and a clock tap that
+reaches anything but a clock pin. The stage then checks every entry on the 2.0
+database before it changes anything: a tap's driver pin must exist and drive
+a net, a used spare must still be free (its inputs on its group's tie net, its
+outputs unconnected), every pin of a used spare must be listed, and a clock tap
+must reach ``rclk`` through clock buffers and the group's scan clock mux,
+entered at its functional input. Each of these checks is seen to fail once in
+``make eco-changes-bad``, on a wrong digest, a spare used twice, a tap on an
+instance that does not exist and a clock tap behind a clock gate.
+
+Spare cells used
+----------------
+
+The per-engine gates come from the group nearest each engine's credit flops,
+and the OR of the six terms and the two flops from groups on the way to the
+register port. Of the 264 spare cells, 40 are used, 2 of them flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Groups
+     - Cells
+     - Use
+   * - 0, 12, 18 (west), 5, 17, 23 (east)
+     - INVx1, NAND2xp5, NOR2xp33, INVx2 in each
+     - For engines 0, 1, 2 and 3, 4, 5. The inverter and NAND2 make the gated
+       credit (low while the credit flop is set and the count is below 8),
+       which the increment gate's input moves to. The NOR2 of the credit and
+       count flops' inverted outputs is the engine's term, and the INVx2
+       drives it, inverted, towards the register port. Each group is the
+       nearest to its engine's flops, 28 to 40 um away.
+   * - 13, 19 (west), 16, 22 (east)
+     - AO22x1 in each, BUFx4 in 22
+     - The AND of each side's inverted terms, in two steps on the way north
+       and to the centre. The BUFx4 drives the east side's 97 um to group 14.
+   * - 14
+     - AO22x1, AOI22xp5, DFFHQNx1
+     - The set term (no term, or the macros not yet cleared), the sticky
+       flop's next state with ``rst``, and the sticky flop. The group lies
+       next to the buffer of the inverted clear-done term and to a branch of
+       ``rst``.
+   * - 15
+     - AOI22xp5, DFFHQNx1
+     - The capture flop and its hold mux on ``copy``.
+   * - 20, 21
+     - NOR2xp33, AO22x1, OAI22xp5, INVx1, INVx2 in 20; OAI22xp5 in 21
+     - Bit 3 of the read data on an ``ERROR`` load, and ``ID`` bits 0 and 1
+       on an ``ID`` load, at the inputs of the read-data flops. Group 20 lies
+       within 11 um of them.
+
+Clock taps
+----------
+
+The two flops take their clock from ungated ``rclk`` leaf nets of scan group
+1's branch next to them, ``clknet_leaf_21_scan_rclk1`` for the sticky flop and
+``clknet_leaf_22_scan_rclk1`` for the capture flop, named in the list by their
+clock buffers' outputs. Both trace back to ``rclk`` through six buffers, the
+group's scan clock mux and the root buffer. Both flops sit on group 1's branch,
+so the path between them stays within one shift clock, and they take paths
+from the other groups' engines as any flop of the slice does.
+
+Layout
+------
+
+No instance is added, removed, moved or resized, and the fill stays. The stage
+connects the spare cells, removes the wires of the changed nets and routes
+only those, on M1 to M7. The router makes room by moving the wires next to a
+new one, so for the time of the route every other signal net also carries its
+wires as special wiring, which the router treats as fixed. A second pass of the
+router on the plain wiring then checks the result, and the stage compares
+every other net's wires before and after and stops if any changed. M8,
+M9 and the grid are not routed.
+
+79 nets change: the 40 new nets, the 25 tapped nets (two of them clock
+leaves) and the tie nets of the 14 groups used. No other net is touched (run
+056).
+
+Test
+----
+
+The two new flops are not scanned, so the change adds no chain flop and leaves
+the chain and group definition as it is. Scan therefore cannot test the new
+logic, and only ``rst`` gives the sticky flop a known state (design review,
+row 35). The integration notes, section Production test of ERROR[3], list the
+faults that scan cannot reach and give a functional pattern for production
+test, which the 2.1 bench runs.
+
+Sign-off
+--------
+
+Two configurations, ``signoff/popayan_pd_2_1.toml`` and
+``signoff/popayan_pd_2_1_1200.toml``, include the locked limits of their grade,
+take the patched RTL and bench, the resynthesized patched netlist as the
+equivalence reference and the 2.1 layout for the rest. Their ``[frozen]``
+table starts from the 2.0 final layout and keeps the base layers (the same
+cells in the same places, fill included), ports, pins, pin order and outline,
+with M8, M9 and their vias named as frozen layers. Their goals hold cells
+added, removed, moved and resized at 0 and record the nets rerouted.
+``make signoff`` builds 2.0, signs it off at both grades, applies the change
+and signs off 2.1 at both grades with the project's own checks
+(``eco/extra_credit.mk``).
