@@ -393,9 +393,10 @@ credit). The change is made in metal only, with spare cells of the 2.0 layout.
        Tapped nets are named by their driver's instance and pin, not by
        generated net names, and a clock tap is traced back to ``rclk``
        through buffers only.
-     - the change stage on a clean checkout, and the change list's bad-entry
-       checks (``make eco-changes-bad``), in which the stage must stop once
-       on a wrong digest and once on a bad tap
+     - the change stage (run 056), and the change list's bad-entry checks
+       (``make eco-changes-bad``), in which the list or the stage must stop
+       once each on a wrong digest, a spare used twice, a tap on an instance
+       that does not exist and a clock tap behind a clock gate
    * - 33
      - Equivalence cannot pair the two new flops if the RTL patch puts bit 3
        into the clock-gated status bank while the spare flop sits on an
@@ -418,7 +419,9 @@ credit). The change is made in metal only, with spare cells of the 2.0 layout.
        as not detected. The directed run that expects a report sends no new
        record until the count is 8 again, and a second run overruns an engine
        model with an eight-record buffer and expects no report.
-     - the two directed extra-credit runs of the 2.1 bench
+     - the 2.1 bench runs ``extra_credit_outstanding`` (reported) and
+       ``extra_credit_overrun`` (not reported), within ``+test=errors
+       +then=extra_credit``
    * - 35
      - Scan cannot test the new logic. The two new flops are outside the
        chains and only the ``rclk`` reset gives the sticky flop a known state,
@@ -428,8 +431,8 @@ credit). The change is made in metal only, with spare cells of the 2.0 layout.
      - The test hand-off lists the untestable faults and gives the functional
        pattern for production test: ``rst_n``, one extra credit at a count of
        8, and a read of ``ERROR``.
-     - the test notes of the hand-off, and the functional pattern as a run of
-       the 2.1 bench
+     - the integration notes, section Production test of ERROR[3], and the
+       pattern as the 2.1 bench run ``extra_credit_pattern``, for every engine
 
 The review also checked and found holding the count and the bit. The
 increment is gated by the count flop's inverted output, so a count of 8 stays
