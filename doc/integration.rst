@@ -622,6 +622,116 @@ group's inputs low, the flop's clock and data among them. A fix that uses the
 spare flop must connect its clock to a leaf of the tree and time it.
 
 
+Release 2.1
+===========
+
+Release 2.1 adds the extra-credit guard to the 2.0 layout as a change of metal
+alone, made with the spare cells of 2.0. The interface specification, sections
+Extra credit and Revisions, gives what software and the engines see:
+
+- ``ERROR[3]`` reports a credit that an engine returns while the block holds
+  all 8 of its credits, and the credit is dropped, so a count never passes 8.
+  Only ``rst_n`` clears the bit.
+- ``ID`` reads 0x50440102 (revision 1.2) at both grades. Software reads it to
+  know that ``ERROR[3]`` exists.
+
+For the chip the block is the 2.0 block with new metal:
+
+- The LEF is the 2.0 abstract byte for byte, so the outline, pins, pin order,
+  supply pins and bump sites of 2.0 hold.
+- The Liberty models, the mode and ports-only constraints, the netlists and
+  the SPEF are written again from the 2.1 layout, in the same form and for the
+  same grades. The two new clock sinks and the new wires move their clock
+  latencies by 1.4 ps at most against section Layout figures, as the table
+  below gives.
+- The chain and group definition is that of 2.0. The two new flops are in no
+  chain.
+- The spare-cell list gives each spare as free or used. 40 of the 264 are
+  used, and 224 remain free for a later change.
+- The change list (``popayan_pd_changes.txt``) is a new hand-off file. It names
+  each spare cell used with its connections, and each existing pin that moved
+  to a new net.
+
+A layer-by-layer comparison of the 2.0 and 2.1 GDS files
+(``popayan_pd_masks.txt``) finds these layers changed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Layers
+     - 2.1 against 2.0
+   * - M2, M3, M4, M5, M6, M7 and V1 to V6
+     - changed, new masks
+   * - every base layer (wells, diffusion, gate, implants, threshold layers),
+       V0, M1, V7, M8, V8, M9, pins and labels
+     - the same
+
+A 2.0 wafer held before M2 can therefore be finished as 2.1 with twelve new
+masks. The comparison flattens each layer of both files, merges it and takes
+the difference (``checks/gds_compare``).
+
+Figures of the 2.1 layout that differ from those of 2.0, from the hand-off
+views of run 057 and its sign-off:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Figure
+     - Value
+     - Source
+   * - ``rclk`` reference latency, early and late (ps)
+     - SS 209.0 and 247.2, FF 134.7 and 157.2, TT 160.5 and 188.6
+     - ports-only constraints, run 057
+   * - ``cfg_clk`` reference latency, early and late (ps)
+     - SS 140.3 and 168.4, FF 88.2 and 104.1, TT 106.3 and 126.7
+     - ports-only constraints, run 057
+   * - ``rclk`` sinks, insertion and skew at SS
+     - 14,638 sinks, 265.5 ps and 38.2 ps
+     - clock tree check, run 057
+   * - setup WNS at SS, ``func``
+     - +69.3 ps at 1.1 GHz, +20.2 ps at 1.2 GHz
+     - sign-off, run 057
+
+The shift clocks' latencies and the drop at the bumps are those of 2.0.
+
+Production test of ERROR[3]
+---------------------------
+
+The two flops behind ``ERROR[3]`` are not scanned, so scan cannot load the
+sticky flop or observe it, and only ``rst_n`` gives it a known state. These
+faults are therefore not covered by scan patterns:
+
+- every stuck-at fault of the six engines' extra-credit terms (a NOR2xp33 and
+  an INVx2 per engine, in spare groups 0, 12, 18, 5, 17 and 23), of the four
+  AO22x1 of the west and east sides (groups 13, 19, 16, 22) and the BUFx4 of
+  group 22,
+- every stuck-at fault of the set term (AO22x1), the sticky flop's next-state
+  gate (AOI22xp5) and the sticky flop (DFFHQNx1), all in group 14,
+- every stuck-at fault of the capture flop's hold mux (AOI22xp5) and the
+  capture flop (DFFHQNx1) in group 15, and of the input of group 20's NOR2xp33
+  that the capture flop drives.
+
+The gated credit of each engine (an INVx1 and a NAND2xp5 per engine) feeds
+the scanned credit counters, and the read-data gates of ``ERROR[3]`` and
+``ID`` feed the scanned read-data flops, so scan covers those.
+
+A functional pattern covers the rest, engine by engine, at the test clock
+rates of ``func``:
+
+1. Assert ``rst_n`` and ``cfg_rst_n``, release them, and wait for the first
+   configuration copy and the macro clear (lanes ready).
+2. Read ``ERROR``. Bit 3 must be 0.
+3. With no record sent, pulse ``eng<e>_credit`` for one ``rclk`` cycle. The
+   count is 8, so the credit is extra.
+4. Read ``ERROR``. Bit 3 must be 1, and ``ID`` must read 0x50440102.
+5. Repeat from step 1 for the next engine.
+
+Each engine's term is then seen to set the bit, and the bit to read 0 after
+reset. The 2.1 testbench runs this pattern for every engine.
+
+
 Layout figures
 ==============
 

@@ -303,7 +303,7 @@ changes for the integrator.
 Figures
 -------
 
-The README's table of targets gives both grades. In short: setup +71.4 ps at
+The README at the record commit 4092a87 gives the table of targets for both grades. In short: setup +71.4 ps at
 1.1 GHz and +37.3 ps at 1.2 GHz at SS, hold +10.0 ps at FF, TNS 0 in every
 mode, ``rclk`` insertion 265.5 ps and skew 38.2 ps, sign-off drop 2.01% at
 96.9 mW and 2.19% at 105.5 mW against 2.4%, 4,000 triangles per 1,000 cycles,

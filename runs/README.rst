@@ -532,3 +532,30 @@ repository to try power grids.
      - 
      - 
      - 055_rebuild_1_0_1_1.rst
+   * - 056
+     - release 2.1: the extra-credit guard made with 40 spare cells on the 2.0 final database, only the 79 changed nets routed with every other wire held; no cell added, moved or resized
+     - +7.2
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 12,697
+     - 056_extra_credit_change.rst
+   * - 057
+     - sign-off of the 2.1 layout in the working copy at both grades: SIGNOFF PASS popayan_pd_2_1 and popayan_pd_2_1_1200, 29 passed each, every 2.1 own check passed
+     - +69.3 (1.1), +20.2 (1.2)
+     - 0
+     - +10.0
+     - 
+     - 0 judged (55 of 273 windows)
+     - 12,697
+     - 057_signoff_2_1.rst
+   * - 058
+     - sign-off's DRC on the 2.1 layout with the 37 draws of run 053: every draw passed, 273 of 273 windows drawn
+     - 
+     - 
+     - 
+     - 
+     - 0 outside the stock-block rules in every draw
+     - 12,697
+     - 058_drc_draws_2_1.rst
