@@ -145,8 +145,8 @@ if {$mode eq "shift"} {
 
   # MACRO POWER
   # The macros' Liberty power is a placeholder, so each macro is given the specification's figure,
-  # scaled from 1.1 GHz to the mode's clock. In shift the macros' own clock is parked, so that
-  # figure is an allowance, not a measured load.
+  # scaled from 1.1 GHz to the mode's clock. In shift the macros take their group's shift clock,
+  # since they hang below the group muxes, and that figure is an allowance, not a measured load.
   set scale [expr {$clock_hz / $macro_hz}]
   set macro_watts 0.0
   set macro_powers {}

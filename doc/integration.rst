@@ -266,7 +266,9 @@ following:
   that ``ERROR[2]`` has collected on the ``cfg_clk`` side are cleared, and a
   hold still pending on the ``rclk`` side arrives with the next access.
 - An access under way is not acknowledged. The master drops ``reg_req`` and
-  may start it again from the first cycle after the reset ends.
+  may start it again from the first cycle after the reset ends. A master that
+  ``cfg_rst_n`` does not reset may instead hold ``reg_req``, and the access
+  then completes once the synchronized reset has ended.
 
 The interface specification, section Resets, gives the whole behaviour.
 
@@ -301,7 +303,8 @@ Clocks and test
    * - ``capture``
      - 1
      - 0
-     - ``rclk`` and ``cfg_clk``, each pulsed on its own, shift clocks low
+     - ``rclk`` and ``cfg_clk``, each pulsed on its own or both running,
+       shift clocks low
 
 The four shift clocks are four phases of one 200 MHz clock. Each has a 5 ns
 period and is high for 2.5 ns.

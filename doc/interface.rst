@@ -393,9 +393,9 @@ its mask, the block holds no undelivered record for those engines, and each of
 them has a free credit.
 
 A triangle that ends its batch (``last`` set) is also held while the count unit
-cannot take the close: when four earlier batches still wait for their flush, or
-when an engine the batch touched holds 32 earlier batches whose records it has
-not all released. Both states come only from release traffic and short batches,
+cannot take the close, that is while the conditions of Close held stand: four
+batches wait for their flush, or an engine of the batch's touched set has no
+zero-event credit. Both states come only from release traffic and short batches,
 and the bound does not apply to such a triangle, or to the triangles after it,
 until they clear. From revision
 1.1 such a hold sets ``ERROR[2]`` (see Close held), so the geometry side can
@@ -415,14 +415,14 @@ Every access is a four-phase handshake on ``cfg_clk``:
 2. The block performs the access and raises ``reg_ack``. After a read,
    ``reg_rdata`` is valid while ``reg_ack`` is high.
 3. The master drops ``reg_req``.
-4. The block drops ``reg_ack``. The next access may start once ``reg_ack`` is
-   low.
+4. The block drops ``reg_ack`` at the first ``cfg_clk`` edge that samples
+   ``reg_req`` low. The next access may start once ``reg_ack`` is low.
 
 Every access, read or write, passes through the ``rclk`` domain. A write ends
-with a copy of the whole configuration into the ``rclk`` shadows, and so does
-the first access after ``rst_n``. A read takes no copy of the configuration,
-and a read of ``ERROR`` or ``STATUS`` returns their values at the moment the
-``rclk`` side answered. An access is acknowledged within 32 ``cfg_clk`` cycles of the
+with a copy of the whole configuration into the ``rclk`` shadows. After
+``rst_n`` the block takes one such copy by itself (see Resets). A read takes no
+copy of the configuration, and a read of ``ERROR`` or ``STATUS`` returns their
+values at the moment the ``rclk`` side answered. An access is acknowledged within 32 ``cfg_clk`` cycles of the
 later of ``reg_req`` rising and the end of the last reset of either domain.
 
 Registers
@@ -481,8 +481,9 @@ Word addresses, all 32 bits wide. Bits not listed read 0 and ignore writes.
      -
      - read 0, writes ignored, still acknowledged
 
-Writes to read-only registers are ignored and acknowledged. The tile map resets
-to ``map[r][c] = (8r + c) mod 6``:
+Writes to read-only registers and unlisted addresses change no register, are
+acknowledged, and end with the copy of every write. The tile map resets to
+``map[r][c] = (8r + c) mod 6``:
 
 .. list-table::
    :header-rows: 1
@@ -778,8 +779,12 @@ Each reset is asserted asynchronously and held for at least 10 ns while ``rclk``
 and ``cfg_clk`` run. No port accepts a transfer while the logic behind it is in
 reset. From ``rst_n`` until the macros are cleared and the first copy has
 landed, every ``lane<i>_ready`` is low. Credits and releases are ignored until
-the macros are cleared. ``eng<e>_rec_valid`` and ``ret_valid`` are low during
-``rst_n``, and ``reg_ack`` is low while either domain is in reset.
+the macros are cleared. A credit sampled at the 66th ``rclk`` edge after
+``rst_n`` rises or later is counted, and a release from the 67th (the 64th and
+65th in ``capture``). ``eng<e>_rec_valid`` and ``ret_valid`` are low from the
+first ``rclk`` edge after ``rst_n`` asserts until it ends. ``reg_ack`` falls by
+the first ``cfg_clk`` edge after ``cfg_rst_n`` asserts and by the fourth after
+``rst_n`` asserts, and stays low while that reset lasts.
 
 ``rst_n`` alone
 ---------------
@@ -820,7 +825,9 @@ the first cycle after it, completes after the copy.
   datapath then holds the old or the newly written value of the register it
   wrote, never a reset value. The master drops ``reg_req`` and may start the
   access again from the first cycle after the reset ends. It is acknowledged
-  once the synchronized reset has ended.
+  once the synchronized reset has ended. A master that ``cfg_rst_n`` does not
+  reset may instead hold ``reg_req``, and the access then completes once the
+  synchronized reset has ended.
 
 
 Test mode
@@ -835,7 +842,8 @@ shift clocks are given in the Popayan-PD integration notes, Scan.
 In ``capture`` (``test_mode`` high, ``scan_en`` low) the block works as in
 ``func``, except that ``rst_n`` and ``cfg_rst_n`` reach their domains without
 the reset synchronizers, so each takes effect, and ends, at the first rising
-edge of its clock after the port changes.
+edge of its clock after the port changes. The tester may pulse ``rclk`` and
+``cfg_clk`` each on its own, or run both.
 
 From revision 1.2 the two ``rclk`` flops behind ``ERROR[3]`` are in no chain, so
 scan neither loads nor observes them. After scan the bit has a known value only

@@ -142,7 +142,8 @@ group's branch.
    * - ``capture``
      - 1
      - 0
-     - ``rclk`` and ``cfg_clk``, each pulsed on its own by the tester
+     - ``rclk`` and ``cfg_clk``, pulsed by the tester each on its own or both
+       running
 
 Every flop keeps its functional rising edge in all modes, and each clock stays a
 separate test clock. ``scan_en`` and ``test_mode`` change only while every clock
@@ -426,11 +427,11 @@ The register port is a four-phase request and acknowledge handshake on
 kept on the ``cfg_clk`` side. Every access, read or write, passes through the
 ``rclk`` side: the ``cfg_clk`` side raises a level request, synchronized into
 ``rclk``, and the ``rclk`` side captures its status (error bits and ready) for
-reads and answers with a level acknowledge synchronized back. For a write, and
-for the first access after ``rst_n``, it also copies the whole configuration
-into its shadow registers in one cycle. A read copies no configuration, so a
-``cfg_clk`` reset alone leaves the datapath's copy unchanged until the next
-write. ``reg_ack`` rises only after that. A level
+reads and answers with a level acknowledge synchronized back. For a write it
+also copies the whole configuration into its shadow registers in one cycle, and
+after ``rst_n`` it takes one such copy by itself. A read copies no
+configuration, so a ``cfg_clk`` reset alone leaves the datapath's copy unchanged
+until the next write. ``reg_ack`` rises only after that. A level
 request is used rather than a toggle, so a reset of one side cannot turn a stale
 request into a copy. The ``rclk`` side keeps the tile map decoded as six 8 by 8
 bit planes, one per engine, so the coverage lookup is AND-OR logic.
@@ -473,11 +474,12 @@ block never reads a word of a macro on the edge that writes it, and the model
 reports such a read as an error.
 
 The kit gives these macros a typical view only. The constraints derate that view
-by the kit's own ratios between corners, measured on its flops and gates (about
-1.45 late at SS and 0.72 early at FF), which is stricter than the 10% that
-sign-off asks. That puts the read data at about 316 ps after ``rclk`` at SS, so
-every macro read is registered before any logic uses it. Every figure that rests
-on these views is an estimate and is marked so in the run records.
+by the kit's own ratios between corners, measured on its flops (1.49 at SS and
+0.71 at FF), with the 5% OCV on top. That gives 1.56 late at SS and 0.67 early
+at FF, which is stricter than the 10% that sign-off asks. It puts the read data
+at about 340 ps after ``rclk`` at SS, so every macro read is registered before
+any logic uses it. Every figure that rests on these views is an estimate and is
+marked so in the run records.
 
 
 Scan
