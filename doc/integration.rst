@@ -637,6 +637,10 @@ Extra credit and Revisions, gives what software and the engines see:
   Only ``rst_n`` clears the bit.
 - ``ID`` reads 0x50440102 (revision 1.2) at both grades. Software reads it to
   know that ``ERROR[3]`` exists.
+- ``reg_ack`` falls by the fourth ``cfg_clk`` edge of an ``rst_n`` reset even
+  while the master holds ``reg_req`` after the acknowledge, and stays low until
+  the reset ends. An access still requested then completes again after the
+  fresh copy. 2.0 kept ``reg_ack`` high until ``reg_req`` fell.
 
 For the chip the block is the 2.0 block with new metal:
 
@@ -649,8 +653,8 @@ For the chip the block is the 2.0 block with new metal:
   below gives.
 - The chain and group definition is that of 2.0. The two new flops are in no
   chain.
-- The spare-cell list gives each spare as free or used. 40 of the 264 are
-  used, and 224 remain free for a later change.
+- The spare-cell list gives each spare as free or used. 44 of the 264 are
+  used, and 220 remain free for a later change.
 - The change list (``popayan_pd_changes.txt``) is a new hand-off file. It names
   each spare cell used with its connections, and each existing pin that moved
   to a new net.

@@ -527,7 +527,8 @@ exist. A bit that a revision lacks reads 0.
    * - 1.2
      - 0x50440102
      - 2.1 at both clock grades
-     - ``ERROR[3]`` (extra credit), and a credit count that never passes 8
+     - ``ERROR[3]`` (extra credit), a credit count that never passes 8, and
+       ``reg_ack`` low during ``rst_n`` while ``reg_req`` is held
 
 Configuration changes
 ---------------------

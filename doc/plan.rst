@@ -1072,6 +1072,16 @@ structure: two ungated ``rclk`` flops, a synchronous clear on the sticky one
 resynthesized reference and the layout then pair register by register, which
 equivalence needs (design review, row 33).
 
+Release 2.1 also makes ``reg_ack`` meet its reset rule during ``rst_n``. The
+``cfg_clk`` side counts a request only while it sees the ``rclk`` domain
+running (``request_live``, the request and ``running_sync``). HOLD drops
+``reg_ack`` when that term falls, as for a dropped request, and COPY raises
+``reg_ack`` only while it is high, so an access still requested after the reset
+completes after the fresh copy. The read-data load keeps its 2.0 term, because
+``reg_rdata`` counts only under ``reg_ack`` and ``reg_req`` would otherwise
+reach the 32 read-data flops, whose 500 ps input budget in ``shift`` is the
+tightest of the port.
+
 Main line and lock
 ------------------
 
@@ -1106,7 +1116,7 @@ Spare cells used
 
 The per-engine gates come from the group nearest each engine's credit flops,
 and the OR of the six terms and the two flops from groups on the way to the
-register port. Of the 264 spare cells, 40 are used, 2 of them flops.
+register port. Of the 264 spare cells, 44 are used, 2 of them flops.
 
 .. list-table::
    :header-rows: 1
@@ -1141,6 +1151,12 @@ register port. Of the 264 spare cells, 40 are used, 2 of them flops.
      - Bit 3 of the read data on an ``ERROR`` load, and ``ID`` bits 0 and 1
        on an ``ID`` load, at the inputs of the read-data flops. Group 20 lies
        within 11 um of them.
+   * - 20, 21
+     - AOI22xp5 and NAND2xp5 in 20; NOR2xp33 and AO22x1 in 21
+     - ``request_live`` and its inverse in 20, next to the handshake's state
+       flops, and in 21 the COPY terms that the state, ``reg_ack`` and
+       ``req_level`` gates move to. Groups 20 and 21 are the nearest to the
+       handshake's gates, 16 to 42 um away.
 
 Clock taps
 ----------
@@ -1165,9 +1181,10 @@ router on the plain wiring then checks the result, and the stage compares
 every other net's wires before and after and stops if any changed. M8,
 M9 and the grid are not routed.
 
-79 nets change: the 40 new nets, the 25 tapped nets (two of them clock
-leaves) and the tie nets of the 14 groups used. No other net is touched (run
-056).
+91 nets change: the 44 new nets, the 32 tapped nets (two of them clock
+leaves), the tie nets of the 14 groups used and the handshake's
+access-and-acknowledge net, which three gates leave. No other net is touched
+(run 059).
 
 Test
 ----

@@ -1,4 +1,5 @@
-# Release 2.1 at 1.2 GHz: the 2.0 layout with the extra-credit guard made in metal alone on its spare cells.
+# Release 2.1 at 1.2 GHz: the 2.0 layout with the extra-credit guard and the
+# reset rule of reg_ack, made in metal alone on its spare cells.
 # The design, bench and model are the patched copies that make writes under build/, and the
 # equivalence reference is the patched RTL's own synthesis.
 include = ["signoff/popayan_pd_1200.limits.toml", "signoff/layout_2_1.toml", "signoff/block.toml"]

@@ -103,3 +103,23 @@ move u_reg_port.reg_rdata[0]$_SDFFE_PP0P_/D extra_credit_rdata_0
 cell spare_20_inv2 A=rdata_1_next Y=extra_credit_rdata_1_next_n
 cell spare_21_oai22 A1=read_load_n A2=id_address_n B1=extra_credit_rdata_1_next_n B2=extra_credit_rdata_1_next_n Y=extra_credit_rdata_1
 move u_reg_port.reg_rdata[1]$_SDFFE_PP0P_/D extra_credit_rdata_1
+
+# ACKNOWLEDGE DURING RST_N
+# The request counts only while the rclk domain runs, where HOLD drops reg_ack and where COPY
+# raises it. The acknowledge term of the read data load stays as it is, so that reg_req keeps off
+# the 32 read data paths.
+tap request input494/Y
+tap request_n u_reg_port._1051_/Y
+tap running_sync u_reg_port._0653_/Y
+tap running_sync_n u_reg_port.u_running_sync.q$_SDFF_PP0_/QN
+tap copy_access_n u_reg_port._0702_/Y
+tap no_delay_reset u_reg_port._0694_/Y
+tap copy_hold_n u_reg_port._0701_/Y
+cell spare_20_aoi22 A1=request_n A2=request_n B1=running_sync_n B2=running_sync_n Y=request_live
+move u_reg_port._1043_/C request_live
+cell spare_20_nand2 A=request B=running_sync Y=request_live_n
+cell spare_21_nor2 A=copy_access_n B=request_live_n Y=copy_access_live
+move u_reg_port._1066_/A1 copy_access_live
+move u_reg_port._1064_/A3 copy_access_live
+cell spare_21_mux2 A1=request_live_n A2=no_delay_reset B1=copy_hold_n B2=copy_hold_n Y=hold_next_n
+move u_reg_port._1047_/A3 hold_next_n

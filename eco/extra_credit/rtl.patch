@@ -123,7 +123,17 @@ diff -ru a/rtl/reg_port.sv b/rtl/reg_port.sv
    logic        close_held_seen;
    logic        close_held_read;
    logic [31:0] read_value;
-@@ -109,7 +111,7 @@
+@@ -106,10 +108,17 @@
+   assign start = state == IDLE && running_sync && (reg_req || need_copy_sync);
+   assign write = start && reg_req && reg_we;
+ 
++  // A reset of the rclk domain ends an acknowledge as a dropped request does,
++  // and a request still high after it starts the access again. The read data
++  // load is left as it was, because reg_rdata counts only under reg_ack.
++  logic request_live;
++
++  assign request_live = reg_req && running_sync;
++
    always_comb begin
      read_value = file_rdata;
      if (reg_addr == 6'h0a) begin
@@ -132,7 +142,28 @@ diff -ru a/rtl/reg_port.sv b/rtl/reg_port.sv
      end else if (reg_addr == 6'h0b) begin
        read_value = {31'd0, status_hold[2]};
      end else if (reg_addr == 6'h0f) begin
-@@ -218,6 +220,8 @@
+@@ -155,16 +164,18 @@
+         end
+         COPY: begin
+           if (ack_sync && access) begin
++            reg_rdata <= read_value;
++          end
++          if (ack_sync && access && request_live) begin
+             state     <= HOLD;
+             reg_ack   <= 1'b1;
+-            reg_rdata <= read_value;
+           end else if (ack_sync) begin
+             state     <= DROP;
+             req_level <= 1'b0;
+           end
+         end
+         HOLD: begin
+-          if (!reg_req) begin
++          if (!request_live) begin
+             state     <= DROP;
+             req_level <= 1'b0;
+             reg_ack   <= 1'b0;
+@@ -218,6 +229,8 @@
      .cfg_valid      (cfg_valid),
      .err_release    (err_release),
      .err_reuse      (err_reuse),
