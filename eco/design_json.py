@@ -1,7 +1,6 @@
 """Write the design description of a patched copy, with its files under the copy's folder.
 
-A change whose folder beside this script holds bench_runs.json takes its list of bench runs from
-that file instead of the released one.
+A change that gives its own list of bench runs (--bench-runs) takes it instead of the released one.
 """
 
 import argparse
@@ -16,7 +15,7 @@ def main():
     parser.add_argument("--design", required=True)
     parser.add_argument("--prefix", required=True)
     parser.add_argument("--output", required=True)
-    parser.add_argument("--bench-runs", help="list of bench plusargs lines; by default bench_runs.json of the change")
+    parser.add_argument("--bench-runs", help="the change's list of bench plusargs lines")
     args = parser.parse_args()
 
     design = json.loads(Path(args.design).read_text())
@@ -33,10 +32,8 @@ def main():
     design["model"] = moved(design["model"])
 
     # BENCH RUNS OF THE CHANGE
-    # The copy sits in build/eco/NAME/src, and the change's patches in eco/NAME.
-    runs_path = Path(args.bench_runs) if args.bench_runs else \
-        Path(__file__).parent / Path(prefix).parent.name / "bench_runs.json"
-    if args.bench_runs or runs_path.exists():
+    if args.bench_runs:
+        runs_path = Path(args.bench_runs)
         runs = json.loads(runs_path.read_text())
         if not isinstance(runs, list) or not runs or not all(isinstance(run, str) and run.strip() for run in runs):
             raise SystemExit(f"{runs_path} must hold a list of plusargs lines")

@@ -5,12 +5,14 @@ ECO_NAME := extra_credit
 ECO_BUILD := build/eco/$(ECO_NAME)
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := $(wildcard eco/$(ECO_NAME)/*.patch)
+ECO_BENCH_RUNS := $(wildcard eco/$(ECO_NAME)/bench_runs.json)
+ECO_DESIGN_JSON = python3 -B eco/design_json.py --prefix $(ECO_SRC) $(if $(ECO_BENCH_RUNS),--bench-runs $(ECO_BENCH_RUNS))
 ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 
 # PATCHED COPY
 $(ECO_BUILD)/sources.sha256: FORCE
 	$(call content_stamp,$(RTL_FILES) tb/*.sv model/*.py design.json $(ECO_PATCHES) \
-	  $(wildcard eco/$(ECO_NAME)/bench_runs.json) eco/design_json.py design_1200.json)
+	  $(ECO_BENCH_RUNS) eco/design_json.py design_1200.json)
 
 $(ECO_SRC)/design.json: $(ECO_BUILD)/sources.sha256
 	rm -rf $(ECO_SRC)
@@ -18,8 +20,8 @@ $(ECO_SRC)/design.json: $(ECO_BUILD)/sources.sha256
 	cp -r rtl tb model $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do \
 	  patch --quiet --no-backup-if-mismatch -d $(ECO_SRC) -p1 < $$patch || exit 1; done
-	python3 -B eco/design_json.py --design design.json --prefix $(ECO_SRC) --output $@
-	python3 -B eco/design_json.py --design design_1200.json --prefix $(ECO_SRC) --output $(ECO_SRC)/design_1200.json
+	$(ECO_DESIGN_JSON) --design design.json --output $@
+	$(ECO_DESIGN_JSON) --design design_1200.json --output $(ECO_SRC)/design_1200.json
 
 $(ECO_SRC)/design_1200.json: $(ECO_SRC)/design.json ;
 
@@ -245,7 +247,8 @@ $(ECO_DRC)/gds.sha256: FORCE
 	$(call content_stamp,$(ECO_FLOW)/final.gds $(ECO_FLOW)/final.def signoff/popayan_pd_2_1.toml signoff/block.toml \
 	  signoff/layout_2_1.toml)
 
-$(DRC_DRAWS_2_1): $(ECO_DRC)/%/report.json: $(ECO_DRC)/gds.sha256 $(ECO_SRC)/design.json
+# The draws read only the layout, so the patched copy needs to exist but not to be newer.
+$(DRC_DRAWS_2_1): $(ECO_DRC)/%/report.json: $(ECO_DRC)/gds.sha256 | $(ECO_SRC)/design.json
 	$(SIGNOFF) run signoff/popayan_pd_2_1.toml --only drc $(if $(filter default,$*),,--seed $*) -j 2 --out $(@D) \
 	  > $(@D).log 2>&1 || { tail -n 20 $(@D).log; exit 1; }
 

@@ -3,8 +3,8 @@
   "+test=random +seed=1",
   "+test=short_batches +then=directed",
   "+test=bank_word",
-  "+test=reset_rclk",
-  "+test=reset_cfg",
+  "+test=reset_rclk +then=reset_access",
+  "+test=reset_cfg +then=reset_access_drop",
   "+test=registers",
   "+test=errors +then=extra_credit",
   "+test=fill_engine",

@@ -1,16 +1,27 @@
 diff -ru a/tb/popayan_pd_tb.sv b/tb/popayan_pd_tb.sv
 --- a/tb/popayan_pd_tb.sv
 +++ b/tb/popayan_pd_tb.sv
-@@ -11,7 +11,7 @@
+@@ -11,7 +11,8 @@
    localparam int LATENCY_MAX = 10;
    localparam int CLEAR_CYCLES = 64;
    localparam int ACK_CYCLES = 32;        // cfg_clk cycles from request or reset end to reg_ack
 -  localparam logic [31:0] ID_VALUE = 32'h5044_0101;
++  localparam int ACK_RESET_EDGES = 4;    // cfg_clk edges after rst_n asserts by which reg_ack is low
 +  localparam logic [31:0] ID_VALUE = 32'h5044_0102;
  
    localparam int ADDR_TILE_SIZE = 8;
    localparam int ADDR_ENABLE = 9;
-@@ -335,6 +335,30 @@
+@@ -279,6 +280,9 @@
+   int rst_low_cycles;
+   int rst_release_cycle;
+   realtime rst_assert_time;
++  int rst_cfg_edges;                     // cfg_clk rising edges since rst_n last asserted
++  int cfg_edges;
++  bit ack_cut;                           // rst_n may end an acknowledge whose reg_req is still high
+   realtime reset_end_time;
+   bit judge;
+   int cfg_low_cycles;
+@@ -335,6 +339,30 @@
    int done_request = -1;
    int done_ack = -1;
  
@@ -41,7 +52,7 @@ diff -ru a/tb/popayan_pd_tb.sv b/tb/popayan_pd_tb.sv
    logic [63:0] random_state;
  
    // UTILITIES
-@@ -759,6 +783,7 @@
+@@ -759,6 +787,7 @@
      expected_error = 0;
      restart_versions();
      close_held_reset();
@@ -49,7 +60,7 @@ diff -ru a/tb/popayan_pd_tb.sv b/tb/popayan_pd_tb.sv
    endfunction
  
    // LANE TRANSFERS
-@@ -852,6 +877,7 @@
+@@ -852,6 +881,7 @@
        latency_checked++;
        if (cycle - tri_sent[index] > latency_worst) latency_worst = cycle - tri_sent[index];
      end
@@ -57,7 +68,7 @@ diff -ru a/tb/popayan_pd_tb.sv b/tb/popayan_pd_tb.sv
    endfunction
  
    // BATCH RETURNS
-@@ -1111,6 +1137,73 @@
+@@ -1111,6 +1141,73 @@
      access_open = 1'b0;
    endfunction
  
@@ -131,7 +142,15 @@ diff -ru a/tb/popayan_pd_tb.sv b/tb/popayan_pd_tb.sv
    // ENGINE MODEL
    function automatic void engine_step(int engine);
      int seq;
-@@ -1218,6 +1311,7 @@
+@@ -1174,6 +1271,7 @@
+     if (rst_request == 1) begin
+       rst_n = 1'b0;
+       rst_assert_time = $realtime;
++      rst_cfg_edges = 0;
+       rst_request = 0;
+       rst_low_cycles = 0;
+       bench_reset();
+@@ -1218,6 +1316,7 @@
        settle_versions();
        if (cycle % 64 == 0) update_floor();
  
@@ -139,7 +158,7 @@ diff -ru a/tb/popayan_pd_tb.sv b/tb/popayan_pd_tb.sv
        for (int l = 0; l < LANES; l++)
          if (sample_ready[l] && cycle - rst_release_cycle < CLEAR_CYCLES)
            fail($sformatf("lane%0d_ready high %0d cycles after rst_n ended, inside the memory clear", l,
-@@ -1243,8 +1337,15 @@
+@@ -1243,8 +1342,15 @@
        for (int e = 0; e < ENGINES; e++)
          if (sample_valid[e]) record_arrival(e, sample_data[e]);
        if (sample_return) batch_return(int'(sample_batch));
@@ -155,7 +174,7 @@ diff -ru a/tb/popayan_pd_tb.sv b/tb/popayan_pd_tb.sv
  
        // credits and releases during the macro clear must be ignored
        if (clear_noise && cycle - rst_release_cycle >= 4 && cycle - rst_release_cycle < 40)
-@@ -1291,6 +1392,10 @@
+@@ -1291,6 +1397,10 @@
        end
      end
  
@@ -166,7 +185,41 @@ diff -ru a/tb/popayan_pd_tb.sv b/tb/popayan_pd_tb.sv
      for (int l = 0; l < LANES; l++) ready_before[l] = sample_ready[l];
  
      if (cycle > watchdog_cycles) begin
-@@ -1371,10 +1476,10 @@
+@@ -1301,18 +1411,30 @@
+   end
+ 
+   // REGISTER PORT CHECKS
++  // An edge in the time step of the assertion is not counted, whichever block runs first.
++  always @(posedge cfg_clk) begin : reset_edges
++    cfg_edges++;
++    if ($realtime > rst_assert_time) rst_cfg_edges++;
++  end
++
++  // reg_ack is low from the fourth cfg_clk edge after rst_n asserts, also when a short pulse has
++  // ended before it. A fall from then until the access is acknowledged again is no handshake fault.
+   always @(negedge cfg_clk) begin : cfg_step
+     if (!cfg_rst_n) cfg_low_cycles++;
+     else cfg_low_cycles = 0;
+     if (cfg_low_cycles >= 3) cfg_judge = 1'b1;
++    if (!rst_n) ack_cut = 1'b1;
+     if (cfg_judge && $isunknown(reg_ack)) fail("reg_ack is unknown");
+     if (cfg_low_cycles >= 3 && reg_ack !== 1'b0) fail("reg_ack high during cfg_rst_n");
+     if (cfg_judge && cfg_rst_n && reg_ack === 1'b1 && !ack_before && !req_before)
+       fail("reg_ack rose without a request");
+-    if (cfg_judge && !rst_n && $realtime - rst_assert_time > 15.0 && reg_ack !== 1'b0)
+-      fail("reg_ack high during rst_n");
+-    if (cfg_judge && cfg_rst_n && reg_ack === 1'b0 && ack_before && req_before)
++    if (cfg_judge && rst_cfg_edges >= ACK_RESET_EDGES && (!rst_n || rst_cfg_edges == ACK_RESET_EDGES) &&
++        reg_ack !== 1'b0)
++      fail($sformatf("reg_ack high after cfg_clk edge %0d of rst_n, where it must be low from edge %0d", rst_cfg_edges,
++                     ACK_RESET_EDGES));
++    if (cfg_judge && cfg_rst_n && !ack_cut && reg_ack === 1'b0 && ack_before && req_before)
+       fail("reg_ack fell while reg_req was still high");
++    if (rst_n && (reg_ack === 1'b1 && !ack_before || reg_req !== 1'b1)) ack_cut = 1'b0;
+     ack_before = reg_ack === 1'b1;
+     req_before = reg_req === 1'b1;
+   end
+@@ -1371,10 +1493,10 @@
      reg_access(1'b1, address, data, ignored);
    endtask
  
@@ -179,7 +232,7 @@ diff -ru a/tb/popayan_pd_tb.sv b/tb/popayan_pd_tb.sv
      reg_access(1'b0, address, 32'd0, value);
      if ((value & care) !== (expected & care))
        fail($sformatf("%s: register 0x%02h read 0x%08h, expected 0x%08h", what, address, value, expected));
-@@ -1516,6 +1621,7 @@
+@@ -1516,6 +1638,7 @@
      $display("run %s: %0d triangles sent, %0d records, %0d batches returned, %0d latency checks (worst %0d)",
               test_name, transfers, records, batches_returned, latency_checked, latency_worst);
      $display("run %s: %0d reads of ERROR, %0d with ERROR[2] undecided", test_name, error_reads, undecided_reads);
@@ -187,7 +240,7 @@ diff -ru a/tb/popayan_pd_tb.sv b/tb/popayan_pd_tb.sv
      if (errors == 0) $display("BENCH PASS");
      else $display("BENCH FAIL: %0d errors", errors);
      $finish;
-@@ -2141,11 +2247,13 @@
+@@ -2141,11 +2264,13 @@
    always @(posedge rclk) begin : port_log
      int seq;
      if (rst_n !== log_rst_n) begin
@@ -201,7 +254,7 @@ diff -ru a/tb/popayan_pd_tb.sv b/tb/popayan_pd_tb.sv
        log_cfg_rst_n = cfg_rst_n;
        if (log_on) $display("LOG %0d cfg_rst_n %0d", cycle, cfg_rst_n);
        if (!cfg_rst_n) close_held_cfg_reset();
-@@ -2183,15 +2291,19 @@
+@@ -2183,15 +2308,21 @@
      if (reg_req && !log_req) begin
        access_open = 1'b1;
        access_request = cycle;
@@ -211,7 +264,9 @@ diff -ru a/tb/popayan_pd_tb.sv b/tb/popayan_pd_tb.sv
      if (reg_ack === 1'b1 && !log_ack) begin
        if (log_on) $display("LOG %0d reg_end %h", cycle, reg_rdata);
 -      if (access_open && !reg_we && reg_addr == 6'(ADDR_ERROR))
-+      if (access_open && !reg_we && reg_addr == 6'(ADDR_ERROR)) begin
++      // An acknowledge that rises inside rst_n carries a copy from before the reset, which cleared
++      // the predictions. The sequence that makes it checks the value itself.
++      if (access_open && !reg_we && reg_addr == 6'(ADDR_ERROR) && rst_n) begin
          close_held_read(reg_rdata[2], access_request, cycle);
 +        credit_error_read(reg_rdata[3], access_request, cycle);
 +      end
@@ -222,7 +277,7 @@ diff -ru a/tb/popayan_pd_tb.sv b/tb/popayan_pd_tb.sv
      end
      log_req = reg_req;
      log_ack = reg_ack === 1'b1;
-@@ -2330,6 +2442,9 @@
+@@ -2330,6 +2461,9 @@
        release_stall[e] = 1'b1;
        release_until[e] = -1;
        release_edge[e] = -1;
@@ -232,7 +287,7 @@ diff -ru a/tb/popayan_pd_tb.sv b/tb/popayan_pd_tb.sv
      end
      for (int seq = 0; seq < 256; seq++) begin
        sent_edge[seq] = -1;
-@@ -2789,6 +2904,237 @@
+@@ -2789,6 +2923,434 @@
      close_held_expect(1'b0, "after a close waited only for room");
    endtask
  
@@ -467,10 +522,207 @@ diff -ru a/tb/popayan_pd_tb.sv b/tb/popayan_pd_tb.sv
 +    end
 +  endtask
 +
++  // REGISTER ACCESS ACROSS RST_N
++  // rst_n, with the lanes and engines, asserts a given number of rclk edges after a request and
++  // lasts 30 ns. Over the sweep it meets every cfg_clk edge of the copy handshake and the held
++  // acknowledge. A held access is acknowledged again after the reset, with the value read then,
++  // and the master keeps reg_req 10 to 20 cycles more. One dropped inside the reset never is.
++  localparam real ACCESS_RESET_NS = 30.0;
++  // 40 steps reach 33 ns at 1.2 GHz, two cfg_clk edges past an acknowledge at edge 4 or 5.
++  localparam int ACCESS_STEPS = 40;      // rclk edges from the request to rst_n, 0 to 39
++  localparam int ACCESS_PHASES = 16;
++
++  int access_phase_hits [ACCESS_PHASES];   // by cfg_clk edges from the request to rst_n
++  int access_ack_first;                  // cfg_clk edges from a request to an acknowledge before rst_n
++  int access_ack_last;
++  int access_cut;                        // acknowledge high when rst_n asserts
++  int access_inside;                     // acknowledge rose inside rst_n
++  int access_before_copy;                // no acknowledge before the reset
++  int access_again;                      // acknowledged again after the reset
++  int access_fall_first;                 // cfg_clk edge of rst_n at which a held acknowledge fell
++  int access_fall_last;
++
++  task automatic reset_access(bit write, int address, logic [31:0] data, logic [31:0] old_value,
++                              logic [31:0] new_value, int offset, bit drop, int drop_edge);
++    int reset_cycles = int'(ACCESS_RESET_NS / period_ns);
++    realtime request_time;
++    int request_edge;
++    int version = -1;
++    int waited = 0;
++    int linger = -1;
++    int late = 0;
++    bit high = 1'b0;
++    bit reset_seen = 1'b0;
++    bit cut = 1'b0;
++    bit early = 1'b0;
++    bit fallen = 1'b0;
++    int phase;
++    logic [31:0] value;
++
++    @(negedge cfg_clk);
++    request_time = $realtime;
++    request_edge = cfg_edges;
++    reg_busy = 1'b1;
++    reg_req = 1'b1;
++    reg_we = write;
++    reg_addr = 6'(address);
++    reg_wdata = data;
++    if (write) begin
++      cfg_write(address, data);
++      version = add_version(cycle - 1, 1'b0);
++    end
++
++    fork
++      // reset
++      begin
++        repeat (offset) @(posedge rclk);
++        rst_request = 1;
++        wait_cycles(reset_cycles);
++        rst_request = 2;
++        @(negedge rclk);
++      end
++
++      // master
++      begin
++        while (waited < REG_TIMEOUT && (reg_req || reg_ack !== 1'b0 || !reset_seen || !rst_n ||
++               drop && $realtime - reset_end_time <= ACK_CYCLES * 5.0 + 2.5)) begin
++          @(negedge cfg_clk);
++          waited++;
++          // an acknowledge that rose at an edge before the assertion was held at it
++          if (rst_assert_time > request_time && !reset_seen) begin
++            reset_seen = 1'b1;
++            cut = high || reg_ack === 1'b1 && rst_cfg_edges == 0;
++          end
++          if (reg_ack === 1'b1 && !high) begin
++            if (!reg_req) fail($sformatf("reg_ack rose for an access to 0x%02h dropped inside rst_n", address));
++            else if (reset_seen && rst_n) begin
++              late++;
++              linger = between(10, 20);
++              value = reg_rdata;
++              if ($realtime - reset_end_time > ACK_CYCLES * 5.0 + 2.5)
++                fail($sformatf("access to 0x%02h acknowledged again %0.1f ns after rst_n ended", address,
++                               $realtime - reset_end_time));
++              if (!write && address == ADDR_STATUS && sample_ready[0])
++                fail("the run no longer reaches its case: the lanes were ready before the read of STATUS after rst_n");
++              if (!write && value !== new_value)
++                fail($sformatf("read of 0x%02h acknowledged after rst_n returned 0x%08h, expected 0x%08h", address,
++                               value, new_value));
++            end
++            else begin
++              early = 1'b1;
++              if (reset_seen && rst_cfg_edges > 0) access_inside++;
++              else begin
++                if (cfg_edges - request_edge < access_ack_first) access_ack_first = cfg_edges - request_edge;
++                if (cfg_edges - request_edge > access_ack_last) access_ack_last = cfg_edges - request_edge;
++                if (version >= 0) version_high[version] = cycle + 1;
++              end
++              value = reg_rdata;
++              if (!write && value !== old_value)
++                fail($sformatf("read of 0x%02h acknowledged %s rst_n returned 0x%08h, expected 0x%08h", address,
++                               reset_seen ? "inside" : "before", value, old_value));
++            end
++          end
++          else if (reg_ack === 1'b1 && !write && reg_rdata !== value)
++            fail($sformatf("reg_rdata of 0x%02h changed from %h to %h while reg_ack was high", address, value,
++                           reg_rdata));
++          if (reg_ack !== 1'b1 && high && reg_req && reset_seen && !fallen) begin
++            fallen = 1'b1;
++            if (rst_cfg_edges < access_fall_first) access_fall_first = rst_cfg_edges;
++            if (rst_cfg_edges > access_fall_last) access_fall_last = rst_cfg_edges;
++          end
++          high = reg_ack === 1'b1;
++          if (drop && reset_seen && !rst_n && rst_cfg_edges >= drop_edge) reg_req = 1'b0;
++          if (!drop && late > 0 && high) begin
++            if (linger == 0) reg_req = 1'b0;
++            linger--;
++          end
++        end
++        if (waited >= REG_TIMEOUT)
++          fail($sformatf("%s of 0x%02h with rst_n at rclk edge %0d after the request did not end in %0d cfg_clk cycles",
++                         write ? "write" : "read", address, offset, REG_TIMEOUT));
++      end
++    join
++
++    phase = cfg_edges - rst_cfg_edges - request_edge;
++    if (phase < ACCESS_PHASES) access_phase_hits[phase]++;
++    if (cut) access_cut++;
++    if (!early) access_before_copy++;
++    access_again += late;
++    if (trace)
++      $display("cycle %0d: %s 0x%02h, rst_n %0d rclk edges after the request, after its cfg_clk edge %0d, acknowledged %s%0d times after",
++               cycle, write ? "write" : "read", address, offset, phase, early ? "before and " : "", late);
++    if (!drop && late != 1)
++      fail($sformatf("%s of 0x%02h still requested after rst_n was acknowledged %0d times after it", write ? "write" : "read",
++                     address, late));
++    if (drop && late != 0)
++      fail($sformatf("%s of 0x%02h dropped inside rst_n was acknowledged after it", write ? "write" : "read", address));
++    reg_busy = 1'b0;
++  endtask
++
++  // Reads take ERROR, with ERROR[3] set before the request, and STATUS in turn, which read 8 and 1
++  // before rst_n and 0 after it, because rst_n clears the bit and the copy comes before the clear
++  // is done. Writes change ENGINE_ENABLE, and traffic after each shows that the fresh copy took it.
++  task automatic reset_access_sweep(string name);
++    bit write = name == "reset_access_write" || name == "reset_access_drop_write";
++    bit drop = name == "reset_access_drop_read" || name == "reset_access_drop_write";
++    int address;
++    logic [31:0] data;
++    logic [31:0] old_value;
++    string missing = "";
++    int phase_last = 0;
++
++    foreach (access_phase_hits[k]) access_phase_hits[k] = 0;
++    access_ack_first = NEVER;
++    access_ack_last = 0;
++    access_cut = 0;
++    access_inside = 0;
++    access_before_copy = 0;
++    access_again = 0;
++    access_fall_first = NEVER;
++    access_fall_last = 0;
++    for (int e = 0; e < ENGINES; e++) release_stall[e] = 1'b0;
++
++    for (int offset = 0; offset < ACCESS_STEPS; offset++) begin
++      address = write ? ADDR_ENABLE : offset % 2 == 0 ? ADDR_ERROR : ADDR_STATUS;
++      data = write ? 32'(6'h3f ^ 6'(1 << (offset % ENGINES))) : 32'd0;
++      old_value = address == ADDR_ERROR ? 32'h8 : 32'h1;
++      if (address == ADDR_ERROR) begin
++        surplus_credit(6'b000001, cycle + 2);
++        wait_cycles(8);
++        extra_credit_count(1, "before the read of ERROR");
++      end
++      reset_access(write, address, data, old_value, 32'd0, offset, drop, 1 + offset % 5);
++      wait_ready();
++      if (write) begin
++        generation(GEN_SPREAD, 12);
++        while (gen_budget != 0) wait_cycles(1);
++        drain(1000);
++      end
++
++      // the port is back in its idle state before the next request
++      repeat (6) @(negedge cfg_clk);
++    end
++    if (write) reg_check(ADDR_ENABLE, "enables after the last write across rst_n");
++
++    for (int k = 0; k < ACCESS_PHASES; k++) begin
++      if (access_phase_hits[k] > 0) phase_last = k;
++      else if (k <= access_ack_last + 1) missing = {missing, $sformatf(" %0d", k)};
++    end
++    if (access_ack_last == 0) fail("the run no longer reaches its case: no access was acknowledged before rst_n");
++    else if (missing != "")
++      fail($sformatf("the run no longer reaches its case: rst_n never came after cfg_clk edge%s of the request", missing));
++    if (access_cut == 0 || access_inside == 0 || access_before_copy == 0)
++      fail($sformatf("the run no longer reaches its case: %0d acknowledges cut, %0d rose inside rst_n, %0d accesses met rst_n before any acknowledge",
++                     access_cut, access_inside, access_before_copy));
++    $display("%s: acknowledge at cfg_clk edge %0d to %0d of the request, rst_n after edge 0 to %0d, %0d acknowledges cut falling at edge %0d to %0d of rst_n, %0d rose inside it, %0d accesses with none before it, %0d acknowledged again",
++             name, access_ack_first, access_ack_last, phase_last, access_cut, access_fall_first, access_fall_last,
++             access_inside, access_before_copy, access_again);
++  endtask
++
    // DIRECTED TEST DISPATCH
    // Every task is called from one place only, because the simulator expands each call.
    task automatic run_directed(string name);
-@@ -2800,6 +3146,11 @@
+@@ -2800,6 +3362,13 @@
        names = {"close_held_zero_credit", "close_held_open_batch", "close_held_flush", "close_held_flush_room",
                 "close_held_second_close", "close_held_room", "close_held_rst_pending", "close_held_rst_handed",
                 "close_held_cfg_pending", "close_held_cfg_handed"};
@@ -479,10 +731,12 @@ diff -ru a/tb/popayan_pd_tb.sv b/tb/popayan_pd_tb.sv
 +               "extra_credit_engine4", "extra_credit_engine5", "extra_credit_send", "extra_credit_pair",
 +               "extra_credit_clear", "extra_credit_outstanding", "extra_credit_overrun", "extra_credit_resets",
 +               "extra_credit_copy", "extra_credit_pattern"};
++    else if (name == "reset_access") names = {"reset_access_read", "reset_access_write"};
++    else if (name == "reset_access_drop") names = {"reset_access_drop_read", "reset_access_drop_write"};
      else names = {name};
      foreach (names[k]) begin
        directed_start();
-@@ -2817,6 +3168,17 @@
+@@ -2817,6 +3386,19 @@
          "close_held_flush", "close_held_flush_room": close_held_flush(names[k]);
          "close_held_second_close": close_held_second_close();
          "close_held_room": close_held_room();
@@ -497,10 +751,12 @@ diff -ru a/tb/popayan_pd_tb.sv b/tb/popayan_pd_tb.sv
 +        "extra_credit_resets": extra_credit_resets();
 +        "extra_credit_copy": extra_credit_copy();
 +        "extra_credit_pattern": extra_credit_pattern();
++        "reset_access_read", "reset_access_write", "reset_access_drop_read", "reset_access_drop_write":
++          reset_access_sweep(names[k]);
          default: fail($sformatf("no directed sequence named %s", names[k]));
        endcase
        directed_end(names[k]);
-@@ -2835,6 +3197,15 @@
+@@ -2835,12 +3417,24 @@
      latency_worst = 0;
      error_reads = 0;
      undecided_reads = 0;
@@ -516,7 +772,16 @@ diff -ru a/tb/popayan_pd_tb.sv b/tb/popayan_pd_tb.sv
      close_held_never = 1'b0;
      access_open = 1'b0;
      rst_request = 0;
-@@ -2908,7 +3279,11 @@
+     rst_low_cycles = 0;
+     rst_release_cycle = 0;
+     rst_assert_time = 0.0;
++    rst_cfg_edges = 0;
++    cfg_edges = 0;
++    ack_cut = 1'b0;
+     reset_end_time = 0.0;
+     judge = 1'b0;
+     cfg_low_cycles = 0;
+@@ -2908,7 +3502,12 @@
        "cex_pipeline_word_forward", "cex_pipeline_mask_forward", "cex_pipeline_return_from_modify",
        "close_held", "close_held_zero_credit", "close_held_open_batch", "close_held_flush", "close_held_flush_room",
        "close_held_second_close", "close_held_room", "close_held_rst_pending", "close_held_rst_handed",
@@ -525,7 +790,8 @@ diff -ru a/tb/popayan_pd_tb.sv b/tb/popayan_pd_tb.sv
 +      "extra_credit_engine1", "extra_credit_engine2", "extra_credit_engine3", "extra_credit_engine4",
 +      "extra_credit_engine5", "extra_credit_send", "extra_credit_pair", "extra_credit_clear",
 +      "extra_credit_outstanding", "extra_credit_overrun", "extra_credit_resets", "extra_credit_copy",
-+      "extra_credit_pattern":
++      "extra_credit_pattern", "reset_access", "reset_access_read", "reset_access_write", "reset_access_drop",
++      "reset_access_drop_read", "reset_access_drop_write":
          follow_on = test_name;
        default: begin
          $display("BENCH FAIL: no test named %s", test_name);
