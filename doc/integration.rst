@@ -679,7 +679,7 @@ masks. The comparison flattens each layer of both files, merges it and takes
 the difference (``checks/gds_compare``).
 
 Figures of the 2.1 layout that differ from those of 2.0, from the hand-off
-views of run 057 and its sign-off:
+views of run 060 and its sign-off:
 
 .. list-table::
    :header-rows: 1
@@ -690,16 +690,16 @@ views of run 057 and its sign-off:
      - Source
    * - ``rclk`` reference latency, early and late (ps)
      - SS 209.0 and 247.2, FF 134.7 and 157.2, TT 160.5 and 188.6
-     - ports-only constraints, run 057
+     - ports-only constraints, run 060
    * - ``cfg_clk`` reference latency, early and late (ps)
      - SS 140.3 and 168.4, FF 88.2 and 104.1, TT 106.3 and 126.7
-     - ports-only constraints, run 057
+     - ports-only constraints, run 060
    * - ``rclk`` sinks, insertion and skew at SS
-     - 14,638 sinks, 265.5 ps and 38.2 ps
-     - clock tree check, run 057
+     - 14,638 sinks, 265.6 ps and 38.0 ps
+     - clock tree check, run 060
    * - setup WNS at SS, ``func``
-     - +69.3 ps at 1.1 GHz, +20.2 ps at 1.2 GHz
-     - sign-off, run 057
+     - +70.2 ps at 1.1 GHz, +20.1 ps at 1.2 GHz
+     - sign-off, run 060
 
 The shift clocks' latencies and the drop at the bumps are those of 2.0.
 

@@ -559,3 +559,21 @@ repository to try power grids.
      - 0 outside the stock-block rules in every draw
      - 12,697
      - 058_drc_draws_2_1.rst
+   * - 059
+     - release 2.1 with the reset rule of reg_ack: 4 more spare cells in the handshake (44 in all), only the 91 changed nets routed with every other wire held; no cell added, moved or resized
+     - +7.1
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 12,697
+     - 059_reset_ack_change.rst
+   * - 060
+     - sign-off of the run 059 layout in the working copy at both grades: SIGNOFF PASS popayan_pd_2_1 and popayan_pd_2_1_1200, 29 passed each, every 2.1 own check passed
+     - +70.2 (1.1), +20.1 (1.2)
+     - 0
+     - +10.0
+     - 
+     - 0 judged (55 of 273 windows)
+     - 12,697
+     - 060_signoff_2_1.rst

@@ -82,11 +82,11 @@ popayan_pd_2_1,exceptions,13
 popayan_pd_2_1,hold_slack_ns,0.009974
 popayan_pd_2_1,max_delays_ns,0.9091
 popayan_pd_2_1,period_ns,0.9091
-popayan_pd_2_1,power_mw,96.8977
-popayan_pd_2_1,setup_slack_ns,0.069264
-popayan_pd_2_1,synth_cells,47625
+popayan_pd_2_1,power_mw,96.898
+popayan_pd_2_1,setup_slack_ns,0.070176
+popayan_pd_2_1,synth_cells,47500
 popayan_pd_2_1,timed_endpoints,95913
-popayan_pd_2_1,wire_length_um,484473
+popayan_pd_2_1,wire_length_um,484795
 popayan_pd_2_1_1200,bench_cycles,9970
 popayan_pd_2_1_1200,bench_held_triangles_per_kcycle,4000
 popayan_pd_2_1_1200,bench_max_latency_cycles,7
@@ -105,7 +105,7 @@ popayan_pd_2_1_1200,hold_slack_ns,0.009974
 popayan_pd_2_1_1200,max_delays_ns,0.8333
 popayan_pd_2_1_1200,period_ns,0.8333
 popayan_pd_2_1_1200,power_mw,105.52
-popayan_pd_2_1_1200,setup_slack_ns,0.020175
-popayan_pd_2_1_1200,synth_cells,47625
+popayan_pd_2_1_1200,setup_slack_ns,0.020124
+popayan_pd_2_1_1200,synth_cells,47500
 popayan_pd_2_1_1200,timed_endpoints,95913
-popayan_pd_2_1_1200,wire_length_um,484473
+popayan_pd_2_1_1200,wire_length_um,484795
