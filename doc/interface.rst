@@ -805,7 +805,11 @@ numbers restart at 0. In the block ``rst_n``:
 ``STATUS[0]`` and the lanes' ``ready`` rise when the clear is done and the copy
 has landed. A lane may raise ``valid`` in the first cycle after the reset ends,
 and the transfer waits for ``ready``. An access started during the reset, or in
-the first cycle after it, completes after the copy.
+the first cycle after it, completes after the copy. An access whose ``reg_req``
+is still high when the reset ends is acknowledged after the copy, also if it
+was acknowledged before the reset, with a write made again and a read
+returning the value after the reset. One whose ``reg_req`` falls during the
+reset is not acknowledged again.
 
 ``cfg_rst_n`` alone
 -------------------
