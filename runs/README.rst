@@ -577,3 +577,12 @@ repository to try power grids.
      - 0 judged (55 of 273 windows)
      - 12,697
      - 060_signoff_2_1.rst
+   * - 061
+     - sign-off's DRC on the run 059 layout with the 37 draws of run 058: every draw passed, 273 of 273 windows drawn
+     - 
+     - 
+     - 
+     - 
+     - 0 outside the stock-block rules in every draw
+     - 12,697
+     - 061_drc_draws_2_1.rst
