@@ -29,6 +29,22 @@ The same two lines fail at 0.8333 ns, and the other ten pass. With the mend all 
 and a held acknowledge falls at the third or fourth ``cfg_clk`` edge of ``rst_n`` at both
 periods.
 
+The netlists fail the same way. ``signoff run --only bench,gatesim`` of the 1.1 GHz 2.1
+configuration, in a scratch copy holding the RTL patch and change list of run 056 with the new
+bench, on its rebuilt layout (``final.gds`` ``63ff9ff3...``, run 056's):
+
+.. code-block:: text
+
+   FAIL  bench        14 of 16 items passed
+   FAIL  gatesim      20 of 24 items passed
+     fail synth/test=reset_rclk,then=reset_access: fails from seed1, seed2, seed3, ones: BENCH FAIL: watchdog,
+          after: BENCH ERROR 3865370 ns cycle 4248: reg_ack high after cfg_clk edge 4 of rst_n, where it must be low from edge 4
+     fail final/test=reset_cfg,then=reset_access_drop: fails from seed1, seed2, seed3, ones: BENCH FAIL: 79 errors,
+          after: BENCH ERROR 2475370 ns cycle 2721: reg_ack rose for an access to 0x0a dropped inside rst_n
+
+Both lines fail on the synthesized and on the routed netlist. With the mend, bench and gatesim
+pass in full at both grades (run 060).
+
 The mend
 --------
 
